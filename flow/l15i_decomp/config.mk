@@ -21,3 +21,7 @@ export CORE_AREA = 1.08 1.08 239.49 69.12
 # group. M6 carried almost nothing else, so it keeps more of its capacity.
 export PRE_GLOBAL_ROUTE_TCL   = $(L15I_FLOW_LIB)/route_pre.tcl
 export L15I_LAYER_ADJUSTMENTS = M4 0.20 M6 0.10
+
+# Clock gates: the ring slots' and the aligners' gates each drive 256 to 512 registers. Split by
+# location into copies of at most 24 (flow/lib/icg_clone.tcl), each copy lies near the tree's leaves.
+export L15I_ICG_MAX_FANOUT = 24

@@ -52,7 +52,8 @@ proc net_driver {net} {
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net of the ungated
 # tree that brings the pin closest to its target: the registers' mean arrival less an advance.
 # Clocking the SRAMs early shortens their 50 ps hold on every input, and the address paths into
-# them and the read paths out of them have the slack for it.
+# them and the read paths out of them have the slack for it. At the top, a hardened partition's
+# advance is its own registers' mean clock arrival, so that its registers and the top's line up.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -69,19 +70,32 @@ foreach entry $::sram_clock_pins {
             }
         }
     }
-    set target [expr {[mean_clock_arrival $clock slow] - $::env(L15I_SRAM_CLOCK_ADVANCE)}]
+    set advance $::env(L15I_SRAM_CLOCK_ADVANCE)
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[info exists ::env(L15I_MACRO_CLOCK_ADVANCE)] && [dict exists $::env(L15I_MACRO_CLOCK_ADVANCE) $master]} {
+        set advance [dict get $::env(L15I_MACRO_CLOCK_ADVANCE) $master]
+    }
+    set target [expr {[mean_clock_arrival $clock slow] - $advance}]
 
-    # Beside the pin, on the side that faces the core
+    # Beside the pin, outside the macro edge that holds it
     set macro [[$iterm getInst] getBBox]
     set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
-        set x [expr {[$macro xMin] - 3 * $dbu}]
-    } else {
-        set x [expr {[$macro xMax] + 2 * $dbu}]
+    set edges [list \
+        [list [expr {$x - [$macro xMin]}] W] [list [expr {[$macro xMax] - $x}] E] \
+        [list [expr {$y - [$macro yMin]}] S] [list [expr {[$macro yMax] - $y}] N]]
+    switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+        W { set x [expr {[$macro xMin] - 3 * $dbu}] }
+        E { set x [expr {[$macro xMax] + 2 * $dbu}] }
+        S { set y [expr {[$macro yMin] - 2 * $dbu}] }
+        N { set y [expr {[$macro yMax] + 1 * $dbu}] }
     }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - 3 * $dbu))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - 2 * $dbu))}]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-    $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - 2 * $dbu)}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block sram_clock_$index]
     $sram_net setSigType CLOCK
