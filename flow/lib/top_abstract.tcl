@@ -2,14 +2,22 @@
 
 set corner $::env(TOP_ABSTRACT_CORNER)
 set out_dir $::env(TOP_ABSTRACT_DIR)
+set odb $::env(TOP_ABSTRACT_ODB)
 set design $::env(DESIGN_NAME)
 file mkdir $out_dir
 
-# One corner a session, since with several loaded every view gets the slow clock-to-output
+# One corner a session, since with several loaded every view gets the slow clock-to-output. A
+# design that loads other partitions' views takes their typical view at the typical corner.
 switch $corner {
     slow    { set libs $::env(SLOW_LIB_FILES) }
     fast    { set libs $::env(FAST_LIB_FILES) }
-    typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+    typical {
+        set libs $::env(TC_NLDM_LIB_FILES)
+        foreach lib $::env(ADDITIONAL_LIBS) {
+            set typical [regsub {_slow\.lib$} $lib _typical.lib]
+            lappend libs [expr {[file exists $typical] ? $typical : $lib}]
+        }
+    }
     default { error "unknown corner $corner" }
 }
 source $::env(PLATFORM_TCL)
@@ -18,7 +26,27 @@ foreach lib $libs {
     read_liberty -corner $corner $lib
 }
 
-read_db $::env(TOP_ABSTRACT_ODB)
+read_db $odb
+
+# A routed database comes with its extracted SPEF beside it: one file a corner where the flow wrote
+# them, else the flow's single extraction for every corner. It is read ahead of the constraints,
+# since the port budgets are measured from the clock arrivals on it.
+set spef ""
+if {[info exists ::env(TOP_ABSTRACT_SPEF)] && $::env(TOP_ABSTRACT_SPEF) ne ""} {
+    set spef $::env(TOP_ABSTRACT_SPEF)
+} elseif {[file tail $odb] eq "6_final.odb"} {
+    set spef [file dirname $odb]/6_final_$corner.spef
+    if {![file exists $spef]} {
+        set spef [file dirname $odb]/6_final.spef
+    }
+}
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        error "no extracted parasitics for $odb: $spef is missing"
+    }
+    puts "Abstract: $corner corner on $spef"
+    read_spef $spef
+}
 
 # The partition's own constraints, less its port drivers. write_timing_model adds a driving cell's
 # delay to every arc, which the top would then count twice.
@@ -34,11 +62,20 @@ foreach line [split $sdc_text "\n"] {
 }
 close $sdc_out
 
-# Test pins left free, so that the view keeps the shift arcs for the top's shift mode
+# Test pins left free, so that the view keeps the shift arcs for the top's shift mode. On a routed
+# database the port budgets count from the built tree, as in the flow after clock tree synthesis.
 set ::env(FLOW_FREES_TEST_PINS) 1
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$spef ne ""} {
+    set_propagated_clock [all_clocks]
+} else {
+    puts "Abstract: $corner corner on placement estimates"
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+}
 
 # The view must hold no source latency
 set_clock_latency -source 0 [all_clocks]
