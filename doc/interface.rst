@@ -27,8 +27,9 @@ Clocks and resets
      - active-low reset of the ``hclk`` domain (HRESETn)
    * - ``scan_en``, ``test_mode``
      - held at 0 in functional operation
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - scan chains; ``scan_in`` is ignored and ``scan_out`` is 0 in functional operation
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - scan chains, chain 9 on ``hclk`` and the others on ``clk``; ``scan_in`` is ignored and ``scan_out``
+       has no defined value in functional operation
 
 Both resets may be asserted asynchronously. ``rst_n`` must be low for at least 16 ``clk`` cycles and
 ``hresetn`` for at least 4 ``hclk`` cycles. The ``rst_n`` length covers the two-edge reset synchronizer, the

@@ -212,8 +212,12 @@ the top and the banks. The decompressor registers its reset once more, because i
 flops and the clock gate enables from a 0.70 ns input budget, so it is cleared one edge later. The
 ``hclk`` domain needs two edges for its synchronizer and one to clear its registers, so 4 cycles.
 
-Full scan covers both domains. The top has ``scan_in[7:0]`` and ``scan_out[7:0]`` and each partition
-``[3:0]``, with chains of at most 3,000 flops that never mix clocks. Clock gates take ``test_mode | scan_en`` on
+Full scan covers both domains. The top has ``scan_in[9:0]`` and ``scan_out[9:0]`` and each partition
+``[3:0]``. A chain holds at most 3,000 flops, never mixes clocks and never ends on the first stage of a
+synchronizer. Each partition stitches its own four chains, and the top takes each of them whole into one of its
+chains. Chain 9 holds the ``hclk`` flops alone, and chains 0 to 8 share the ``clk`` flops of all levels. The top
+needs ten chains because its ``clk`` flops and the partitions' come to about 25,200, more than eight chains of
+3,000 can hold, and the ``hclk`` flops need a chain of their own. Clock gates take ``test_mode | scan_en`` on
 their test enable.
 
 Floorplan
@@ -342,6 +346,6 @@ Power. Static IR drop is limited to 3% of the supply per rail, shared as 1.0% in
 top, since the drops add. The SRAMs count 4 mW per 256x128 and 2.5 mW per 256x64. SLVT cells are at most 35% of
 the cells at each level.
 
-Scan. A bank has about 2,800 flops in four chains (about 700 each), the decompressor about 7,000 in four
-(1,750 each), and the top about 5,000 in eight, with the ``hclk`` flops on chains of their own. Every chain is
-below the 3,000-flop limit.
+Scan. A bank has 2,765 flops in four chains (691 or 692 each) and the decompressor 9,671 in four (2,417 or
+2,418 each). The top has 4,632 flops of its own, 164 of them on ``hclk``, so 25,363 in all. Its nine ``clk``
+chains hold 2,799 or 2,800 flops each, partition chains included, and chain 9 holds the 164 ``hclk`` flops.

@@ -6,8 +6,8 @@ module l15i_top (
     input  wire         hresetn,
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [7:0]   scan_in,
-    output wire [7:0]   scan_out,
+    input  wire [9:0]   scan_in,
+    output wire [9:0]   scan_out,
 
     input  wire         core0_req_valid,
     output wire         core0_req_ready,
@@ -81,8 +81,10 @@ module l15i_top (
 
     wire test_enable = test_mode | scan_en;
 
-    // Scan chains are stitched by the flow
-    assign scan_out = 8'd0;
+    // Scan chains are stitched by the flow, the partitions' chains included. Their scan inputs are tied
+    // until then, since global placement would buffer nets from scan_in to them and the stitch would
+    // leave those buffers idle.
+    assign scan_out = 10'd0;
 
     // Control signals
     wire         ports_open;
@@ -345,7 +347,7 @@ module l15i_top (
         .rst_n             (rst_sync_n),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[3:0]),
+        .scan_in           (4'd0),
         .scan_out          (),
         .req_valid         (bank_req_valid[0]),
         .req_fill          (bank_req_fill[0]),
@@ -375,7 +377,7 @@ module l15i_top (
         .rst_n             (rst_sync_n),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[7:4]),
+        .scan_in           (4'd0),
         .scan_out          (),
         .req_valid         (bank_req_valid[1]),
         .req_fill          (bank_req_fill[1]),
@@ -405,7 +407,7 @@ module l15i_top (
         .rst_n             (rst_sync_n),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[3:0]),
+        .scan_in           (4'd0),
         .scan_out          (),
         .req_valid         (bank_req_valid[2]),
         .req_fill          (bank_req_fill[2]),
@@ -435,7 +437,7 @@ module l15i_top (
         .rst_n             (rst_sync_n),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[7:4]),
+        .scan_in           (4'd0),
         .scan_out          (),
         .req_valid         (bank_req_valid[3]),
         .req_fill          (bank_req_fill[3]),
@@ -590,7 +592,7 @@ module l15i_top (
         .rst_n           (rst_sync_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (scan_in[3:0]),
+        .scan_in         (4'd0),
         .scan_out        (),
         .job_valid       (job_valid),
         .job_entry       (job_entry),

@@ -53,7 +53,93 @@ output_ns = [0.0, 1.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop on scan_en"
+reason = "the flow swaps every flop for a scan flop on scan_en and stitches the chains, the partitions' chains included"
+
+# Inputs that the design has no use for
+[[allow]]
+what = "unread_input"
+names = [
+    "core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[4]",
+    "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[4]",
+    "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]", "core2_req_addr[4]",
+    "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]", "core3_req_addr[4]",
+]
+reason = "a fetch is 32 bytes, so the specification ignores address bits [4:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the block counts the beats of every burst from its own ARLEN, and the specification gives RLAST no role"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "the block makes no exclusive reads, and SLVERR and DECERR (RRESP[1] set) are handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, and so are IDLE and BUSY, so HTRANS[1] alone tells a transfer"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]",
+    "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+]
+reason = "no register has a writable bit there (CONTROL and COMMAND use [1:0], the base registers [31:11])"
+
+# Outputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "every read address is 32-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "the longest burst is a line read of five beats (17 units of 8 bytes from the last unit of a beat)"
+
+# Clock-domain crossings, all of them in u_cdc, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.status_ack"]
+reason = "command request and status acknowledge into clk, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack", "u_cdc.status_req"]
+reason = "command acknowledge and status request into hclk, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.u_stage2"]
+reason = "the synchronized clk-domain reset, which the hclk side reads as STATUS.CLK_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_*"]
+reason = "command holding register, unchanged from the request until the acknowledge and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_cdc.snap_dict_loaded", "u_cdc.snap_dict_failed", "u_cdc.snap_ports_open",
+    "u_cdc.snap_miss_count", "u_cdc.snap_error_count", "u_cdc.snap_parity_count",
+]
+reason = "status holding register, unchanged from the request until the acknowledge and copied on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset asserts at once through its own reset synchronizer and releases on its own clock two edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronizers, so the tester drives each reset straight to its registers"
 
 # Kit SRAMs: the block index here, the data SRAMs inside the banks
 [[macro]]

@@ -475,21 +475,50 @@ foreach inst [$block getInsts] {
 }
 
 set clocks [dict keys $units_of]
-if {[llength $clocks] > $chain_count} {
-    utl::error FLW 912 "[llength $clocks] clocks for $chain_count scan chains: $clocks"
+
+# Chains that a clock keeps for itself (SCAN_CLOCK_CHAINS, pairs of clock and chain), so that the
+# constraints can time those scan ports on that clock
+set fixed_chains [dict create]
+if {[info exists ::env(SCAN_CLOCK_CHAINS)]} {
+    foreach {clock chain} $::env(SCAN_CLOCK_CHAINS) {
+        if {$clock ni $clocks} {
+            utl::error FLW 919 "SCAN_CLOCK_CHAINS names $clock, which clocks no scan flop"
+        }
+        if {![string is integer -strict $chain] || $chain < 0 || $chain >= $chain_count
+                || $chain in [concat {*}[dict values $fixed_chains]]} {
+            utl::error FLW 921 "SCAN_CLOCK_CHAINS gives $clock chain $chain, which is out of range or taken"
+        }
+        dict lappend fixed_chains $clock $chain
+    }
 }
 
-# Chains for each clock: one each, the rest where the chains would be longest
+# Chains for each clock: its own, or one each and the rest where the chains would be longest
+set spare $chain_count
 foreach clock $clocks {
     set size_of($clock) 0
     foreach unit [dict get $units_of $clock] {
         incr size_of($clock) [lindex $unit 0]
     }
-    set chains_of($clock) 1
+    if {[dict exists $fixed_chains $clock]} {
+        set chains_of($clock) [llength [dict get $fixed_chains $clock]]
+    } else {
+        set chains_of($clock) 1
+    }
+    incr spare -$chains_of($clock)
 }
-for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spare -1} {
-    set longest [lindex $clocks 0]
-    foreach clock $clocks {
+set free_clocks [lmap clock $clocks {
+    if {[dict exists $fixed_chains $clock]} continue
+    set clock
+}]
+if {$spare < 0} {
+    utl::error FLW 912 "[llength $clocks] clocks for $chain_count scan chains: $clocks"
+}
+if {$spare > 0 && ![llength $free_clocks]} {
+    utl::error FLW 920 "$spare scan chains left over once each clock has its own"
+}
+for {} {$spare > 0} {incr spare -1} {
+    set longest [lindex $free_clocks 0]
+    foreach clock $free_clocks {
         if {double($size_of($clock)) / $chains_of($clock) > double($size_of($longest)) / $chains_of($longest)} {
             set longest $clock
         }
@@ -497,8 +526,8 @@ for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spa
     incr chains_of($longest)
 }
 
-# Clocks take consecutive chains in the order of their flops along the edge, and each clock's
-# flops are cut into stripes across that edge, one a chain, in the order of the chains' pins
+# The other clocks take consecutive chains in the order of their flops along the edge, and each
+# clock's flops are cut into stripes across that edge, one a chain, in the order of the chains' pins
 set clock_order {}
 foreach clock $clocks {
     set sum 0.0
@@ -512,14 +541,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_pins [list $chain [lindex [scan_bterm_axes [lindex $scan_inputs $chain]] 0]]
 }
 set chain_pins [lsort -real -index 1 $chain_pins]
+set fixed [concat {*}[dict values $fixed_chains]]
+set free_pins [lmap pin $chain_pins {
+    if {[lindex $pin 0] in $fixed} continue
+    lindex $pin 0
+}]
 set next_chain 0
 foreach item [lsort -real -index 1 $clock_order] {
     set clock [lindex $item 0]
+    if {[dict exists $fixed_chains $clock]} {
+        set own [dict get $fixed_chains $clock]
+        set chains [lmap pin $chain_pins {
+            if {[lindex $pin 0] ni $own} continue
+            lindex $pin 0
+        }]
+    } else {
+        set chains [lrange $free_pins $next_chain [expr {$next_chain + $chains_of($clock) - 1}]]
+        incr next_chain $chains_of($clock)
+    }
     set stripes [scan_partition [dict get $units_of $clock] $chains_of($clock)]
-    foreach stripe $stripes {
+    foreach stripe $stripes chain $chains {
         set stripe [lsort -real -index 1 $stripe]
-        set chain [lindex $chain_pins $next_chain 0]
-        incr next_chain
         set chain_clock($chain) $clock
 
         # Out from the edge in one half of the stripe and back in the other, starting from the

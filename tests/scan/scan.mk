@@ -17,7 +17,10 @@ scan-sim-fault:
 	bash tests/scan/run.sh $(SCAN_ARGS) --cut 1 l15i_bank $(call scan_odb,bank) $(SCAN_DIR)/l15i_bank_cut
 	bash tests/scan/run.sh $(SCAN_ARGS) --bypass 2 l15i_bank $(call scan_odb,bank) $(SCAN_DIR)/l15i_bank_bypass
 
-# The top with the netlists of its blocks
+# The top with the netlists of its blocks, which must be those whose chain reports the top's stitch read
+SCAN_BANK_ODB   ?= $(call scan_odb,bank)
+SCAN_DECOMP_ODB ?= $(call scan_odb,decomp)
+
 scan-sim-top:
-	bash tests/scan/run.sh $(SCAN_ARGS) --block l15i_bank=$(call scan_odb,bank) \
-	    --block l15i_decomp=$(call scan_odb,decomp) l15i_top $(call scan_odb,top) $(SCAN_DIR)/l15i_top
+	bash tests/scan/run.sh $(SCAN_ARGS) --block l15i_bank=$(SCAN_BANK_ODB) \
+	    --block l15i_decomp=$(SCAN_DECOMP_ODB) l15i_top $(TOP_RESULTS)/$(SCAN_STAGE).odb $(SCAN_DIR)/l15i_top
