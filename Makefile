@@ -29,6 +29,8 @@ bench: $(addprefix bench-,$(LEVELS))
 
 include flow/Makefile.flow
 -include flow/Makefile.top
+-include flow/Makefile.handoff
+-include flow/targets/targets.mk
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
@@ -39,6 +41,34 @@ CI_LANES := "bench-top" "bench-bank bench-decomp" \
 
 ci:
 	bash tests/ci.sh $(CI_LANES)
+
+# Full sign-off: the sign-off command at every level, partitions first, then the project's own
+# checks on the final databases. Only a last line of SIGNOFF PASS from each run is signed off.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-bank signoff-decomp signoff-top own-checks
+
+signoff-bank signoff-decomp: signoff-%: %-final
+	signoff run signoff/l15i_$*.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-final
+	signoff run signoff/l15i_top.toml -j $(SIGNOFF_JOBS)
+
+# The fault targets pass only when their check rejects a planted fault, except xcheck-fault,
+# which is the check itself on a faulty copy and must fail
+own-checks:
+	$(MAKE) --no-print-directory scan-sim scan-sim-top SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory scan-sim-fault
+	$(MAKE) --no-print-directory xcheck
+	if $(MAKE) --no-print-directory xcheck-fault; then echo "own-checks: xcheck passed a faulty copy"; exit 1; fi
+	$(MAKE) --no-print-directory check-floorplan-case targets targets-fault
+	$(MAKE) --no-print-directory flat-timing flat-timing-fault
+
+signoff:
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory signoff-decomp
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/*

@@ -23,3 +23,5 @@ top_place_r1,2026-12-25,l15i_top,global_place,-0.7135,-1224.9,,,,55365,,test_mod
 top_place_r6,2026-12-25,l15i_top,place,-0.0047,-0.005,,,,56456,,-35.7 ps at global placement; ideal clocks
 ci_bank_place,2026-12-25,l15i_bank,place,0.0585,0.000,,,,,dd91a7d,CI on a clean checkout; SRAMs on the M4 grid; utilization 54.6%
 ci_decomp_place,2026-12-25,l15i_decomp,place,0.0332,0.000,,,,,dd91a7d,CI on a clean checkout; SRAMs on the M4 grid; utilization 54.1%
+decomp_cts_3,2026-12-25,l15i_decomp,cts,-0.0120,-0.0507,0.0097,,,,a638b91,clock gates split into copies of at most 24 registers (53 gates into 409); before repair -361.1 ps (window-gate enables); 9510 hold buffers; hold met at both corners
+decomp_grt_3,2026-12-25,l15i_decomp,grt,-0.0056,-0.0145,0.0064,0,,,a638b91,no overflow (M2 45.8% used); setup -5.6 ps on the aligner's window-gate enables

@@ -64,10 +64,37 @@ export MAX_ROUTING_LAYER  = M7
 # every register's reset and, through single gates, ten output ports
 export PLACE_DENSITY      = 0.60
 export POST_RESIZE_TCL    = $(L15I_FLOW_LIB)/place_repair.tcl
-export HOLD_SLACK_MARGIN  = 0
+
+# Scan chains are stitched by location once global placement has placed every cell, each partition
+# chain as one segment, with its length from the partition's chain report. The hclk flops keep chain
+# 9 to themselves, so that the constraints time scan_in[9] and scan_out[9] on hclk.
+export POST_GLOBAL_PLACE_TCL = $(L15I_FLOW_LIB)/scan_stitch.tcl
+export SCAN_BLOCK_REPORTS   ?= $(foreach name,$(PARTITIONS),$(L15I_HOME)/build/orfs/results/asap7/$(name)/base/scan_chains.txt)
+export SCAN_CLOCK_CHAINS     = hclk 9
 
 # Final report: resistance for the M8 and M9 mesh ahead of the drop analysis
 export PRE_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/top_layer_rc.tcl
 
 # The functional SDC holds scan_en only outside the flow
 export FLOW_FREES_TEST_PINS = 1
+
+# Clock tree. The block index SRAM and the partitions come off the tree before it is built, and
+# cts.tcl hangs each on the register tree: the SRAM 50 ps ahead of the top's registers, and each
+# partition ahead by its own registers' mean clock arrival (measured on its routed database, see
+# the plan's clock section), so that the registers of both levels line up.
+export PRE_CTS_TCL             = $(L15I_FLOW_LIB)/cts_pre.tcl
+export POST_CTS_TCL            = $(L15I_FLOW_LIB)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export L15I_SDC_FILE           = $(TOP_DIR)/constraints_func.sdc
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
+export L15I_SRAM_CLOCK_ADVANCE = 50
+export L15I_MACRO_CLOCK_ADVANCE = l15i_bank 200 l15i_decomp 250
+export L15I_ICG_MAX_FANOUT     = 24
+export L15I_HOLD_BUFFER_PCT    = 40
+export HOLD_SLACK_MARGIN       = 10
+
+# Global route, reported at both corners before detailed routing starts
+export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/route.tcl
+
+# Final report at both corners
+export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
