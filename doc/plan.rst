@@ -212,6 +212,16 @@ the top and the banks. The decompressor registers its reset once more, because i
 flops and the clock gate enables from a 0.70 ns input budget, so it is cleared one edge later. The
 ``hclk`` domain needs two edges for its synchronizer and one to clear its registers, so 4 cycles.
 
+Clock trees. Each level builds its ``clk`` tree of BUFx12f, estimated and routed on M5, with the SRAMs taken
+off the tree before it is built. Each SRAM then gets a buffer of its own beside its clock pin, hung on the tree
+net that clocks it 50 ps ahead of the registers' mean arrival, which shortens the SRAMs' 50 ps hold on every
+input. A clock gate that drives more than 24 registers is split by location into copies of at most 24 before
+the tree is built. Left whole, a ring slot's or an aligner window's gate drove 256 to 512 registers through a
+tree of its own, the tree builder clocked the gate about 250 ps ahead of its registers, and every enable lost
+that much of its cycle (the aligner's window gate missed by 147 ps). At the top a partition's clock pin is
+hung the same way, ahead of the top's registers by the partition's own mean register arrival, so that the
+registers of both levels line up.
+
 Full scan covers both domains. The top has ``scan_in[9:0]`` and ``scan_out[9:0]`` and each partition
 ``[3:0]``. A chain holds at most 3,000 flops, never mixes clocks and never ends on the first stage of a
 synchronizer. Each partition stitches its own four chains, and the top takes each of them whole into one of its

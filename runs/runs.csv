@@ -25,3 +25,5 @@ ci_bank_place,2026-12-25,l15i_bank,place,0.0585,0.000,,,,,dd91a7d,CI on a clean 
 ci_decomp_place,2026-12-25,l15i_decomp,place,0.0332,0.000,,,,,dd91a7d,CI on a clean checkout; SRAMs on the M4 grid; utilization 54.1%
 decomp_cts_3,2026-12-25,l15i_decomp,cts,-0.0120,-0.0507,0.0097,,,,a638b91,clock gates split into copies of at most 24 registers (53 gates into 409); before repair -361.1 ps (window-gate enables); 9510 hold buffers; hold met at both corners
 decomp_grt_3,2026-12-25,l15i_decomp,grt,-0.0056,-0.0145,0.0064,0,,,a638b91,no overflow (M2 45.8% used); setup -5.6 ps on the aligner's window-gate enables
+bank_final_1,2026-12-25,l15i_bank,final,0.0081,0.000,0.0065,0,0,4767,a638b91,base flow with the SRAMs on the M4 grid; detailed routing 3131 335 166 4 0 markers; the same figures as the trial variant grid; SIGNOFF PASS (setup +13.1 ps SS, hold +6.5 ps FF)
+top_place_1,2026-12-25,l15i_top,place,0.0051,0.000,,,,,e7a154d,ten scan chains (2800 x 9 and 164 on hclk); bank views from its routed database and the decompressor's from its global route; ideal clocks
