@@ -27,3 +27,4 @@ decomp_cts_3,2026-12-25,l15i_decomp,cts,-0.0120,-0.0507,0.0097,,,,a638b91,clock 
 decomp_grt_3,2026-12-25,l15i_decomp,grt,-0.0056,-0.0145,0.0064,0,,,a638b91,no overflow (M2 45.8% used); setup -5.6 ps on the aligner's window-gate enables
 bank_final_1,2026-12-25,l15i_bank,final,0.0081,0.000,0.0065,0,0,4767,a638b91,base flow with the SRAMs on the M4 grid; detailed routing 3131 335 166 4 0 markers; the same figures as the trial variant grid; SIGNOFF PASS (setup +13.1 ps SS, hold +6.5 ps FF)
 top_place_1,2026-12-25,l15i_top,place,0.0051,0.000,,,,,e7a154d,ten scan chains (2800 x 9 and 164 on hclk); bank views from its routed database and the decompressor's from its global route; ideal clocks
+top_cts_trial,2026-12-25,l15i_top,cts,-0.0564,-8.625,0.0097,,,,d45969b,trial with the decompressor's view from its global route (ideal clocks inside): 36 clock gates into 108 copies; 7493 hold buffers; -56.4 ps only from scan_en to hclk scan enables under the flow's clk-to-hclk bound (flow SDC fixed); next worst -7.9 ps u_miss to u_axi_rd

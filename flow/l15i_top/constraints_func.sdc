@@ -15,6 +15,9 @@ if {![info exists ::env(FLOW_FREES_TEST_PINS)]} {
     # scan_en only switches between shift cycles of 10 ns, nine clk periods
     set_multicycle_path -setup 9 -from [get_ports scan_en]
     set_multicycle_path -hold 8 -from [get_ports scan_en]
+    # The clk-to-hclk bound below would otherwise take scan_en to the hclk flops' scan enables as a
+    # functional crossing. Shift mode times those paths at 10 ns.
+    set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 }
 set_case_analysis 0 [get_ports test_mode]    ;# functional mode
 
