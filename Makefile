@@ -31,6 +31,7 @@ include flow/Makefile.flow
 -include flow/Makefile.top
 -include flow/Makefile.handoff
 -include flow/targets/targets.mk
+-include flow/flat/flat.mk
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
