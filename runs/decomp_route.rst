@@ -106,3 +106,66 @@ added 13,400 buffers (10,105 um2, 62% of the core) and stopped short (RSZ-0064) 
 and -32.8 ps (FF, total -1.46 ns). That tree is the saved database; global routing was not run on
 it.
 
+
+Clock gates split by location
+-----------------------------
+
+The tree report showed why the enables missed. Each ring slot's and aligner window's clock gate drove 256
+to 512 registers, so the tree builder gave each gate a subtree three levels deep and clocked the gate
+itself near the root, at about 100 ps, while the registers sat at about 350 ps. To line up the free
+registers it put ten delay buffers ahead of their tree::
+
+    delaybuf_23_clk/Y ... delaybuf_32_clk/Y      48.6 ... 215.6 ps
+    g_lane[0].u_lane.u_align.u_window_gate.u_icg/CLK     1214.12 (next edge)
+    g_lane[0].u_lane.u_align.u_window_gate.u_icg/ENA     1274.46    slack -147.34
+
+So every enable lost about 250 ps of its cycle, and the coarse balance between gated and free branches
+cost the hold buffers. ``flow/lib/icg_clone.tcl`` now splits every gate that drives more than 24
+registers into copies by halving its registers along the longer side, before the tree is built (53 gates
+into 409 copies). The gates then sit at about 170 ps against 290 ps at the registers.
+
+Global route at M2 0.50, M3 0.35, M4 0.25 and M6 0.10
+----------------------------------------------------
+
+With the split gates the tree left -12.0 ps before global route and 9,510 hold buffers (against 13,400),
+and global route at M4 0.20 and M6 0.10 had no overflow at -5.6 ps. Detailed routing on four threads
+then took 49 minutes for its first pass and ended it with 20,099 markers, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    Recheck             25      0   3218      0   2075      0    590
+    Short                0      2   1756     83    538     13    423
+    eolKeepOut           0      0   5523      0    683      0    624
+
+Its second pass was half done after 34 minutes with 15,129 markers, and the run was stopped. M2 carried
+45.8% of its capacity in global route and M5 7.7%, so the global router was left less of M2 and M3 (0.50
+and 0.35) and M4 0.25, which moved wire to M5 (11.5%) and M6 (33.5%) with no overflow, at -16.6 ps after
+the global-route repair. Detailed routing now runs on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold (ps)
+     - Overflow
+     - First-pass markers
+   * - tree, gates whole
+     - -32.1
+     - -33.0
+     -
+     -
+   * - tree, gates split at 24
+     - -12.0
+     - +9.7
+     -
+     -
+   * - global route, M4 0.20, M6 0.10
+     - -5.6
+     - +6.4
+     - 0
+     - 20,099 (49 min, four threads)
+   * - global route, M2 0.50, M3 0.35, M4 0.25, M6 0.10
+     - -16.6
+     - +5.9
+     - 0
+     - see the table of runs

@@ -28,3 +28,5 @@ decomp_grt_3,2026-12-25,l15i_decomp,grt,-0.0056,-0.0145,0.0064,0,,,a638b91,no ov
 bank_final_1,2026-12-25,l15i_bank,final,0.0081,0.000,0.0065,0,0,4767,a638b91,base flow with the SRAMs on the M4 grid; detailed routing 3131 335 166 4 0 markers; the same figures as the trial variant grid; SIGNOFF PASS (setup +13.1 ps SS, hold +6.5 ps FF)
 top_place_1,2026-12-25,l15i_top,place,0.0051,0.000,,,,,e7a154d,ten scan chains (2800 x 9 and 164 on hclk); bank views from its routed database and the decompressor's from its global route; ideal clocks
 top_cts_trial,2026-12-25,l15i_top,cts,-0.0564,-8.625,0.0097,,,,d45969b,trial with the decompressor's view from its global route (ideal clocks inside): 36 clock gates into 108 copies; 7493 hold buffers; -56.4 ps only from scan_en to hclk scan enables under the flow's clk-to-hclk bound (flow SDC fixed); next worst -7.9 ps u_miss to u_axi_rd
+decomp_route_3,2026-12-25,l15i_decomp,route,,,,0,20099,,a638b91,detailed routing on four threads: first pass 49 minutes and 20099 markers (M2 eolKeepOut 5523); second pass half done at 15129 after 34 minutes; stopped
+decomp_grt_4,2026-12-25,l15i_decomp,grt,-0.0166,-0.0637,0.0059,0,,,a638b91,M2 0.50 M3 0.35 M4 0.25 M6 0.10 (variant dgrt): M5 11.5% and M6 33.5% used; no overflow

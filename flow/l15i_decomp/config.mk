@@ -20,7 +20,7 @@ export CORE_AREA = 1.08 1.08 239.49 69.12
 # (80 gcells over by 1 or 2 through three rounds of extra iterations), and beside the south pin
 # group. M6 carried almost nothing else, so it keeps more of its capacity.
 export PRE_GLOBAL_ROUTE_TCL   = $(L15I_FLOW_LIB)/route_pre.tcl
-export L15I_LAYER_ADJUSTMENTS = M4 0.20 M6 0.10
+export L15I_LAYER_ADJUSTMENTS = M2 0.50 M3 0.35 M4 0.25 M6 0.10
 
 # Clock gates: the ring slots' and the aligners' gates each drive 256 to 512 registers. Split by
 # location into copies of at most 24 (flow/lib/icg_clone.tcl), each copy lies near the tree's leaves.

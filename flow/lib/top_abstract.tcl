@@ -64,12 +64,20 @@ close $sdc_out
 
 # Test pins left free, so that the view keeps the shift arcs for the top's shift mode. On a routed
 # database the port budgets count from the built tree, as in the flow after clock tree synthesis.
+# A database with a built tree but no extraction yet (TOP_ABSTRACT_TREE=1) gets propagated clocks on
+# placement estimates, so that the top can build its own tree before the partition is routed.
 set ::env(FLOW_FREES_TEST_PINS) 1
-if {$spef ne ""} {
+set tree [expr {$spef ne "" || ([info exists ::env(TOP_ABSTRACT_TREE)] && $::env(TOP_ABSTRACT_TREE) eq "1")}]
+if {$tree} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc_file
 if {$spef ne ""} {
+    set_propagated_clock [all_clocks]
+} elseif {$tree} {
+    puts "Abstract: $corner corner on placement estimates with the built tree"
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
     set_propagated_clock [all_clocks]
 } else {
     puts "Abstract: $corner corner on placement estimates"
