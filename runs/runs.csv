@@ -30,3 +30,4 @@ top_place_1,2026-12-25,l15i_top,place,0.0051,0.000,,,,,e7a154d,ten scan chains (
 top_cts_trial,2026-12-25,l15i_top,cts,-0.0564,-8.625,0.0097,,,,d45969b,trial with the decompressor's view from its global route (ideal clocks inside): 36 clock gates into 108 copies; 7493 hold buffers; -56.4 ps only from scan_en to hclk scan enables under the flow's clk-to-hclk bound (flow SDC fixed); next worst -7.9 ps u_miss to u_axi_rd
 decomp_route_3,2026-12-25,l15i_decomp,route,,,,0,20099,,a638b91,detailed routing on four threads: first pass 49 minutes and 20099 markers (M2 eolKeepOut 5523); second pass half done at 15129 after 34 minutes; stopped
 decomp_grt_4,2026-12-25,l15i_decomp,grt,-0.0166,-0.0637,0.0059,0,,,a638b91,M2 0.50 M3 0.35 M4 0.25 M6 0.10 (variant dgrt): M5 11.5% and M6 33.5% used; no overflow
+decomp_final_1,2026-12-25,l15i_decomp,final,-0.0145,-0.0804,0.0043,0,0,7155,054ab41,variant dgrt (M2 0.50 M3 0.35 M4 0.25 M6 0.10; eight threads): detailed routing 16827 2315 1425 ... 22 1 1 0 markers in about 75 minutes; sign-off failed only slack (-14.5 ps on ten window-gate enables)

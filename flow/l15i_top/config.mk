@@ -64,6 +64,9 @@ export MAX_ROUTING_LAYER  = M7
 # every register's reset and, through single gates, ten output ports
 export PLACE_DENSITY      = 0.60
 export POST_RESIZE_TCL    = $(L15I_FLOW_LIB)/place_repair.tcl
+# Global placement leaves some cells over the fill channel's blockage, and the legalizer's default
+# reach (27 um) cannot take them out of a channel 240 um long
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
 
 # Scan chains are stitched by location once global placement has placed every cell, each partition
 # chain as one segment, with its length from the partition's chain report. The hclk flops keep chain
@@ -98,3 +101,6 @@ export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/route.tcl
 
 # Final report at both corners
 export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
+
+# Global route: clock nets across the partitions lose their double-spacing rule first
+export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
