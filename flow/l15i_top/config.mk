@@ -53,6 +53,7 @@ export TOP_BANK_CHANNEL  = 10.0
 # Floorplan
 export FOOTPRINT_TCL      = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(L15I_FLOW_LIB)/scan_swap.tcl
+export POST_TAPCELL_TCL    = $(TOP_DIR)/fill_channel.tcl
 export PDN_TCL            = $(TOP_DIR)/pdn.tcl
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2

@@ -81,14 +81,6 @@ if {$bank_east > $core_x1} {
 }
 set north_height [expr {$core_y1 - $bank_y - [height_of $bank]}]
 
-# No cells in the fill channel above the decompressor. Global route treats M7 over a partition as
-# blocked too, since M6 under it is and M8 lies above the routing range, so a net from there to the
-# south channel must go round the decompressor. With cells on both sides, the miss unit straddled it
-# and global route kept 24,600 gcells of overflow. The fill bus crosses the channel as wires, and its
-# register stage lies in the south-west and south-east regions as planned.
-set dbu_um [$block getDbUnitsPerMicron]
-odb::dbBlockage_create $block [expr {round($decomp_x * $dbu_um)}] [expr {round($decomp_top * $dbu_um)}] \
-    [expr {round(($decomp_x + [width_of $decomp]) * $dbu_um)}] [expr {round($bank_y * $dbu_um)}]
 puts "Top floorplan: decompressor at $decomp_x $decomp_y, banks at $bank_y up to $bank_east, north region $north_height um"
 
 # Block index SRAM at the west edge of the south band, mirrored so that its pins face the miss unit. Its

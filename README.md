@@ -11,39 +11,35 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed at full size on its designed floorplan
-at the real clocks, the testbench passes, and mutants and coverage run in CI. The bank has been taken through
-the clock tree and routing in a trial run, and the decompressor through its clock tree. The top's clock tree
-and routing, the full sign-off runs on the base databases, flat timing, the second budget set and the hand-off
-views are not done. RTL freeze has not been declared. The figures below come from the runs named in their
-last column, on the commits that runs/runs.csv and the run records give; the bench figures are from commit
-dd91a7d (CI run on a clean checkout).
+The design is **not signed off**. The bank is signed off (SIGNOFF PASS). The decompressor is routed to GDS and
+its full sign-off run fails on one check only, setup at SS by 14.5 ps on ten clock-gate enables. The top is
+TOP_STATUS. RTL freeze is declared at commit b4ae525 (below). Figures name their run; runs/runs.csv gives each
+run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | bench `+test=workload` |
+| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | bench `+test=workload`, every level's sign-off run |
 | hit latency | at most 8 cycles | 5 | bench `+test=workload` |
 | lane rate at the pins | at most 8.0 cycles a line | **9.584 (open)** | bench `+test=workload` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, every level |
 | mutants caught | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 20, decompressor 26 and 17 | `signoff --only mutants` at each level |
-| coverage | 90% lines and branches | passes at every level | `signoff --only coverage`, CI run dd91a7d |
-| placed setup at SS, ideal clocks | WNS no worse than -0.055 ns | bank +58.5 ps and decompressor +33.2 ps after detailed placement (CI run, dd91a7d); top -35.7 ps (global) and -4.7 ps (detailed) (run r6) | runs/placement.rst |
-| partition utilization | 54% | bank 54.6%, decompressor 54.1% (CI run, dd91a7d) | `make check-floorplan` |
-| SRAMs | 13 | 13 | the three floorplans |
-| cells | about 106,000 | about 97,000 at first synthesis (bank 8,920 x 4, decompressor 34,743, top 26,622) | doc/plan.rst |
-| SLVT share | at most 35% a level | 0% (LVT only) | flow settings |
-| scan chains | at most 3,000 flops | bank 692, decompressor 2,366; **top needs more than 8 chains (open)** | `make scan-sim` |
-| static IR drop | 1.0% a partition, 2.0% top | **not measured by sign-off yet** | |
-| bank routed, trial variant | every sign-off check | routed with 0 router markers; setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | runs/bank_route.rst (variant `grid`, the floorplan fix now in `base`) |
-| decompressor after the clock tree | slack 0 | **-32.1 ps setup on one clock gate enable, -33 ps hold (open)** | runs/decomp_route.rst |
-| sign-off at every level | SIGNOFF PASS | **not run in full on the base databases yet** | signoff/pending |
+| coverage | 90% lines and branches | top 100% lines, 99.8% branches; passes at every level | `signoff --only coverage` (in CI) |
+| bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1, runs/signoff/l15i_bank.txt |
+| decompressor sign-off | SIGNOFF PASS | **FAIL on slack only**: setup -14.5 ps at SS (10 endpoints), hold +4.3 ps at FF; every other check passes | run decomp_final_1, runs/signoff/l15i_decomp.txt |
+| top sign-off | SIGNOFF PASS | TOP_SIGNOFF | TOP_SIGNOFF_SOURCE |
+| flat timing per instance | every instance meets setup, hold and its budgets | FLAT_FIGURE | `make flat-timing` |
+| partition utilization | 54% (51 to 60% after repair) | bank 58.5%, decompressor 54.1% at placement | `make targets`, `make check-floorplan` |
+| SRAMs | 13 | 13 | `make targets` |
+| SLVT share | at most 35% a level | 0% (LVT only) | `make targets` |
+| scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation | `make scan-sim`, `make scan-sim-top` |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39% | sign-off `ir` |
+| clock tree, bank | skew and insertion recorded | 206 ps insertion, 45.6 ps skew | sign-off `clocks`, run bank_final_1 |
 
 Open items, with their figures, stand in signoff/pending. The lane rate misses because the eight miss entries
 bound the line rate at the pins (an entry lives about 32 cycles from allocation to wake with the L2 answering at
-once, and eight of them give one line every 4 cycles only with no slack at all). The top's scan chains do not
-fit the 3,000-flop limit on eight chains (25,089 flops in all), so the top needs ten scan ports, which is an
-interface change still to be made.
+once). The decompressor's setup miss is to be closed by an ECO on its routed database.
 
+RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 ## Documents
 
@@ -65,14 +61,19 @@ and Python 3 (standard library only). `make model` also needs Debian's `rumur` a
 
     make ci
 
-This is what `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench` at every level,
-the bank flow through global placement, `signoff run --early` at every level, and the floorplan and scan target
-check, and closes with a line `N passed, N failed`.
+This is what `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,coverage,mutants`
+at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check and
+the own target checks on their planted faults, and closes with a line `N passed, N failed`.
 
 ## Make targets
 
 | target | what it does |
 |---|---|
+| `make signoff` | the sign-off command in full at every level, partitions first, then the own checks (`own-checks`) |
+| `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS |
+| `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
+| `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
+| `make handoff` | hand-off views of every level in build/handoff |
 | `make images` | regenerates the testbench images in tests/cases from the reference model |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | sign-off's design and bench checks at every level |
