@@ -169,3 +169,34 @@ the global-route repair. Detailed routing now runs on eight threads.
      - +5.9
      - 0
      - see the table of runs
+
+Routed result and the threshold-swap ECO
+----------------------------------------
+
+With the new adjustments and eight threads, detailed routing took about 75 minutes (16,827, 2,315, 1,425
+markers in the first three passes, then 22, 1, 1 and 0). The full sign-off run passed every check except
+slack::
+
+    fail setup/func/SS: -0.01451 ns (at least 0), g_lane[0].u_lane.u_align.offset_n[6]$_SDFFE_PN1P_/QN
+    to g_lane[0].u_lane.u_align.u_window_gate.u_icg_clone_17/ENA; 10 of 20047 endpoints miss
+
+The ten endpoints are lane 0's window-gate copies, at the end of the pointer loop. ``flow/lib/eco_vt.tcl``
+(``make decomp-eco``, run by ``make decomp-final`` after routing) swaps each LVT cell on a path within 5 ps
+of missing setup at SS for its SLVT twin, which has the same footprint and pins, so no wire changes and
+only the GDS is written again. One round swapped 42 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - routed
+     - -14.5
+     - +14.2
+     - +4.3
+   * - after the swap (flow's own timing, extracted parasitics)
+     - +7.1
+     - +14.2
+     - +4.3
