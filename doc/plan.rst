@@ -247,6 +247,14 @@ The die is a rectangle about twice as wide as tall. North to south:
    bus leaves the decompressor's north edge at both ends and runs to the outer banks through the south-west and
    south-east regions, with its register stage there.
 
+No signal crosses a partition. The partitions fill M1 to M6, and the global router then takes M7 over them
+as blocked too, since M8 lies above the top's routing range. So the fill channel above the decompressor
+holds no cells (a soft placement blockage), and a net between the south channel and the bank row runs round
+the decompressor through the south-west or south-east region. In the first routed top the miss unit lay
+half in each channel and global route overflowed in 54,000 gcells. The clock nets that must cross a
+partition (the root from ``clk`` under the decompressor to the root buffer north of it) drop the tree's
+double-spacing rule before global route.
+
 Compressed data enters on the south edge and instructions leave on the north. Each bank takes fills on its south
 edge and requests and read data on its north, and the decompressor follows the same pattern. Partitions route on
 M1 to M6, with M5 and M6 straps and supply pins on M6. The top routes on M1 to M7 and puts its straps on M8 and

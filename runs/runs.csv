@@ -32,3 +32,4 @@ decomp_route_3,2026-12-25,l15i_decomp,route,,,,0,20099,,a638b91,detailed routing
 decomp_grt_4,2026-12-25,l15i_decomp,grt,-0.0166,-0.0637,0.0059,0,,,a638b91,M2 0.50 M3 0.35 M4 0.25 M6 0.10 (variant dgrt): M5 11.5% and M6 33.5% used; no overflow
 decomp_final_1,2026-12-25,l15i_decomp,final,-0.0145,-0.0804,0.0043,0,0,7155,054ab41,variant dgrt (M2 0.50 M3 0.35 M4 0.25 M6 0.10; eight threads): detailed routing 16827 2315 1425 ... 22 1 1 0 markers in about 75 minutes; sign-off failed only slack (-14.5 ps on ten window-gate enables)
 decomp_eco_1,2026-12-25,l15i_decomp,eco,0.0071,0.000,0.0043,0,0,,a36bda6,threshold swap on the routed database: 42 cells to SLVT on paths within 5 ps of missing setup; no wire changed
+decomp_signoff_1,2026-12-25,l15i_decomp,signoff,0.0075,0.000,0.0043,0,0,7155,31bd071,SIGNOFF PASS after the threshold-swap ECO; drop 0.40%; clock latency 258 ps and skew 61.4 ps at SS

@@ -26,8 +26,8 @@ l15i_decomp,excepted_endpoints,0
 l15i_decomp,exceptions,4
 l15i_decomp,hold_slack_ns,0.00435
 l15i_decomp,period_ns,1.111
-l15i_decomp,power_mw,29.3095
-l15i_decomp,setup_slack_ns,-0.01451
+l15i_decomp,power_mw,29.3126
+l15i_decomp,setup_slack_ns,0.00746
 l15i_decomp,synth_cells,33137
 l15i_decomp,timed_endpoints,40706
 l15i_decomp,wire_length_um,348503

@@ -11,8 +11,8 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. The bank is signed off (SIGNOFF PASS). The decompressor is routed to GDS and
-its full sign-off run fails on one check only, setup at SS by 14.5 ps on ten clock-gate enables. The top is
+The design is **not signed off**. Both partitions are signed off (SIGNOFF PASS): the bank as routed, and the
+decompressor after a threshold-swap ECO on its routed database that closed 14.5 ps of setup. The top is
 TOP_STATUS. RTL freeze is declared at commit b4ae525 (below). Figures name their run; runs/runs.csv gives each
 run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 
@@ -24,19 +24,19 @@ run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 | mutants caught | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 20, decompressor 26 and 17 | `signoff --only mutants` at each level |
 | coverage | 90% lines and branches | top 100% lines, 99.8% branches; passes at every level | `signoff --only coverage` (in CI) |
 | bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1, runs/signoff/l15i_bank.txt |
-| decompressor sign-off | SIGNOFF PASS | **FAIL on slack only**: setup -14.5 ps at SS (10 endpoints), hold +4.3 ps at FF; every other check passes | run decomp_final_1, runs/signoff/l15i_decomp.txt |
+| decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1, runs/signoff/l15i_decomp.txt |
 | top sign-off | SIGNOFF PASS | TOP_SIGNOFF | TOP_SIGNOFF_SOURCE |
 | flat timing per instance | every instance meets setup, hold and its budgets | FLAT_FIGURE | `make flat-timing` |
 | partition utilization | 54% (51 to 60% after repair) | bank 58.5%, decompressor 54.1% at placement | `make targets`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
-| SLVT share | at most 35% a level | 0% (LVT only) | `make targets` |
+| SLVT share | at most 35% a level | bank and top 0%; decompressor 42 cells after the ECO | `make targets` |
 | scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation | `make scan-sim`, `make scan-sim-top` |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39% | sign-off `ir` |
-| clock tree, bank | skew and insertion recorded | 206 ps insertion, 45.6 ps skew | sign-off `clocks`, run bank_final_1 |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40% | sign-off `ir` |
+| clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS) | sign-off `clocks`, runs bank_final_1 and decomp_eco_1 |
 
 Open items, with their figures, stand in signoff/pending. The lane rate misses because the eight miss entries
 bound the line rate at the pins (an entry lives about 32 cycles from allocation to wake with the L2 answering at
-once). The decompressor's setup miss is to be closed by an ECO on its routed database.
+once).
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
