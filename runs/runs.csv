@@ -33,3 +33,6 @@ decomp_grt_4,2026-12-25,l15i_decomp,grt,-0.0166,-0.0637,0.0059,0,,,a638b91,M2 0.
 decomp_final_1,2026-12-25,l15i_decomp,final,-0.0145,-0.0804,0.0043,0,0,7155,054ab41,variant dgrt (M2 0.50 M3 0.35 M4 0.25 M6 0.10; eight threads): detailed routing 16827 2315 1425 ... 22 1 1 0 markers in about 75 minutes; sign-off failed only slack (-14.5 ps on ten window-gate enables)
 decomp_eco_1,2026-12-25,l15i_decomp,eco,0.0071,0.000,0.0043,0,0,,a36bda6,threshold swap on the routed database: 42 cells to SLVT on paths within 5 ps of missing setup; no wire changed
 decomp_signoff_1,2026-12-25,l15i_decomp,signoff,0.0075,0.000,0.0043,0,0,7155,31bd071,SIGNOFF PASS after the threshold-swap ECO; drop 0.40%; clock latency 258 ps and skew 61.4 ps at SS
+top_grt_1,2026-12-25,l15i_top,grt,,,,54369,,,e7a154d,first global route: 30 extra iterations; 38200 of the overflow from the clk root nets crossing the decompressor with double spacing; the rest from the miss unit split across the decompressor
+top_cts_2,2026-12-25,l15i_top,cts,-0.2319,-22.817,0.0098,,,,31bd071,fill channel kept free (soft blockage); 5962 hold buffers; every setup miss from the clk reset synchronizer to reset-gated outputs and registers
+top_grt_2,2026-12-25,l15i_top,grt,,,,1641,,,31bd071,clock nets across partitions without their non-default rule: overflow 11104 / 6891 / 4595 / 1641 at extra iterations 5 / 10 / 15 / 20; most of it in the fill channel's east end

@@ -1,0 +1,82 @@
+Top: clock tree and routing
+===========================
+
+The top was placed with the partitions as macros, the bank's views from its routed database and the
+decompressor's first from its global route (clocks propagated on placement estimates) and later from its
+routed database. Ten scan chains were stitched by location (2,800 flops on each of nine ``clk`` chains,
+with the partitions' chains taken whole, and 164 on the ``hclk`` chain).
+
+Trial clock tree
+----------------
+
+The first tree (run top_cts_trial) used a decompressor view with ideal clocks inside, so its hold figures
+against the decompressor were meaningless. It showed two things that held for the later runs. The tree's
+registers sit at about 400 ps, so each partition's clock pin is hung ahead of them by the partition's own
+mean register arrival (bank 214 ps, decompressor 261 ps). And the flow took ``scan_en`` to the ``hclk``
+flops' scan enables under the ``clk``-to-``hclk`` crossing bound (-56 ps after repair); that path is false
+in the flow SDC only, and the shift mode times it.
+
+First global route
+------------------
+
+Global route ran all 30 of its extra iterations and kept 54,369 gcells of overflow. 38,200 of them came
+from two clock nets::
+
+    net:clk      24600
+    net:net16268 13600
+
+The ``clk`` pin sits under the decompressor, the root buffer that the tree builder added lay in the fill
+channel north of it, and both root nets crossed the decompressor with the tree's double-spacing rule.
+Over a partition only M7 is left, and global route takes it as blocked too, because M6 under it is and M8
+is above the routing range. The rest of the overflow came from the miss unit, which the placer had put half
+in the south channel and half in the fill channel, with hundreds of nets between the halves::
+
+    net12852  _41997_:A1 (159, 89)  <-  place12854:Y (203, 9)
+    net13619  _33709_:C  (221, 7)   <-  place13621:Y (174, 87)
+
+Fixes: the clock nets that cross a partition drop their non-default rule before global route
+(``flow/lib/top_route_pre.tcl``), and the fill channel above the decompressor holds no cells
+(``flow/l15i_top/fill_channel.tcl``, a soft placement blockage made after the taps). A hard blockage made
+in the floorplan script left 50 cells that the legalizer could not move out within its reach (DPL-0036),
+and one made after the taps still made the legalizer's check reject the channel's taps as out of rows
+(DPL-0033).
+
+Clock tree on the final views
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Hold buffers
+   * - tree, before repair
+     - -330.6
+     - -134.6
+     - -108.0
+     -
+   * - tree, after repair
+     - -231.9
+     - +14.8
+     - +9.8
+     - 5,962
+
+Every path left short starts at the ``clk`` reset synchronizer (``u_rst_sync.u_stage2``), which gates
+``axi_arvalid``, ``axi_rready`` and the core ports' handshakes directly and drives every register's
+reset. With the fill channel empty its buffer tree runs across the die::
+
+    u_rst_sync.u_stage2/QN  530.96
+    place14165/Y            690.60   (85 ps of wire)
+    _29943_/Y (AND2x6)     1061.81   (116 ps)
+    axi_arvalid            1185.52   required 953.64, slack -231.88
+
+The tree builder also clocked the block index SRAM 76 ps after its target (446 ps for 370 ps) and bank 3
+61 ps after it, since the nearest tree nets to their pins were late ones.
+
+The placement and tree of this run were built with the decompressor's views from before its threshold-swap
+ECO. The ECO changed no port's timing, and the views were written again from the final database before
+global route. The flow then took the new views for a change of its synthesis input and started the top
+again from synthesis; that run was stopped, and the placed and clocked databases, from the same RTL and
+settings, were kept by their dates.
