@@ -7,7 +7,7 @@ decompressor and fills the bank. An AHB-Lite slave on the 400 MHz fabric clock l
 invalidates the cache and reports status. The design is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C, as
 three levels: the bank partition (placed four times), the decompressor partition and the top.
 
-![Placed top: the bank row, the decompressor below it, the block index SRAM at the west edge and the port logic in the north region](doc/images/l15i_top_place.jpg)
+![Placed top (run top_cts_2): the port logic in the north region, the bank row, the fill channel kept free above the decompressor, the miss unit and block index SRAM south-west, the R channel registers under the decompressor and the AHB slave south-east](doc/images/l15i_top_place.jpg)
 
 ## Status
 
