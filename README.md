@@ -29,9 +29,9 @@ run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 | decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1, runs/signoff/l15i_decomp.txt |
 | top sign-off | SIGNOFF PASS | **not run**: the clock tree leaves -231.9 ps on reset-gated outputs (`axi_arvalid`), hold met; global route overflow 1,641 after 20 of 30 extra iterations | runs/top_route.rst |
 | flat timing per instance | every instance meets setup, hold and its budgets | **not run** on final netlists (script tried on placed stand-ins) | `make flat-timing` |
-| partition utilization | 54% (51 to 60% after repair) | bank 58.5%, decompressor 54.1% at placement | `make targets`, `make check-floorplan` |
+| partition utilization | 54% (51 to 60% after repair) | routed: bank 58.5%, **decompressor 61.7% (open: 9,510 hold buffers)**; placed: 54.6% and 54.1% | `make targets-utilization`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
-| SLVT share | at most 35% a level | bank and top 0%; decompressor 42 cells after the ECO | `make targets` |
+| SLVT share | at most 35% a level | bank 0%, decompressor 0.1% (42 cells after the ECO), top 0% (clock tree database) | `make targets-slvt` |
 | scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation | `make scan-sim`, `make scan-sim-top` |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40% | sign-off `ir` |
 | clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS) | sign-off `clocks`, runs bank_final_1 and decomp_eco_1 |
