@@ -323,8 +323,10 @@ all four. So every vertical cut is crossed by 1,024 answer bits and about 120 re
 The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um) give 937 + 703 = 1,640 tracks in 45 um, so the
 north region is about 45 um tall at 70% track use.
 
-Budgets. These are the first partition port budgets (version 1). They are revised once from flat timing with
-extracted parasitics across both levels, and both versions are kept.
+Budgets. These are the first partition port budgets (version 1), which both partitions were built and signed
+off with. They are revised once from flat timing with extracted parasitics across both levels
+(``make flat-timing`` writes the proposal), and both versions are kept in ``flow/budgets``. Version 1 stands
+there as ``v1.csv``; version 2 follows the first flat run on the routed top, which has not been made yet.
 
 .. list-table::
    :header-rows: 1

@@ -36,3 +36,4 @@ decomp_signoff_1,2026-12-25,l15i_decomp,signoff,0.0075,0.000,0.0043,0,0,7155,31b
 top_grt_1,2026-12-25,l15i_top,grt,,,,54369,,,e7a154d,first global route: 30 extra iterations; 38200 of the overflow from the clk root nets crossing the decompressor with double spacing; the rest from the miss unit split across the decompressor
 top_cts_2,2026-12-25,l15i_top,cts,-0.2319,-22.817,0.0098,,,,31bd071,fill channel kept free (soft blockage); 5962 hold buffers; every setup miss from the clk reset synchronizer to reset-gated outputs and registers
 top_grt_2,2026-12-25,l15i_top,grt,,,,1641,,,31bd071,clock nets across partitions without their non-default rule: overflow 11104 / 6891 / 4595 / 1641 at extra iterations 5 / 10 / 15 / 20; most of it in the fill channel's east end
+top_grt_3,2026-12-25,l15i_top,grt,,,,211,,,e28e996,second global route: two rounds of 30 extra iterations in 57 minutes (11104 / 6891 / 4595 / 1641 / 300 in the first); ended with 211 (GRT-0116) mostly in the south channel under the pin groups; no routes saved; top not routed

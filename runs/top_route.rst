@@ -80,3 +80,32 @@ ECO. The ECO changed no port's timing, and the views were written again from the
 global route. The flow then took the new views for a change of its synthesis input and started the top
 again from synthesis; that run was stopped, and the placed and clocked databases, from the same RTL and
 settings, were kept by their dates.
+
+Second global route
+-------------------
+
+With the clock nets' rule taken off and the fill channel free, global route came down from 11,104 gcells
+of overflow after 5 extra iterations to 300 after 25. After its 30 iterations it took the double-spacing
+rule off further clock nets (GRT-0273) and ran 30 more, and it ended after 57 minutes with overflow left::
+
+    M2   1202578  522510  43.45%   2 / 0 / 29
+    M4   1158422  442178  38.17%   3 / 0 / 133
+    M6    735004  199905  27.20%   3 / 0 / 39
+    M7    730564    4291   0.59%   0 / 0 / 0
+    Total                          8 / 2 / 211
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Most of what is left is horizontal, in the south channel at x = 160 to 240 um, under the middle of the
+decompressor where the AXI read-data pins meet the clock, reset and test pins. M7 carries 0.6% of its
+capacity, because it is taken as blocked over every partition. The failed database holds no routes
+(``grt::have_routes`` is false on it), so detailed routing could not start from it; routing the top
+with the congestion allowed would have taken the run past the end of the session, and was not started.
+The top therefore has no routed database, GDS or full sign-off run yet.
+
+What the next run needs, from these reports:
+
+* the ``clk`` reset distribution: one synchronizer cannot reach the north and south port groups within
+  their budgets (-231.9 ps), which needs a design change (a registered copy of the synchronized reset
+  for each port group, asserting at once and releasing on the same edge everywhere);
+* more horizontal room in the south channel under the pin groups, or the south pins spread wider;
+* the block index SRAM's and bank 3's clock pins hung closer to their targets.

@@ -13,7 +13,7 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 The design is **not signed off**. Both partitions are signed off (SIGNOFF PASS): the bank as routed, and the
 decompressor after a threshold-swap ECO on its routed database that closed 14.5 ps of setup. The top is
-placed with ten scan chains and has its clock tree, but global route has not ended without overflow yet
+placed with ten scan chains and has its clock tree, but its global route ended with 211 gcells of overflow
 (runs/top_route.rst), so the top has no routed database, GDS or full sign-off run, and flat timing has not run
 on final netlists RTL freeze is declared at commit b4ae525 (below). Figures name their run; runs/runs.csv gives each
 run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
@@ -27,7 +27,7 @@ run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 | coverage | 90% lines and branches | top 100% lines, 99.8% branches; passes at every level | `signoff --only coverage` (in CI) |
 | bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1, runs/signoff/l15i_bank.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1, runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **not run**: the clock tree leaves -231.9 ps on reset-gated outputs (`axi_arvalid`), hold met; global route overflow 1,641 after 20 of 30 extra iterations | runs/top_route.rst |
+| top sign-off | SIGNOFF PASS | **not run**: the clock tree leaves -231.9 ps on reset-gated outputs (`axi_arvalid`), hold met; global route ended with 211 gcells of overflow (GRT-0116) | runs top_cts_2 and top_grt_3, runs/top_route.rst |
 | flat timing per instance | every instance meets setup, hold and its budgets | **not run** on final netlists (script tried on placed stand-ins) | `make flat-timing` |
 | partition utilization | 54% (51 to 60% after repair) | routed: bank 58.5%, **decompressor 61.7% (open: 9,510 hold buffers)**; placed: 54.6% and 54.1% | `make targets-utilization`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
