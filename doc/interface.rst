@@ -32,7 +32,7 @@ Clocks and resets
        has no defined value in functional operation
 
 Both resets may be asserted asynchronously. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-``hresetn`` for at least 4 ``hclk`` cycles. The ``rst_n`` length covers the two-edge reset synchronizer, the
+``hresetn`` for at least 4 ``hclk`` cycles. The ``rst_n`` length covers the three-edge reset synchronizer, the
 synchronous reset of every pipeline register and, with margin, the three ``hclk`` edges that the ``hclk``
 side needs to see a ``clk``-domain reset. ``hresetn`` must be released synchronously to ``hclk``, as AMBA
 requires. The two resets may overlap in any way.

@@ -185,9 +185,13 @@ The modes are ``func`` and ``shift``. Uncertainty is 30 ps for setup and 10 ps f
 early and late, and the SRAMs, which have only a typical view, take 10%.
 
 Each reset enters through ``l15i_reset_sync``. Its two flops (DFFASRHQNx1, not scanned, bypassed in test mode)
-assert at once and release after two edges. The synchronizer output gates ``coreN_req_ready``,
-``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` directly, so no port takes or drives a transfer from the
-moment ``rst_n`` is asserted. Every other flop resets synchronously, because no ASAP7 scan flop has an
+assert at once and release after two edges. For ``rst_n`` a third stage follows in nine copies, one for each
+group of loads (each port with its bank and its core's pins, the crossbars, the read address side with the miss
+unit and block index, the read data side, the decompressor with the fill route, and control with the crossing);
+each copy is set by ``rst_n`` like stage 2, so it too asserts at once, and all release on the third edge. A
+single stage 2 that drove every register and port gate from one place left the far ports 232 ps short after
+the clock tree (run top_cts_2). The copies gate ``coreN_req_ready``, ``coreN_rsp_valid``, ``axi_arvalid`` and
+``axi_rready`` directly, so no port takes or drives a transfer from the moment ``rst_n`` is asserted. Every other flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset, and ``l15i_clock_gate`` opens its gate during reset so that gated flops see their reset.
 The AHB slave captures its address phase whatever the reset and holds HREADYOUT low only in the data phase of a
 transfer that it captured before its reset released. HREADYOUT is high in reset.
@@ -207,8 +211,8 @@ dictionary in use.
 Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn``. The ``hclk``
 side learns of a ``clk``-domain reset through a two-flop synchronizer, which needs the reset to cover three
 ``hclk`` edges (7.5 ns, 7 ``clk`` cycles) to be seen for certain; 16 cycles leave twice that. Within the ``clk``
-domain the synchronizer releases two edges after ``rst_n`` and one more edge clears every pipeline register of
-the top and the banks. The decompressor registers its reset once more, because its reset net reaches 9,700
+domain the synchronizer releases three edges after ``rst_n`` and one more edge clears every pipeline register
+of the top and the banks. The decompressor registers its reset once more, because its reset net reaches 9,700
 flops and the clock gate enables from a 0.70 ns input budget, so it is cleared one edge later. The
 ``hclk`` domain needs two edges for its synchronizer and one to clear its registers, so 4 cycles.
 

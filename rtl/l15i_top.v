@@ -61,22 +61,37 @@ module l15i_top (
     output wire         ahb_hresp
 );
 
-    // Resets
-    wire rst_sync_n;
-    wire hrst_sync_n;
+    // Resets. The clk reset leaves its synchronizer through nine copies of a third stage, one for each
+    // group of loads: a single stage 2 driving every register and the port gates from one place left the
+    // far ports 232 ps short. Every copy asserts at once and releases on the same edge.
+    wire [8:0] rst_copy_n;
+    wire       hrst_sync_n;
 
-    l15i_reset_sync u_rst_sync (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (rst_sync_n)
+    l15i_reset_sync #(
+        .COPIES (9)
+    ) u_rst_sync (
+        .clk        (clk),
+        .rst_n_in   (rst_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (),
+        .rst_n_copy (rst_copy_n)
     );
 
+    // Port N with its bank and its core's pins; the crossbars; the AXI read address side with the miss
+    // unit and block index; the read data side; the decompressor and fill route; control and crossing
+    wire [3:0] rst_port_n = rst_copy_n[3:0];
+    wire       rst_xbar_n = rst_copy_n[4];
+    wire       rst_ar_n   = rst_copy_n[5];
+    wire       rst_r_n    = rst_copy_n[6];
+    wire       rst_fill_n = rst_copy_n[7];
+    wire       rst_ctrl_n = rst_copy_n[8];
+
     l15i_reset_sync u_hrst_sync (
-        .clk       (hclk),
-        .rst_n_in  (hresetn),
-        .test_mode (test_mode),
-        .rst_n_out (hrst_sync_n)
+        .clk        (hclk),
+        .rst_n_in   (hresetn),
+        .test_mode  (test_mode),
+        .rst_n_out  (hrst_sync_n),
+        .rst_n_copy ()
     );
 
     wire test_enable = test_mode | scan_en;
@@ -202,7 +217,7 @@ module l15i_top (
     // Fetch ports
     l15i_port u_port0 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_port_n[0]),
         .test_enable   (test_enable),
         .req_valid     (core0_req_valid),
         .req_ready     (port_req_ready[0]),
@@ -228,7 +243,7 @@ module l15i_top (
 
     l15i_port u_port1 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_port_n[1]),
         .test_enable   (test_enable),
         .req_valid     (core1_req_valid),
         .req_ready     (port_req_ready[1]),
@@ -254,7 +269,7 @@ module l15i_top (
 
     l15i_port u_port2 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_port_n[2]),
         .test_enable   (test_enable),
         .req_valid     (core2_req_valid),
         .req_ready     (port_req_ready[2]),
@@ -280,7 +295,7 @@ module l15i_top (
 
     l15i_port u_port3 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_port_n[3]),
         .test_enable   (test_enable),
         .req_valid     (core3_req_valid),
         .req_ready     (port_req_ready[3]),
@@ -305,19 +320,19 @@ module l15i_top (
     );
 
     // The ports close at once when rst_n asserts
-    assign core0_req_ready = port_req_ready[0] & rst_sync_n;
-    assign core1_req_ready = port_req_ready[1] & rst_sync_n;
-    assign core2_req_ready = port_req_ready[2] & rst_sync_n;
-    assign core3_req_ready = port_req_ready[3] & rst_sync_n;
-    assign core0_rsp_valid = port_rsp_valid[0] & rst_sync_n;
-    assign core1_rsp_valid = port_rsp_valid[1] & rst_sync_n;
-    assign core2_rsp_valid = port_rsp_valid[2] & rst_sync_n;
-    assign core3_rsp_valid = port_rsp_valid[3] & rst_sync_n;
+    assign core0_req_ready = port_req_ready[0] & rst_port_n[0];
+    assign core1_req_ready = port_req_ready[1] & rst_port_n[1];
+    assign core2_req_ready = port_req_ready[2] & rst_port_n[2];
+    assign core3_req_ready = port_req_ready[3] & rst_port_n[3];
+    assign core0_rsp_valid = port_rsp_valid[0] & rst_port_n[0];
+    assign core1_rsp_valid = port_rsp_valid[1] & rst_port_n[1];
+    assign core2_rsp_valid = port_rsp_valid[2] & rst_port_n[2];
+    assign core3_rsp_valid = port_rsp_valid[3] & rst_port_n[3];
 
     // Crossbars
     l15i_req_xbar u_req_xbar (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_xbar_n),
         .port_request    (head_request),
         .port_tag        (head_tag),
         .port_set        (head_set),
@@ -344,7 +359,7 @@ module l15i_top (
     // Banks
     l15i_bank u_bank0 (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_port_n[0]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
         .scan_in           (4'd0),
@@ -374,7 +389,7 @@ module l15i_top (
 
     l15i_bank u_bank1 (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_port_n[1]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
         .scan_in           (4'd0),
@@ -404,7 +419,7 @@ module l15i_top (
 
     l15i_bank u_bank2 (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_port_n[2]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
         .scan_in           (4'd0),
@@ -434,7 +449,7 @@ module l15i_top (
 
     l15i_bank u_bank3 (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_port_n[3]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
         .scan_in           (4'd0),
@@ -465,7 +480,7 @@ module l15i_top (
     // Fill route
     l15i_fill_route u_fill_route (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_fill_n),
         .fill_valid      (decomp_fill_valid),
         .fill_bank       (decomp_fill_bank),
         .fill_beat       (decomp_fill_beat),
@@ -484,7 +499,7 @@ module l15i_top (
     // Miss unit and block index
     l15i_miss u_miss (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_ar_n),
         .miss_valid        (bank_miss_valid),
         .miss_port         (bank_miss_port),
         .miss_tag          (bank_miss_tag),
@@ -534,7 +549,7 @@ module l15i_top (
 
     l15i_bindex u_bindex (
         .clk        (clk),
-        .rst_n      (rst_sync_n),
+        .rst_n      (rst_ar_n),
         .read       (bindex_read),
         .write      (bindex_write),
         .index      (bindex_index),
@@ -547,7 +562,7 @@ module l15i_top (
     // AXI4 read master
     l15i_axi_rd u_axi_rd (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_r_n),
         .axi_arvalid     (axi_arvalid_raw),
         .axi_arready     (axi_arready),
         .axi_arid        (axi_arid),
@@ -583,13 +598,13 @@ module l15i_top (
         .dict_beat_free  (dict_beat_free)
     );
 
-    assign axi_arvalid = axi_arvalid_raw & rst_sync_n;
-    assign axi_rready  = axi_rready_raw & rst_sync_n;
+    assign axi_arvalid = axi_arvalid_raw & rst_ar_n;
+    assign axi_rready  = axi_rready_raw & rst_r_n;
 
     // Decompressor
     l15i_decomp u_decomp (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_fill_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),
@@ -688,7 +703,7 @@ module l15i_top (
 
     l15i_cdc u_cdc (
         .clk                 (clk),
-        .rst_n               (rst_sync_n),
+        .rst_n               (rst_ctrl_n),
         .hclk                (hclk),
         .hrst_n              (hrst_sync_n),
         .config_write        (config_write),
@@ -727,7 +742,7 @@ module l15i_top (
 
     l15i_ctrl u_ctrl (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_ctrl_n),
         .cmd_valid         (cmd_valid),
         .cmd_config        (cmd_config),
         .cmd_invalidate    (cmd_invalidate),

@@ -113,8 +113,8 @@ reason = "command acknowledge and status request into hclk, each held until the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_sync.u_stage2"]
-reason = "the synchronized clk-domain reset, which the hclk side reads as STATUS.CLK_RESET"
+from = ["u_rst_sync.g_copies.g_copy[8].u_stage3"]
+reason = "the synchronized clk-domain reset (the control group's copy of the third stage), which the hclk side reads as STATUS.CLK_RESET"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +133,7 @@ reason = "status holding register, unchanged from the request until the acknowle
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts at once through its own reset synchronizer and releases on its own clock two edges later"
+reason = "each reset asserts at once through its own reset synchronizer and releases on its own clock, rst_n three edges later and hresetn two"
 
 [[crossing]]
 scheme = "other"

@@ -41,12 +41,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 
 # Outline, from the partitions' outlines (bank 92.502 x 92.34 um, decompressor 240.57 x 70.2 um).
 # Width: four banks and three 10 um channels, 400.1 um, with the core 1.296 um in from the die (24 sites,
-# 27 M5 tracks). Height, south to north: 13.5 um of R channel registers under the decompressor, the
+# 27 M5 tracks). Height, south to north: 18.9 um of R channel registers under the decompressor, the
 # decompressor, the 11.88 um fill channel, the bank row and the 45.09 um north region, with the core 1.08
-# um in. The channel heights are whole rows.
-export DIE_AREA  = 0 0 402.732 235.17
-export CORE_AREA = 1.296 1.08 401.436 234.09
-export TOP_SOUTH_CHANNEL = 13.5
+# um in. The channel heights are whole rows. The south band was 13.5 um until global route kept 211 gcells
+# of overflow there, under the middle of the decompressor, where the read data registers and their
+# 1,700 hold buffers sit between the pins (runs/top_route.rst).
+export DIE_AREA  = 0 0 402.732 240.57
+export CORE_AREA = 1.296 1.08 401.436 239.49
+export TOP_SOUTH_CHANNEL = 18.9
 export TOP_FILL_CHANNEL  = 11.88
 export TOP_BANK_CHANNEL  = 10.0
 
@@ -105,3 +107,7 @@ export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
 
 # Global route: clock nets across the partitions lose their double-spacing rule first
 export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
+
+# Global route keeps its routes when some overflow is left, so that the result can be judged on the
+# database before detailed routing starts
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
