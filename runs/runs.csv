@@ -37,3 +37,4 @@ top_grt_1,2026-12-25,l15i_top,grt,,,,54369,,,e7a154d,first global route: 30 extr
 top_cts_2,2026-12-25,l15i_top,cts,-0.2319,-22.817,0.0098,,,,31bd071,fill channel kept free (soft blockage); 5962 hold buffers; every setup miss from the clk reset synchronizer to reset-gated outputs and registers
 top_grt_2,2026-12-25,l15i_top,grt,,,,1641,,,31bd071,clock nets across partitions without their non-default rule: overflow 11104 / 6891 / 4595 / 1641 at extra iterations 5 / 10 / 15 / 20; most of it in the fill channel's east end
 top_grt_3,2026-12-25,l15i_top,grt,,,,211,,,e28e996,second global route: two rounds of 30 extra iterations in 57 minutes (11104 / 6891 / 4595 / 1641 / 300 in the first); ended with 211 (GRT-0116) mostly in the south channel under the pin groups; no routes saved; top not routed
+top_cts_3,2026-12-25,l15i_top,cts,0.0007,0.000,0.0098,,,56778,82dcd7c,nine third-stage copies of the clk reset synchronizer and the south band at 18.9 um: the reset misses (-231.9 ps in top_cts_2) are gone; 4881 hold buffers (5962 before); hold +12.8 ps SS and +9.8 ps FF; bindex SRAM clocked 85 ps and bank 3 39 ps after their targets

@@ -109,3 +109,28 @@ What the next run needs, from these reports:
   for each port group, asserting at once and releasing on the same edge everywhere);
 * more horizontal room in the south channel under the pin groups, or the south pins spread wider;
 * the block index SRAM's and bank 3's clock pins hung closer to their targets.
+
+Where the second global route's overflow sat
+--------------------------------------------
+
+Of the 128 horizontal gcells of overflow in its last congestion report, 97 lay at x = 200 to 220 um and
+y < 20 um, under the middle of the decompressor, and 18 more just west of them. A count of the clocked
+database's cells in the 13.5 um south band, by 40 um and 80 um slices, showed why (cell area against the
+band's area)::
+
+    x   0- 80   flops 178  hold buffers  141   163 of 1,080 um2
+    x  80-160   flops 155  hold buffers   62   149 of 1,080 um2
+    x 160-200   flops 189  hold buffers  498   195 of   540 um2
+    x 200-240   flops 232  hold buffers 1172   267 of   540 um2
+    x 240-320   flops 283  hold buffers  393   237 of 1,080 um2
+
+The hold chains there end at the read-data registers (``u_axi_rd.beat_data``: 145 at D, 153 through the
+reset AND ahead of D, 200 behind the input buffers of ``axi_rdata``) and at scan inputs of the read-data
+registers (55) and of the miss unit's entries (about 110). So the read data's hold repair, against inputs at
+the mean clock arrival, filled the band between the read-data pins and the decompressor's compressed-beat
+pins, where the dictionary beats from the AHB side and the jobs from the miss unit also cross.
+
+Fixes for the third run (commit 82dcd7c): the south band grows from 13.5 to 18.9 um, with the die
+240.57 um tall; the ``clk`` reset leaves its synchronizer through nine copies of a third stage, one for each
+group of loads; and global route keeps its routes when overflow is left (``-allow_congestion``), so that
+the result can be judged on the database before detailed routing starts.
