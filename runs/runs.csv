@@ -38,3 +38,6 @@ top_cts_2,2026-12-25,l15i_top,cts,-0.2319,-22.817,0.0098,,,,31bd071,fill channel
 top_grt_2,2026-12-25,l15i_top,grt,,,,1641,,,31bd071,clock nets across partitions without their non-default rule: overflow 11104 / 6891 / 4595 / 1641 at extra iterations 5 / 10 / 15 / 20; most of it in the fill channel's east end
 top_grt_3,2026-12-25,l15i_top,grt,,,,211,,,e28e996,second global route: two rounds of 30 extra iterations in 57 minutes (11104 / 6891 / 4595 / 1641 / 300 in the first); ended with 211 (GRT-0116) mostly in the south channel under the pin groups; no routes saved; top not routed
 top_cts_3,2026-12-25,l15i_top,cts,0.0007,0.000,0.0098,,,56778,82dcd7c,nine third-stage copies of the clk reset synchronizer and the south band at 18.9 um: the reset misses (-231.9 ps in top_cts_2) are gone; 4881 hold buffers (5962 before); hold +12.8 ps SS and +9.8 ps FF; bindex SRAM clocked 85 ps and bank 3 39 ps after their targets
+top_grt_4,2026-12-25,l15i_top,grt,-0.4950,-59.5,,0,,,82dcd7c,global route with the 18.9 um south band: no overflow left (6046 / 4493 / 1119 / 615 / 492 / 123 at extra iterations 5 to 30 then 0); setup repair then stuck at -495 ps on 235 endpoints of u_ctrl (index_base and dict_base) and was stopped after 17 minutes
+top_grt_a,2026-12-25,l15i_top,grt,-1.8544,,,0,,,82dcd7c,the same global route without repair (SKIP_INCREMENTAL_REPAIR) for diagnosis: the clk root net ran from its pin east along the south band up the bank 2-3 channel into the north region; no route used M7 over a partition
+top_cts_cb,2026-12-25,l15i_top,cts,0.0006,0.000,0.0099,,,,82dcd7c,CTS_BUF_DISTANCE 60 on the same placement: register clock arrival 25 ps lower; south-west registers still about 100 ps after the north region's

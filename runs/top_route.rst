@@ -134,3 +134,38 @@ Fixes for the third run (commit 82dcd7c): the south band grows from 13.5 to 18.9
 240.57 um tall; the ``clk`` reset leaves its synchronizer through nine copies of a third stage, one for each
 group of loads; and global route keeps its routes when overflow is left (``-allow_congestion``), so that
 the result can be judged on the database before detailed routing starts.
+
+Third global route: no overflow, but every net round the decompressor
+---------------------------------------------------------------------
+
+With the 18.9 um south band the clock tree met setup (run top_cts_3: +0.7 ps at SS, 4,881 hold buffers,
+no reset path left), and global route ended with no overflow (run top_grt_4)::
+
+    M5   1185852   131961   11.13%   0 / 0 / 0
+    M6    775033   183032   23.62%   0 / 0 / 0
+    M7    763970     7647    1.00%   0 / 0 / 0
+    Total                  20.86%    0 / 0 / 0
+
+Its setup repair then stalled at -495 ps on 235 endpoints, all in ``u_ctrl`` (``index_base``,
+``dict_base``), and was stopped after 17 minutes. The same global route without repair (run top_grt_a)
+showed why, in the worst path::
+
+    clk (in)                   586.1   109.5 fF on the root net
+    wire16148/Y                770.3
+    place13690/Y              2744.7   (812.9 ps on one net)
+    _32992_/Y (NAND2x1)       4028.2   (1028.0 ps)
+    slack                    -1854.4
+
+The root net's guides run from the ``clk`` pin (x = 200 um, under the decompressor) east along the south
+band to x = 320 um, up the channel between banks 2 and 3 into the north region, and back: no guide uses
+M7 over a partition. A global route of the clock nets alone, every other net removed, settled it. As the
+top is set up, M7 offers 763,970 units of capacity; with M8 put in the layer range, 1,148,135, and the
+root net goes straight up on M7 over the decompressor. Global route takes M7 over a partition as
+blocked while M6 under it is the partition's and no layer above it is in range.
+
+Fix for the fourth run: for global route alone, M8 joins the layer range with no capacity (an adjustment
+of 1.0), and after it the range goes back to M2 to M7, with a check that no guide lies on M8
+(``flow/lib/top_route_pre.tcl``, ``flow/lib/top_route_post.tcl``). The tree was built again with
+buffers every 60 um along its long branches (``CTS_BUF_DISTANCE``, run top_cts_cb): the south-west
+registers were clocked about 120 ps after the north region's on placement estimates, and about 100 ps
+with it, at 25 ps less insertion delay.

@@ -93,14 +93,19 @@ export POST_CTS_TCL            = $(L15I_FLOW_LIB)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export L15I_SDC_FILE           = $(TOP_DIR)/constraints_func.sdc
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
+# Buffers every 60 um along the tree's long branches, inside the tree builder's balancing, in place of
+# the repair buffers that it adds afterwards: the south-west registers were clocked about 120 ps after
+# the north region's, and 25 ps less with this (runs/top_route.rst)
+export CTS_BUF_DISTANCE        = 60
 export L15I_SRAM_CLOCK_ADVANCE = 50
 export L15I_MACRO_CLOCK_ADVANCE = l15i_bank 214 l15i_decomp 261
 export L15I_ICG_MAX_FANOUT     = 24
 export L15I_HOLD_BUFFER_PCT    = 40
 export HOLD_SLACK_MARGIN       = 10
 
-# Global route, reported at both corners before detailed routing starts
-export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/route.tcl
+# Global route, reported at both corners before detailed routing starts, with the layer range put
+# back to M2 to M7 (top_route_pre.tcl widens it for global route alone)
+export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_post.tcl
 
 # Final report at both corners
 export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl

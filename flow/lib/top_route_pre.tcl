@@ -46,6 +46,18 @@ foreach net [$block getNets] {
 }
 puts "Global route: non-default rule taken off [llength $cleared] clock nets across partitions: $cleared"
 
+# Global route takes M7 over a partition as blocked while M8 lies outside its layer range: M6 under it
+# is the partition's, and with no layer above, the router counts M7 there as unreachable. Every net
+# between the south band and the rest of the die then went round the decompressor (the clk root net
+# from its pin under the decompressor ran up the bank channel into the north region and back), and
+# global-route timing read -495 ps. A trial with the clock nets alone: M7's capacity rose from
+# 763,970 to 1,148,135 with M8 in range, and the clk root net went straight up on M7. So M8 joins the
+# range here with no capacity at all, which the router may not use; top_route_post.tcl puts the range
+# back to M7 before detailed routing and fails if any guide lies on M8.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
+puts "Global route: M8 in the layer range with no capacity, so that M7 over the partitions counts"
+
 if {[info exists ::env(L15I_LAYER_ADJUSTMENTS)]} {
     source $::env(L15I_FLOW_LIB)/route_pre.tcl
 }

@@ -1,0 +1,21 @@
+# After the top's global route: the layer range goes back to the top's own (M2 to M7) before the
+# database is written for detailed routing, and no route guide may lie on M8, which top_route_pre.tcl
+# put in the range with no capacity only so that M7 over the partitions counts.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set max_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+set above {}
+foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > [$max_layer getRoutingLevel]} {
+            lappend above [$net getName]
+            break
+        }
+    }
+}
+if {[llength $above] > 0} {
+    utl::error FLW 920 "[llength $above] nets have route guides above $::env(MAX_ROUTING_LAYER): [lrange $above 0 9]"
+}
+puts "Global route: no guide above $::env(MAX_ROUTING_LAYER); layer range back to $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+
+source $::env(L15I_FLOW_LIB)/route.tcl
