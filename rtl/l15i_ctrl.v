@@ -48,13 +48,40 @@ module l15i_ctrl (
     localparam [1:0] LOAD  = 2'd3;
 
     reg  [1:0] state;
-    reg  [1:0] settle;
+    reg  [2:0] settle;
 
-    wire settled    = (settle == 2'd3);
+    // The idle reports are registered here first: they come from every corner of the die (the ports
+    // in the north region, the miss unit south-west, the decompressor), and the applied configuration
+    // loads 42 registers on their AND. Once the ports are closed or line reads are held, each report
+    // stays idle once idle, so a report one edge old is as good; the settle time is one edge longer to
+    // match.
+    reg  [3:0] port_idle_q;
+    reg        miss_idle_q;
+    reg        fill_busy_q;
+    reg        reads_idle_q;
+    reg        job_idle_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_idle_q  <= 4'd0;
+            miss_idle_q  <= 1'b0;
+            fill_busy_q  <= 1'b1;
+            reads_idle_q <= 1'b0;
+            job_idle_q   <= 1'b0;
+        end else begin
+            port_idle_q  <= port_idle;
+            miss_idle_q  <= miss_idle;
+            fill_busy_q  <= fill_busy;
+            reads_idle_q <= reads_idle;
+            job_idle_q   <= job_idle;
+        end
+    end
+
+    wire settled    = (settle == 3'd4);
     wire drain_cmd  = cmd_config | cmd_invalidate;
     wire start      = (state == IDLE) & cmd_valid;
-    wire drained    = (state == DRAIN) & settled & (&port_idle) & miss_idle & ~fill_busy & job_idle;
-    wire load_ready = (state == HOLD) & settled & reads_idle & job_idle;
+    wire drained    = (state == DRAIN) & settled & (&port_idle_q) & miss_idle_q & ~fill_busy_q & job_idle_q;
+    wire load_ready = (state == HOLD) & settled & reads_idle_q & job_idle_q;
 
     // Sequence
     always @(posedge clk) begin
@@ -76,11 +103,11 @@ module l15i_ctrl (
 
     always @(posedge clk) begin
         if (!rst_n)
-            settle <= 2'd0;
+            settle <= 3'd0;
         else if (start | drained)
-            settle <= 2'd0;
+            settle <= 3'd0;
         else if (!settled)
-            settle <= settle + 2'd1;
+            settle <= settle + 3'd1;
     end
 
     assign cmd_busy = (state != IDLE);
