@@ -41,3 +41,6 @@ top_cts_3,2026-12-25,l15i_top,cts,0.0007,0.000,0.0098,,,56778,82dcd7c,nine third
 top_grt_4,2026-12-25,l15i_top,grt,-0.4950,-59.5,,0,,,82dcd7c,global route with the 18.9 um south band: no overflow left (6046 / 4493 / 1119 / 615 / 492 / 123 at extra iterations 5 to 30 then 0); setup repair then stuck at -495 ps on 235 endpoints of u_ctrl (index_base and dict_base) and was stopped after 17 minutes
 top_grt_a,2026-12-25,l15i_top,grt,-1.8544,,,0,,,82dcd7c,the same global route without repair (SKIP_INCREMENTAL_REPAIR) for diagnosis: the clk root net ran from its pin east along the south band up the bank 2-3 channel into the north region; no route used M7 over a partition
 top_cts_cb,2026-12-25,l15i_top,cts,0.0006,0.000,0.0099,,,,82dcd7c,CTS_BUF_DISTANCE 60 on the same placement: register clock arrival 25 ps lower; south-west registers still about 100 ps after the north region's
+top_grt_5,2026-12-25,l15i_top,grt,-0.1811,-42.6,-0.1182,0,,,66873b4,M7 over the partitions in use (M8 in the range at no capacity): no overflow and M7 2.3% used; setup repair from -415.4 to -181.1 ps (51 endpoints all u_ctrl loading on the drained condition); hold repair from 2343 endpoints and -74.9 ns TNS to -31.1 ns after 1320 iterations (45 minutes) with -118.2 ps at u_bank3/fill_data[140] unmoved; stopped
+top_cts_r4,2026-12-25,l15i_top,cts,0.0013,0.000,0.0114,,,,c3297c6,idle reports registered in u_ctrl; tree with CTS_BUF_DISTANCE 60; 6725 hold buffers; hold +11.4 ps SS and +9.9 ps FF on placement estimates
+top_grt_r4,2026-12-25,l15i_top,grt,,,,17,,,c3297c6,global route with M7 over the partitions: 17 gcells left after 30 extra iterations (allowed); the incremental route after repair_design then stopped on one gcell at the south edge among the axi_rdata pins (GRT-0116)

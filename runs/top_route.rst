@@ -169,3 +169,46 @@ of 1.0), and after it the range goes back to M2 to M7, with a check that no guid
 buffers every 60 um along its long branches (``CTS_BUF_DISTANCE``, run top_cts_cb): the south-west
 registers were clocked about 120 ps after the north region's on placement estimates, and about 100 ps
 with it, at 25 ps less insertion delay.
+
+Fourth global route: M7 over the partitions in use
+--------------------------------------------------
+
+Run top_grt_5 (commit 66873b4) routed with M7 over the partitions counted and ended with no overflow, with
+M7 carrying 2.3% of its capacity (26,047 of 1,148,135) and the total demand 5% lower::
+
+    M6    775033   158167   20.41%   0 / 0 / 0
+    M7   1148135    26047    2.27%   0 / 0 / 0
+    M8         0        0    0.00%   0 / 0 / 0
+    Total                   18.83%   0 / 0 / 0
+
+Setup repair took the worst path from -415.4 to -181.1 ps and left 51 endpoints, all of them ``u_ctrl``
+registers that load on the drained condition (``index_base``, ``dict_base``): the AND of the idle reports
+from the ports in the north region, the miss unit in the south-west and the decompressor. That is a design
+change: the reports are registered in ``u_ctrl`` first (run top_r4). Hold repair then started from 2,343
+endpoints and -74.9 ns of total slack, and after 1,320 iterations in 45 minutes stood at -31.1 ns, with
+-118.2 ps at ``u_bank3/fill_data[140]`` unmoved from the start; the run was stopped there.
+
+Run top_r4: the idle reports registered
+---------------------------------------
+
+With the idle reports registered in ``u_ctrl`` (commit c3297c6) the tree met setup again on placement
+estimates (+1.3 ps at SS, hold +11.4 ps SS and +9.9 ps FF, 6,725 hold buffers). Global route left 17
+gcells of overflow after its 30 extra iterations, which it now allows, and the incremental route after
+``repair_design`` then stopped on a single gcell at the south edge among the ``axi_rdata`` pins::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The incremental route takes no ``-allow_congestion``. Timing repair after global route is therefore
+skipped on the top (``SKIP_INCREMENTAL_REPAIR``), and the placed and clocked databases of run top_r4 go
+on to routing as they are.
+
+Global-route timing of the clocked database, from a global route in a session of its own on the same
+settings, showed the other thing that the next run must fix: hold at the fast corner was -492.5 ps, with
+the capture clock of the read-data and miss registers in the south band at 880 ps against 165 ps at the
+decompressor's clock pin::
+
+    clkbuf_4_8__f_clk_regs/Y (fill channel, 185, 93)      417.8
+    clkbuf_leaf_143_clk_regs/Y (south band, 174, 8)       880.5   (462.7 ps on one net)
+
+The net ``clknet_4_8__leaf_clk_regs`` drives 13 leaf buffers in the south band from a buffer in the fill
+channel, across the decompressor.

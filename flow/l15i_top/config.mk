@@ -113,6 +113,11 @@ export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
 # Global route: clock nets across the partitions lose their double-spacing rule first
 export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
 
+# No timing repair after global route: in run top_r4 the incremental route after repair_design stopped
+# on one gcell of overflow at the south edge (GRT-0116), which the incremental route cannot allow. The
+# top's timing is judged at sign-off and repaired on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Global route keeps its routes when some overflow is left, so that the result can be judged on the
 # database before detailed routing starts
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
