@@ -19,6 +19,10 @@ export VERILOG_FILES ?= $(addprefix $(L15I_HOME)/,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(L15I_DESIGN_JSON)))
 export SDC_FILE = $(TOP_DIR)/constraints_func.sdc
 
+# The partitions' layouts, merged into the top's GDS (the SRAMs' views are empty, as the platform allows)
+export ADDITIONAL_GDS = $(L15I_HOME)/build/orfs/results/asap7/l15i_bank/base/6_final.gds \
+    $(L15I_HOME)/build/orfs/results/asap7/l15i_decomp/base/6_final.gds
+
 # Macros: the block index SRAM and the partitions
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
     $(foreach name,$(PARTITIONS),$(TOP_ABSTRACTS)/$(name)/$(name).lef)
@@ -117,6 +121,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
 # on one gcell of overflow at the south edge (GRT-0116), which the incremental route cannot allow. The
 # top's timing is judged at sign-off and repaired on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# More global-route capacity on the horizontal M4 and M6 than the platform's 0.25: run top_r4 kept 17
+# gcells of overflow on them (9 and 8) after its extra iterations, at the south edge among the read-data
+# pins, and the incremental route that follows for power recovery stops on any overflow left (GRT-0116)
+export L15I_LAYER_ADJUSTMENTS = M4 0.15 M6 0.10
 
 # Global route keeps its routes when some overflow is left, so that the result can be judged on the
 # database before detailed routing starts

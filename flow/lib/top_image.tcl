@@ -1,6 +1,8 @@
-# Picture of the placed top: macros, cells and pins, without the supply mesh
+# Picture of the top (placed, or the database that TOP_IMAGE_STAGE names): macros, cells and pins,
+# without the supply mesh
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(TOP_IMAGE_STAGE)] ? $::env(TOP_IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -resolution [expr {$width / 2000.0}] \
