@@ -330,7 +330,29 @@ north region is about 45 um tall at 70% track use.
 Budgets. These are the first partition port budgets (version 1), which both partitions were built and signed
 off with. They are revised once from flat timing with extracted parasitics across both levels
 (``make flat-timing`` writes the proposal), and both versions are kept in ``flow/budgets``. Version 1 stands
-there as ``v1.csv``; version 2 follows the first flat run on the routed top, which has not been made yet.
+there as ``v1.csv``. Version 2 (``v2.csv``) is the proposal of the first flat run on the routed top (run
+flat_1, commit 4e135a8: every level's final netlist and extracted parasitics, slow and fast corners, both
+modes; ``runs/flat/flat_1_summary.txt``), with 50 ps of setup margin and 10 ps of hold margin on what it
+showed. It is written, not yet applied: the partitions' constraints still carry version 1, and applying it
+means building both partitions again. What moved, and why:
+
+* Outputs leave later than version 1 allowed. The bank's responses left up to 454 ps after its mean register
+  clock (``rsp_hit`` of bank 0; 300 ps budget) and version 2 allows 400; the decompressor's fill outputs left
+  up to 769 ps (350 ps budget), its job and dictionary answers 539 ps (300 ps). The top still met those
+  paths, because the north region and the fill channel had the room; version 2 records it so that the top's
+  share is what it really is.
+* Inputs need hold budgets below zero. Bank 0 is clocked 47 ps after the top's mean (435.6 ps against
+  389.1 ps at SS), so fill data and scan inputs reach it up to 42.6 ps before its own edge at the fast
+  corner; version 2 lets them arrive 60 and 50 ps early, and asks the partition to hold them, where version 1
+  assumed 0. The decompressor's ``fill_free`` and job inputs move the same way by 30 ps.
+* Input setup budgets tighten where the top delivers early: the bank's scan inputs arrive by 315 ps and the
+  decompressor's south inputs by 320 ps, against 700 ps in version 1; version 2 asks 370 ps, which gives the
+  partitions back time inside.
+
+The run itself failed 32 items, every one of them hold: port hold budgets at the partitions' edges (worst:
+bank 0's ``fill_data`` at -42.6 ps against a budget of 0 at the fast corner) and the paths into bank 0
+(-18.8 ps, 20 endpoints) and out of bank 2 (-4.4 ps, 2 endpoints). Setup into, inside and out of every
+instance was met.
 
 .. list-table::
    :header-rows: 1

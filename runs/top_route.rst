@@ -212,3 +212,45 @@ decompressor's clock pin::
 
 The net ``clknet_4_8__leaf_clk_regs`` drives 13 leaf buffers in the south band from a buffer in the fill
 channel, across the decompressor.
+
+Fifth global route: clean, and the top goes to detailed routing
+---------------------------------------------------------------
+
+The first try of the top_r4 databases without repair stopped the same way: with the repair skipped, the
+flow still runs an incremental route for power recovery, and it stops on any overflow left. The overflow
+of run top_r4 lay on the horizontal M4 and M6 (9 and 8 gcells), so the top gives them more global-route
+capacity (adjustments 0.15 and 0.10 in place of the platform's 0.25). Run top_grt_6 then ended with no
+overflow after 15 extra iterations, in 4 minutes, with 15% less wire (820,358 um against 959,268)::
+
+    M4   1361810   369510   27.13%   0 / 0 / 0
+    M6   1004464   206602   20.57%   0 / 0 / 0
+    M7   1148135    12657    1.10%   0 / 0 / 0
+    Total                   17.11%   0 / 0 / 0
+
+Its timing on global-route parasitics, with no repair after the tree, from ``5_1_grt_corners.rpt``::
+
+    grt slow setup: worst -58.0 ps, total -490.9 ps
+    grt slow hold: worst -20.5 ps, total -855.6 ps
+    grt fast setup: worst 247.7 ps, total 0.0 ps
+    grt fast hold: worst -22.8 ps, total -1987.1 ps
+
+The setup misses are inside the miss unit (``ready_head`` to the entries' state); the hold misses are the
+core 3 request address into port 3's entries (an input at the mean clock arrival) and the fill data into
+bank 0. Both are small enough for an ECO on the routed database, and detailed routing started from it.
+
+Routed top (run top_final_1)
+----------------------------
+
+Detailed routing of top_grt_6 on eight threads took about 55 minutes to no markers (16,940 after the first
+pass, then 3,409, 2,795, 113, 3 and 0). The first GDS merge stopped because the top named no layout for the
+partitions (``[ERROR] LEF Cell 'l15i_bank' has no matching GDS/OAS cell``); with their final GDS in
+``ADDITIONAL_GDS`` it merged. The final report at both corners::
+
+    final slow setup: worst -50.4 ps, total -312.6 ps
+    final slow hold: worst -15.3 ps, total -279.8 ps
+    final fast setup: worst 250.5 ps, total 0.0 ps
+    final fast hold: worst -17.9 ps, total -749.9 ps
+
+Global route put 28% of the M2 capacity to use and M7 1.1%. The misses are those of global route, a little
+smaller; they, and the slew and capacitance that repair after global route would have mended, are for a
+scripted ECO on this routed database, which has not been written yet.

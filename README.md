@@ -7,16 +7,19 @@ decompressor and fills the bank. An AHB-Lite slave on the 400 MHz fabric clock l
 invalidates the cache and reports status. The design is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C, as
 three levels: the bank partition (placed four times), the decompressor partition and the top.
 
-![Placed top (run top_cts_2): the port logic in the north region, the bank row, the fill channel kept free above the decompressor, the miss unit and block index SRAM south-west, the R channel registers under the decompressor and the AHB slave south-east](doc/images/l15i_top_place.jpg)
+![Routed top (run top_final_1): the port logic in the north region, the bank row, the fill channel above the decompressor, the miss unit and block index SRAM south-west, the read-data registers under the decompressor and the AHB slave south-east; M7 crosses the partitions north to south](doc/images/l15i_top_final.jpg)
 
 ## Status
 
 The design is **not signed off**. Both partitions are signed off (SIGNOFF PASS): the bank as routed, and the
-decompressor after a threshold-swap ECO on its routed database that closed 14.5 ps of setup. The top is
-placed with ten scan chains and has its clock tree, but its global route ended with 211 gcells of overflow
-(runs/top_route.rst), so the top has no routed database, GDS or full sign-off run, and flat timing has not run
-on final netlists RTL freeze is declared at commit b4ae525 (below). Figures name their run; runs/runs.csv gives each
-run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
+decompressor after a threshold-swap ECO on its routed database. The top is routed with its GDS (run
+top_final_1, commit 4e135a8), and its full sign-off run fails on timing and electrical limits (setup -50.4 ps
+and hold -17.9 ps from the flow's final report; slew on the test-enable net), on the clock port skew and on
+the partitions' stitched scan inputs, as signoff/pending lists: the top has had no repair after global route
+and no ECO on its routed database yet. Flat timing across the levels has run on the final netlists (run
+flat_1) and the second budget version is written (flow/budgets/v2.csv, not yet applied). RTL freeze is
+declared at commit b4ae525, with two later changes for reasons from reports (below). Figures name their run;
+runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,21 +30,23 @@ run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
 | coverage | 90% lines and branches | top 100% lines, 99.8% branches; passes at every level | `signoff --only coverage` (in CI) |
 | bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1, runs/signoff/l15i_bank.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1, runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **not run**: the clock tree leaves -231.9 ps on reset-gated outputs (`axi_arvalid`), hold met; global route ended with 211 gcells of overflow (GRT-0116) | runs top_cts_2 and top_grt_3, runs/top_route.rst |
-| flat timing per instance | every instance meets setup, hold and its budgets | **not run** on final netlists (script tried on placed stand-ins) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | **FAIL** (routed, GDS): setup -50.4 ps at SS, hold -17.9 ps at FF (flow final report), slew on the test-enable net, port skew, stitched partition scan inputs; see signoff/pending | runs top_final_1 and top_signoff_1, runs/top_route.rst, runs/signoff/l15i_top.txt |
+| flat timing per instance | every instance meets setup, hold and its budgets | setup met in and out of every instance; **32 hold items fail** (bank 0 `fill_data` -42.6 ps against its budget at FF); v2 budgets proposed | run flat_1, `make flat-timing`, runs/flat/flat_1_summary.txt |
 | partition utilization | 54% (51 to 60% after repair) | routed: bank 58.5%, **decompressor 61.7% (open: 9,510 hold buffers)**; placed: 54.6% and 54.1% | `make targets-utilization`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
-| SLVT share | at most 35% a level | bank 0%, decompressor 0.1% (42 cells after the ECO), top 0% (clock tree database) | `make targets-slvt` |
+| SLVT share | at most 35% a level | bank 0%, decompressor 0.1% (42 cells after the ECO), top 0% (routed) | `make targets-slvt` |
 | scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation | `make scan-sim`, `make scan-sim-top` |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40% | sign-off `ir` |
-| clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS) | sign-off `clocks`, runs bank_final_1 and decomp_eco_1 |
+| clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS, sign-off); top registers 328 to 471 ps, 142.6 ps skew (own check, routed top) | sign-off `clocks`, `make targets-clocks`, runs bank_final_1, decomp_eco_1, top_final_1 |
 
 Open items, with their figures, stand in signoff/pending. The lane rate misses because the eight miss entries
 bound the line rate at the pins (an entry lives about 32 cycles from allocation to wake with the L2 answering at
 once).
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
-from a report, a review or a failing test, given in its commit message.
+from a report, a review or a failing test, given in its commit message. Two were made: 82dcd7c (the `clk`
+reset leaves its synchronizer through nine third-stage copies, from the -231.9 ps of run top_cts_2) and
+c3297c6 (the idle reports are registered in `u_ctrl`, from the -181.1 ps of run top_grt_5).
 
 ## Documents
 
