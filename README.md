@@ -35,8 +35,8 @@ runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of 
 | partition utilization | 54% (51 to 60% after repair) | routed: bank 58.5%, **decompressor 61.7% (open: 9,510 hold buffers)**; placed: 54.6% and 54.1% | `make targets-utilization`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
 | SLVT share | at most 35% a level | bank 0%, decompressor 0.1% (42 cells after the ECO), top 0% (routed) | `make targets-slvt` |
-| scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation | `make scan-sim`, `make scan-sim-top` |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40% | sign-off `ir` |
+| scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation, the top's on its routed database (run top_final_1, 415 s) | `make scan-sim`, `make scan-sim-top` |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40%, **top 3.16% (open)**, worst in the middle of the decompressor | sign-off `ir`, runs bank_final_1, decomp_eco_1, top_signoff_1 |
 | clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS, sign-off); top registers 328 to 471 ps, 142.6 ps skew (own check, routed top) | sign-off `clocks`, `make targets-clocks`, runs bank_final_1, decomp_eco_1, top_final_1 |
 
 Open items, with their figures, stand in signoff/pending. The lane rate misses because the eight miss entries
@@ -62,7 +62,7 @@ c3297c6 (the idle reports are registered in `u_ctrl`, from the -181.1 ps of run 
 
 The project needs the sign-off command `signoff` (version 1.6d was used), OpenROAD-flow-scripts with its ASAP7
 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout
-and Python 3 (standard library only). `make model` also needs Debian's `rumur` and a C compiler.
+and Python 3 (standard library only); ImageMagick scales the README picture. `make model` also needs Debian's `rumur` and a C compiler.
 
 ## Test command
 
@@ -81,6 +81,7 @@ the own target checks on their planted faults, and closes with a line `N passed,
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
 | `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
 | `make handoff` | hand-off views of every level in build/handoff |
+| `make top-image-final` | picture of the routed top (doc/images/l15i_top_final.jpg was made from it with ImageMagick) |
 | `make images` | regenerates the testbench images in tests/cases from the reference model |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | sign-off's design and bench checks at every level |
