@@ -47,3 +47,4 @@ top_grt_r4,2026-12-25,l15i_top,grt,,,,17,,,c3297c6,global route with M7 over the
 top_grt_6,2026-12-25,l15i_top,grt,-0.0580,-0.491,-0.0228,0,,,4e135a8,top_r4 databases; M4 and M6 at adjustments 0.15 and 0.10 (0.25 before): no overflow after the 15 extra iterations that it needed (4 / 461 / 221 at 5 / 10 / 15) in 4 minutes; wirelength 820358 um (959268 in top_grt_r4); no repair (SKIP_INCREMENTAL_REPAIR); setup -58.0 ps in u_miss (ready_head to entry state); hold -20.5 ps SS (core3 request address into port 3) and -22.8 ps FF (fill data into bank 0)
 top_final_1,2026-12-25,l15i_top,final,-0.0504,-0.313,-0.0179,0,0,56969,4e135a8,top_r4 databases routed from top_grt_6 on eight threads: detailed routing 16940 3409 2795 113 3 0 markers in about 55 minutes; GDS with both partitions merged; setup -50.4 ps SS; hold -15.3 ps SS and -17.9 ps FF; no repair after global route
 flat_1,2026-12-25,l15i_top,flat,,,-0.0426,,,,4e135a8,make flat-timing on the final netlists of all three levels (four sessions of about 2 minutes): setup met into inside and out of every instance; 32 hold items failed (bank 0 fill_data port budget -42.6 ps FF); v2 budgets proposed
+handoff_top_1,2026-12-25,l15i_top,handoff,,,,,,,85130a7,make handoff-top from run top_final_1: GDS LEF netlist SPEF SDC and Liberty at slow typical and fast (one corner a session) with both budget versions; 36 files in build/handoff with its manifest

@@ -38,6 +38,7 @@ runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of 
 | scan chains | at most 3,000 flops, one clock each | bank 4 of 692, decompressor 4 of about 2,420, top 10 (9 of 2,800 on `clk`, 1 of 164 on `hclk`); every chain shifts in simulation, the top's on its routed database (run top_final_1, 415 s) | `make scan-sim`, `make scan-sim-top` |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.39%, decompressor 0.40%, **top 3.16% (open)**, worst in the middle of the decompressor | sign-off `ir`, runs bank_final_1, decomp_eco_1, top_signoff_1 |
 | clock trees | skew and insertion recorded | bank 206 ps insertion, 45.6 ps skew; decompressor 258 ps, 61.4 ps (SS, sign-off); top registers 328 to 471 ps, 142.6 ps skew (own check, routed top) | sign-off `clocks`, `make targets-clocks`, runs bank_final_1, decomp_eco_1, top_final_1 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions | made for every level (the top from run top_final_1, Liberty at slow, typical and fast, each in a session of its own) | `make handoff`, run handoff_top_1 |
 
 Open items, with their figures, stand in signoff/pending. The lane rate misses because the eight miss entries
 bound the line rate at the pins (an entry lives about 32 cycles from allocation to wake with the L2 answering at
