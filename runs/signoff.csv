@@ -1,5 +1,5 @@
 name,figure,value
-l15i_bank,bench_cycles,13682
+l15i_bank,bench_cycles,13628
 l15i_bank,bench_hit_latency_max,5
 l15i_bank,bench_hits_per_cycle,4
 l15i_bank,bench_lane_cycles_per_line,9.584
@@ -10,7 +10,7 @@ l15i_bank,excepted_endpoints,0
 l15i_bank,exceptions,4
 l15i_bank,hold_slack_ns,0.006452
 l15i_bank,period_ns,1.111
-l15i_bank,power_mw,15.1392
+l15i_bank,power_mw,15.1389
 l15i_bank,setup_slack_ns,0.013134
 l15i_bank,synth_cells,8918
 l15i_bank,timed_endpoints,12332
