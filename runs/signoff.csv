@@ -15,7 +15,7 @@ l15i_bank,setup_slack_ns,0.013134
 l15i_bank,synth_cells,8918
 l15i_bank,timed_endpoints,12332
 l15i_bank,wire_length_um,82962.9
-l15i_decomp,bench_cycles,13682
+l15i_decomp,bench_cycles,13628
 l15i_decomp,bench_hit_latency_max,5
 l15i_decomp,bench_hits_per_cycle,4
 l15i_decomp,bench_lane_cycles_per_line,9.584
@@ -26,7 +26,7 @@ l15i_decomp,excepted_endpoints,0
 l15i_decomp,exceptions,4
 l15i_decomp,hold_slack_ns,0.00435
 l15i_decomp,period_ns,1.111
-l15i_decomp,power_mw,29.3126
+l15i_decomp,power_mw,29.2314
 l15i_decomp,setup_slack_ns,0.00746
 l15i_decomp,synth_cells,33137
 l15i_decomp,timed_endpoints,40706
