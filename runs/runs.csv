@@ -49,3 +49,4 @@ top_final_1,2026-12-25,l15i_top,final,-0.0504,-0.313,-0.0179,0,0,56969,4e135a8,t
 flat_1,2026-12-25,l15i_top,flat,,,-0.0426,,,,4e135a8,make flat-timing on the final netlists of all three levels (four sessions of about 2 minutes): setup met into inside and out of every instance; 32 hold items failed (bank 0 fill_data port budget -42.6 ps FF); v2 budgets proposed
 handoff_top_1,2026-12-25,l15i_top,handoff,,,,,,,85130a7,make handoff-top from run top_final_1: GDS LEF netlist SPEF SDC and Liberty at slow typical and fast (one corner a session) with both budget versions; 36 files in build/handoff with its manifest
 top_signoff_1,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,85130a7,full signoff run on top_final_1 in 33 minutes: 21 groups pass (drc on 205 of 1025 windows, lvs, routing, grid, crossings, gatesim, mutants); equiv rtl ir slack clocks electrical levels record fail and are listed in signoff/pending; setup -50.4 ps func SS and -221 ps in shift (rst_n to axi_arvalid); drop 3.16%
+top_signoff_2,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,14e2e1e,full signoff run with --record after the partitions were signed off again: levels and record pass (their pending rows then removed); equiv rtl ir slack clocks electrical and goals open on their pending rows; 21 groups pass

@@ -12,15 +12,16 @@ three levels: the bank partition (placed four times), the decompressor partition
 ## Status
 
 The design is **not signed off**. Both partitions are signed off (SIGNOFF PASS): the bank as routed, and the
-decompressor after a threshold-swap ECO on its routed database. The top is routed with its GDS (run
-top_final_1, commit 4e135a8), and its full sign-off run fails on timing and electrical limits (setup -50.4 ps
-and hold -17.9 ps at sign-off; slew on the test-enable net), on the clock port skew, on static drop (3.16%
-against 2.0%), on the partitions' stitched scan inputs and on records that predate this session's RTL changes,
-as signoff/pending lists (run top_signoff_1, runs/signoff/l15i_top.txt). DRC and LVS pass. The top has had
-no repair after global route and no ECO on its routed database yet. Flat timing across the levels has run on the final netlists (run
-flat_1) and the second budget version is written (flow/budgets/v2.csv, not yet applied). RTL freeze is
-declared at commit b4ae525, with two later changes for reasons from reports (below). Figures name their run;
-runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the sign-off runs.
+decompressor after a threshold-swap ECO on its routed database. The top is routed with its GDS (run top_final_1,
+commit 4e135a8), and its full sign-off run fails on timing and electrical limits (setup -50.4 ps and hold -17.9
+ps at sign-off; slew on the test-enable net), on the clock port skew, on static drop (3.16% against 2.0%) and on
+the partitions' stitched scan inputs; each stands in signoff/pending (run top_signoff_2,
+runs/signoff/l15i_top.txt, which also found nothing left under the rows for levels and record, since removed).
+DRC and LVS pass. The top has had no repair after global route and no ECO on its routed database yet. Flat
+timing across the levels has run on the final netlists (run flat_1) and the second budget version is written
+(flow/budgets/v2.csv, not yet applied). RTL freeze is declared at commit b4ae525, with two later changes for
+reasons from reports (below). Figures name their run; runs/runs.csv gives each run's commit, and runs/signoff/
+holds the summaries of the sign-off runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,9 +30,9 @@ runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of 
 | lane rate at the pins | at most 8.0 cycles a line | **9.584 (open)** | bench `+test=workload` |
 | mutants caught | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 20, decompressor 26 and 17 | `signoff --only mutants` at each level |
 | coverage | 90% lines and branches | top 100% lines, 99.8% branches; passes at every level | `signoff --only coverage` (in CI) |
-| bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1, runs/signoff/l15i_bank.txt |
-| decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1, runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **FAIL** (routed, GDS; 21 groups pass, DRC and LVS among them): setup -50.4 ps at SS, hold -17.9 ps at FF, shift-mode -221 ps from `rst_n` to `axi_arvalid`, slew on the test-enable net, port skew, drop 3.16%, stitched partition scan inputs, stale partition records; see signoff/pending | runs top_final_1 and top_signoff_1, runs/top_route.rst, runs/signoff/l15i_top.txt |
+| bank sign-off | SIGNOFF PASS | **PASS**: setup +13.1 ps at SS, hold +6.5 ps at FF, drop 0.39%, DRC and LVS clean | run bank_final_1 (sign-off repeated with --record after the RTL changes), runs/signoff/l15i_bank.txt |
+| decompressor sign-off | SIGNOFF PASS | **PASS**: setup +7.5 ps at SS, hold +4.3 ps at FF, drop 0.40%, DRC and LVS clean (after the ECO; -14.5 ps routed) | runs decomp_final_1 and decomp_eco_1 (sign-off repeated with --record after the RTL changes), runs/signoff/l15i_decomp.txt |
+| top sign-off | SIGNOFF PASS | **FAIL** (routed, GDS; 21 groups pass, DRC and LVS among them): setup -50.4 ps at SS, hold -17.9 ps at FF, shift-mode -221 ps from `rst_n` to `axi_arvalid`, slew on the test-enable net, port skew, drop 3.16%, stitched partition scan inputs; see signoff/pending | runs top_final_1 and top_signoff_2, runs/top_route.rst, runs/signoff/l15i_top.txt |
 | flat timing per instance | every instance meets setup, hold and its budgets | setup met in and out of every instance; **32 hold items fail** (bank 0 `fill_data` -42.6 ps against its budget at FF); v2 budgets proposed | run flat_1, `make flat-timing`, runs/flat/flat_1_summary.txt |
 | partition utilization | 54% (51 to 60% after repair) | routed: bank 58.5%, **decompressor 61.7% (open: 9,510 hold buffers)**; placed: 54.6% and 54.1% | `make targets-utilization`, `make check-floorplan` |
 | SRAMs | 13 | 13 | `make targets` |
