@@ -248,12 +248,13 @@ that much of its cycle (the aligner's window gate missed by 147 ps). At the top 
 hung the same way, ahead of the top's registers by the partition's own mean register arrival, so that the
 registers of both levels line up.
 
-Full scan covers both domains. The top has ``scan_in[9:0]`` and ``scan_out[9:0]`` and each partition
+Full scan covers both domains. The top has ``scan_in[10:0]`` and ``scan_out[10:0]`` and each partition
 ``[3:0]``. A chain holds at most 3,000 flops, never mixes clocks and never ends on the first stage of a
 synchronizer. Each partition stitches its own four chains, and the top takes each of them whole into one of its
-chains. Chain 9 holds the ``hclk`` flops alone, and chains 0 to 8 share the ``clk`` flops of all levels. The top
-needs ten chains because its ``clk`` flops and the partitions' come to about 25,200, more than eight chains of
-3,000 can hold, and the ``hclk`` flops need a chain of their own. Clock gates take ``test_mode | scan_en`` on
+chains. Chain 9 holds the ``hclk`` flops alone, and the other ten share the ``clk`` flops of all levels. The
+``clk`` flops of all levels come to 27,418 (the decompressor's 11,797 among them, since its second line buffer
+added about 2,100), more than nine chains of 3,000 can hold, so the top needs ten ``clk`` chains and one for the
+``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_1). Clock gates take ``test_mode | scan_en`` on
 their test enable.
 
 Floorplan
