@@ -269,10 +269,10 @@ The die is a rectangle about twice as wide as tall. North to south:
    mirrored at the west edge and ``u_data_hi`` is R0 at the east edge, so both pin edges face the logic column
    between them.
 3. The fill channel, at most 12 um.
-4. The south band: miss unit, block index SRAM and AR logic in the south-west, the decompressor in the centre
-   with the R channel registers below it, and the AHB slave, registers and crossing in the south-east. The fill
-   bus leaves the decompressor's north edge at both ends and runs to the outer banks through the south-west and
-   south-east regions, with its register stage there.
+4. The south band: miss unit, block index SRAM and AR logic in the south-west column, the decompressor 11 um
+   from the core's east edge with the R channel registers below it, and the AHB slave, registers and crossing
+   at the band's east end. The fill bus leaves the decompressor's north edge beside its middle SRAM pair and
+   crosses the fill channel to the banks.
 
 Outline. The bank row fixes the width at 402.732 um: four banks of 92.502 um, three 10 um channels and the
 core 1.296 um in from each side. An outline at least 1.8 times as wide as tall may then be 223.7 um tall, and
@@ -310,14 +310,19 @@ SRAM heights (84 um in the banks, 42 um in the decompressor) leave out of reach.
 The north region, the bank row, the fill channel and the margins take 151.47 um, which leaves 72.09 um for the
 decompressor and the band under it. The decompressor with two line buffers a lane placed at 9,962 um2 with its
 SRAMs (run decomp_v1d_1), and its tree, hold buffers and repair add about 900 um2, so at 58% it needs a core of
-about 18,800 um2. At 60.75 um tall (a core of 58.59 um) it is 323.298 um wide, which leaves each south column
-38.4 um of core. The block index SRAM with its halos takes 20.7 x 46.0 um of the west column, and the miss unit,
-the block index logic and the read address side (1,134 um2 of cells after the tree in run top_r4) then fill
-about half of the rest. The band keeps the R channel registers, 290 flops, under the read data pins. Area is
-not the whole story: with a 302.562 um decompressor the placer spread the miss unit out of the column into
-the band and the bank channels, and its merge compare (the report's line against every entry's line) missed
-setup by about 300 ps after the tree (runs top_t2c_1 and top_t2h_1), where it met with 189 ps to spare in the
-earlier 79.8 um column. How the miss path fits the 38.4 um column is still open.
+about 18,800 um2. At 60.75 um tall (a core of 58.59 um) it is 323.298 um wide, which leaves 78.1 um of the
+core's width beside it. Centred, that gave each south column 38.4 um. The block index SRAM with its halos takes
+20.7 x 46.0 um of the west column, and the miss unit, the block index logic and the read address side (1,134 um2
+of cells after the tree in run top_r4) would have filled about half of the rest. Area was not the whole story:
+with a 302.562 um decompressor centred, the placer spread the miss unit out of the column into the band and the
+bank channels, because it reads the banks' reports, wakes the ports and feeds the read address channel and the
+decompressor. Its merge compare (the report's line against every entry's line) then missed setup by about
+300 ps after the tree (runs top_t2c_1 and top_t2h_1), where it had met with 189 ps to spare in the earlier
+79.8 um column. So the decompressor now sits 11 um from the core's east edge, the widest gap that still counts
+as a channel, and the south-west column is 63.9 um wide. The miss unit then stays in it: its registers lie
+within x 18 to 66 um, its report registers along the column's top by the fill channel, and the merge compare
+meets with 111 ps to spare at placement (run top_m1_1). The AHB slave and the crossing moved to the band's east
+end. The band keeps the R channel registers, 290 flops, under the read data pins.
 
 No signal crosses a partition. The partitions fill M1 to M6, and the global router then takes M7 over them
 as blocked too, since M8 lies above the top's routing range. So the fill channel above the decompressor

@@ -54,6 +54,9 @@ export CORE_AREA = 1.296 1.08 401.436 222.48
 export TOP_SOUTH_CHANNEL = 11.34
 export TOP_FILL_CHANNEL  = 11.88
 export TOP_BANK_CHANNEL  = 10.0
+# The decompressor sits this close to the core's east edge (a channel of at most 12 um), which leaves the
+# south-west column about 63 um wide for the block index SRAM, the miss unit and the read address logic
+export TOP_EAST_COLUMN   ?= 11.0
 
 # Floorplan
 export FOOTPRINT_TCL      = $(TOP_DIR)/floorplan.tcl

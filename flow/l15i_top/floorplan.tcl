@@ -56,10 +56,12 @@ proc on_track_x {x master orient} {
     return [expr {($base + $steps * $pitch) / double($dbu)}]
 }
 
-# South band and the decompressor in its centre
+# South band and the decompressor above it, TOP_EAST_COLUMN um at most from the core's east edge, so that
+# the south-west column takes the rest of the width for the block index SRAM, the miss unit and the read
+# address logic
 set decomp [master_of u_decomp]
 set decomp_y [expr {$core_y0 + $::env(TOP_SOUTH_CHANNEL)}]
-set decomp_x [on_track_x [expr {$core_middle - [width_of $decomp] / 2}] $decomp R0]
+set decomp_x [on_track_x [expr {$core_x1 - $::env(TOP_EAST_COLUMN) - [width_of $decomp]}] $decomp R0]
 place_macro_at u_decomp $decomp_x $decomp_y R0
 set decomp_top [expr {$decomp_y + [height_of $decomp]}]
 
@@ -103,10 +105,17 @@ foreach index {0 1 2 3} centre $bank_centres {
     place_edge_pins N M5 $centre 4 $bits
 }
 
-# South edge: the read address channel south-west, the read data channel under the decompressor with the
-# reset and test pins in its middle, and the AHB-Lite slave south-east
+# South edge: the read address channel south-west, the read data channel in the middle with the reset and
+# test pins in its middle, and the AHB-Lite slave south-east, its group ending 2 um inside the core
 set south_west [expr {($core_x0 + $decomp_x) / 2}]
-set south_east [expr {($decomp_x + [width_of $decomp] + $core_x1) / 2}]
+set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_pitch [expr {([lindex $m5_grid 1] - [lindex $m5_grid 0]) / double($dbu)}]
+set ahb_pins {
+    hclk hresetn
+    ahb_hsel ahb_hready ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata
+    ahb_hrdata ahb_hreadyout ahb_hresp
+}
+set south_east [expr {$core_x1 - 2.0 - ([llength [expand_port_bits $ahb_pins]] - 1) * 4 * $m5_pitch / 2}]
 place_edge_pins S M5 $south_west 4 {
     axi_arvalid axi_arready axi_arid axi_araddr axi_arlen
 }
@@ -116,11 +125,7 @@ place_edge_pins S M5 $core_middle 4 {
     rst_n scan_en test_mode scan_in scan_out
     axi_rdata[128:255]
 }
-place_edge_pins S M5 $south_east 4 {
-    hclk hresetn
-    ahb_hsel ahb_hready ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata
-    ahb_hrdata ahb_hreadyout ahb_hresp
-}
+place_edge_pins S M5 $south_east 4 $ahb_pins
 
 # The clock enters on the west edge in the fill channel's row, so that the wire to the root buffer at
 # the clock centre runs along the channel and crosses no partition (clock_trunk.tcl)
