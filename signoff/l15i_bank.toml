@@ -68,3 +68,9 @@ name = "fakeram_256x128"
 # The bench runs the whole top, so the other level's SRAM needs its entry too
 [[macro]]
 name = "fakeram_256x64"
+
+# The bank at its own ports: reset values and the report registers between misses, which the top never reads
+[[extra_bench]]
+top = "l15i_bank_tb"
+files = ["tb/l15i_bank_tb.sv"]
+plusargs = ["+test=basic +seed=1", "+test=resets +seed=2", "+test=victims +seed=3"]
