@@ -72,3 +72,7 @@ top_t2g_1,2026-12-26,l15i_top,grt,0.0025,,0.0100,0,,,,top_t2f_1 with the north r
 ci_d5e8691,2026-12-26,all,ci,,,,,,,d5e8691,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
 ci_e4b7620,2026-12-26,all,ci,,,,,,,e4b7620,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
 decomp_v1b_1,2026-12-26,l15i_decomp,signoff,-0.00625,,0.00027,0,0,,e97ff36,302.562 x 56.16 um outline on the RTL before the second line buffer (snapshot) with the new chain order and balance: 2006 hold buffers in the routed database (9949 before); tree skew 74.9 ps routed (14 leaf nets round the middle SRAM pair, hence the gate split at macros); setup -6.25 ps SS on cin_valid into the intake gates; clock slew 199 ps on 112 pins; utilization 59.1%; superseded by the 323.298 um outline
+decomp_final_2,2026-12-26,l15i_decomp,signoff,0.01017,0,0.003164,0,0,7962,ee271b4,the routed database of run decomp_v1g_1 (RTL of 3e9f66f; flow and outline as committed in e97ff36 and 3b2f558) taken as the base build; its first full sign-off failed only on slew (72 clock-gate enables at 0.362 ns against 0.32 ns) and hold (17 endpoints at FF; -9.6 ps loader to dictionary SRAM); the ECO then swapped 82 cells to SLVT for setup; 12 slew drivers to SLVT and 76 hold-path cells to RVT; SIGNOFF PASS with --record (runs/signoff/l15i_decomp.txt); lane 8.000 cycles a line; tree skew 43.5 ps; mean register arrival 281.9 ps
+top_m1_1,2026-12-26,l15i_top,place,,,,,,,64664c7,first placement (RTL before df59d9f) with the decompressor 11 um from the core's east edge; the stitch stopped with FLW-0914 (chain 0 of 3046 flops): the clk flops of all levels come to 27418 and nine chains hold 27000
+top_m2_1,2026-12-26,l15i_top,place,,,,,,,64664c7,as top_m1 with a placement region for the miss unit's registers and their input cones (10513 cells in the south-west column); global placement ignored the region (it read regions only through groups); identical placement to top_m1_2; the region was dropped
+top_m1_2,2026-12-26,l15i_top,grt,0.0151,0,0.0100,0,,,64664c7,eleven scan chains (2603 to 2950 clk flops); miss unit in the 63.9 um south-west column; merge compare +111 ps at placement; with the bank views of run bank_v1b_1 and the decompressor's of decomp_final_2 before its ECO; global route clean; registers 66.0 ps apart at global route (gates_1 group 880 registers at 573.7 ps mean against 547.3 ps); partitions 19 to 39 ps before the top's mean

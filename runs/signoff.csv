@@ -15,22 +15,20 @@ l15i_bank,setup_slack_ns,0.013134
 l15i_bank,synth_cells,8918
 l15i_bank,timed_endpoints,12332
 l15i_bank,wire_length_um,82962.9
-l15i_decomp,bench_cycles,13628
-l15i_decomp,bench_hit_latency_max,5
-l15i_decomp,bench_hits_per_cycle,4
-l15i_decomp,bench_lane_cycles_per_line,9.584
-l15i_decomp,cell_area_um2,7155.11
-l15i_decomp,core_area_um2,16221.4
-l15i_decomp,die_area_um2,16888
+l15i_decomp,bench_cycles,5067
+l15i_decomp,bench_lane_cycles_per_line,8
+l15i_decomp,cell_area_um2,7962.2
+l15i_decomp,core_area_um2,18815.5
+l15i_decomp,die_area_um2,19640.4
 l15i_decomp,excepted_endpoints,0
 l15i_decomp,exceptions,4
-l15i_decomp,hold_slack_ns,0.00435
+l15i_decomp,hold_slack_ns,0.003164
 l15i_decomp,period_ns,1.111
-l15i_decomp,power_mw,29.2314
-l15i_decomp,setup_slack_ns,0.00746
-l15i_decomp,synth_cells,33137
-l15i_decomp,timed_endpoints,40706
-l15i_decomp,wire_length_um,348503
+l15i_decomp,power_mw,41.0699
+l15i_decomp,setup_slack_ns,0.01017
+l15i_decomp,synth_cells,39201
+l15i_decomp,timed_endpoints,49426
+l15i_decomp,wire_length_um,459323
 l15i_top,bench_cycles,13628
 l15i_top,bench_hit_latency_max,5
 l15i_top,bench_hits_per_cycle,4
