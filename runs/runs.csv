@@ -76,3 +76,4 @@ decomp_final_2,2026-12-26,l15i_decomp,signoff,0.01017,0,0.003164,0,0,7962,ee271b
 top_m1_1,2026-12-26,l15i_top,place,,,,,,,64664c7,first placement (RTL before df59d9f) with the decompressor 11 um from the core's east edge; the stitch stopped with FLW-0914 (chain 0 of 3046 flops): the clk flops of all levels come to 27418 and nine chains hold 27000
 top_m2_1,2026-12-26,l15i_top,place,,,,,,,64664c7,as top_m1 with a placement region for the miss unit's registers and their input cones (10513 cells in the south-west column); global placement ignored the region (it read regions only through groups); identical placement to top_m1_2; the region was dropped
 top_m1_2,2026-12-26,l15i_top,grt,0.0151,0,0.0100,0,,,64664c7,eleven scan chains (2603 to 2950 clk flops); miss unit in the 63.9 um south-west column; merge compare +111 ps at placement; with the bank views of run bank_v1b_1 and the decompressor's of decomp_final_2 before its ECO; global route clean; registers 66.0 ps apart at global route (gates_1 group 880 registers at 573.7 ps mean against 547.3 ps); partitions 19 to 39 ps before the top's mean
+bank_final_2,2026-12-26,l15i_bank,signoff,0.014887,0,0.007278,0,0,1827,75d521d,the bank built again with the committed flow (chains in order after the tree and the gate split at 24); 42 minutes on four threads; utilization 57.3%; tree skew 19.4 ps and mean register arrival 192.2 ps (project's clock check); SIGNOFF PASS with --record (runs/signoff/l15i_bank.txt); its own testbench as an extra bench catches mutant 30 (30 of 30 and 20 of 20)
