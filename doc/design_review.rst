@@ -222,6 +222,25 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - An M7 pair astride the decompressor's centre line, M8 and M9 straps every 5 um, and bumps placed from
        the floorplan with a VDD bump over the decompressor
      - run ir_study_1 (1.61% and 1.72% on the earlier layout); not yet on a routed top
+   * - With the 323.298 um decompressor centred, each south column kept 38.4 um, and the placer spread the
+       miss unit from the bank channels to the band; its merge compare missed setup by about 300 ps after
+       the tree
+     - high
+     - The decompressor sits 11 um from the core's east edge, which leaves the south-west column 63.9 um
+       wide; the AHB side moves to the band's east end
+     - runs top_m1_2 (the miss unit's registers within x 18 to 66 um; the compare +111 ps at placement)
+       and top_final_2
+   * - The ``clk`` flops of all levels (27,418 with the decompressor's second line buffer) no longer fit
+       nine chains of 3,000, and the stitch stopped
+     - high
+     - A tenth ``clk`` chain on ``scan_in[10]`` and ``scan_out[10]``; chain 9 stays on ``hclk``
+     - run top_m1_2 (clk chains of 2,603 to 2,950 flops)
+   * - The routed decompressor missed slew on 72 clock-gate enables (0.362 ns against 0.32 ns) and hold on
+       17 paths into its dictionary SRAMs (-9.6 ps at the fast corner)
+     - medium
+     - The routed-database ECO swaps the drivers of pins over their slew limit to SLVT and cells on hold
+       paths to RVT where setup keeps its margin; twins keep footprint and wires
+     - run decomp_final_2 (SIGNOFF PASS)
    * - Setup -50.4 ps from ``index_head`` to ``setup_prefix`` in the miss unit
      - medium
      - Both queue heads are registers loaded one pop ahead

@@ -244,3 +244,53 @@ No decompressor of this outline was routed in these runs.
 With the select inside each lane (run decomp_v1g_1), the same outline placed at 57%, took 1,855 hold buffers
 at the tree, and global route ended with no overflow after 5 extra iterations, at 58% and -18.6 ps of setup
 (M2, M3 and M4 adjustments 0.30, 0.30 and 0.10). Detailed routing had started when these notes were written.
+
+Detailed route and the ECO (runs decomp_v1g_1 and decomp_final_2)
+------------------------------------------------------------------
+
+Detailed routing of run decomp_v1g_1 finished after 2 h 29 min on eight threads with no violation left, at
+58% utilization. Its settings are the committed ones (the floorplan's pins, the gate split at macros, the
+balance at 75%), so the database was taken as the base build rather than routed again. Its first full
+sign-off failed on two checks::
+
+    fail slew/func/SS: 72 pins over; worst g_lane[0].u_lane.u_ring.g_slot[7].u_gate.u_icg_clone_2/ENA 0.3619 ns (at most 0.32)
+    fail hold/func/FF: -0.009584 ns (at least 0), u_loader.write_data[20]$_SDFF_PN0_/QN to g_lane[1].u_lane.u_dict_b.u_ram/wd_in[20]; 17 of 24407 endpoints miss
+
+The slew sits on the enable nets of the split clock gates, which reach up to ten copies across a lane. The
+hold paths run from the loader's write register to the dictionary SRAMs, whose clock has its own buffer
+ahead of the registers' leaves. Both were fixed on the routed database by threshold swap, which keeps every
+footprint and wire: the drivers of pins over their limit went to SLVT and the cells nearest the endpoint of
+each hold path to RVT, each swap kept only while setup through the cell keeps 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Setup, SS
+     - Hold, FF
+     - Slew
+   * - routed
+     - 
+     - 
+     - -9.6 ps
+     - 72 pins over
+   * - setup swaps to SLVT
+     - 82
+     - +10.7 ps
+     - -9.6 ps
+     - 72 pins over
+   * - slew drivers to SLVT
+     - 12
+     - +10.7 ps
+     - -9.6 ps
+     - none
+   * - hold cells to RVT (3 ps margin)
+     - 76
+     - +10.2 ps
+     - +3.2 ps
+     - none
+
+A first version of the hold step crashed OpenROAD, since it queried slacks while it still held the paths
+of an earlier query; it now takes the pin names first. The database then passed every sign-off check
+(SIGNOFF PASS, runs/signoff/l15i_decomp.txt, run decomp_final_2).
