@@ -77,3 +77,5 @@ top_m1_1,2026-12-26,l15i_top,place,,,,,,,64664c7,first placement (RTL before df5
 top_m2_1,2026-12-26,l15i_top,place,,,,,,,64664c7,as top_m1 with a placement region for the miss unit's registers and their input cones (10513 cells in the south-west column); global placement ignored the region (it read regions only through groups); identical placement to top_m1_2; the region was dropped
 top_m1_2,2026-12-26,l15i_top,grt,0.0151,0,0.0100,0,,,64664c7,eleven scan chains (2603 to 2950 clk flops); miss unit in the 63.9 um south-west column; merge compare +111 ps at placement; with the bank views of run bank_v1b_1 and the decompressor's of decomp_final_2 before its ECO; global route clean; registers 66.0 ps apart at global route (gates_1 group 880 registers at 573.7 ps mean against 547.3 ps); partitions 19 to 39 ps before the top's mean
 bank_final_2,2026-12-26,l15i_bank,signoff,0.014887,0,0.007278,0,0,1827,75d521d,the bank built again with the committed flow (chains in order after the tree and the gate split at 24); 42 minutes on four threads; utilization 57.3%; tree skew 19.4 ps and mean register arrival 192.2 ps (project's clock check); SIGNOFF PASS with --record (runs/signoff/l15i_bank.txt); its own testbench as an extra bench catches mutant 30 (30 of 30 and 20 of 20)
+top_m3_1,2026-12-26,l15i_top,grt,,,,,,,48986f8,top_m1_2's tree lined up again after global route on its parasitics (a script after the router's own repair: trunk taps and macro pins padded towards the latest tap; 49 buffers in three rounds; groups from 507.8-573.7 ps to 564.3-581.2 ps); the hold repair that must follow stopped with EST-0104 (inconsistent parasitics state) in three tries; the script was left out of the flow
+ci_1db8abc,2026-12-26,all,ci,,,,,,,1db8abc,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
