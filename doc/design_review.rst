@@ -229,7 +229,7 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - The decompressor sits 11 um from the core's east edge, which leaves the south-west column 63.9 um
        wide; the AHB side moves to the band's east end
      - runs top_m1_2 (the miss unit's registers within x 18 to 66 um; the compare +111 ps at placement)
-       and top_final_2
+       and top_final_3
    * - The ``clk`` flops of all levels (27,418 with the decompressor's second line buffer) no longer fit
        nine chains of 3,000, and the stitch stopped
      - high

@@ -254,7 +254,7 @@ synchronizer. Each partition stitches its own four chains, and the top takes eac
 chains. Chain 9 holds the ``hclk`` flops alone, and the other ten share the ``clk`` flops of all levels. The
 ``clk`` flops of all levels come to 27,418 (the decompressor's 11,797 among them, since its second line buffer
 added about 2,100), more than nine chains of 3,000 can hold, so the top needs ten ``clk`` chains and one for the
-``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_1). Clock gates take ``test_mode | scan_en`` on
+``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_2). Clock gates take ``test_mode | scan_en`` on
 their test enable.
 
 Floorplan
@@ -321,7 +321,7 @@ decompressor. Its merge compare (the report's line against every entry's line) t
 79.8 um column. So the decompressor now sits 11 um from the core's east edge, the widest gap that still counts
 as a channel, and the south-west column is 63.9 um wide. The miss unit then stays in it: its registers lie
 within x 18 to 66 um, its report registers along the column's top by the fill channel, and the merge compare
-meets with 111 ps to spare at placement (run top_m1_1). The AHB slave and the crossing moved to the band's east
+meets with 111 ps to spare at placement (run top_m1_2). The AHB slave and the crossing moved to the band's east
 end. The band keeps the R channel registers, 290 flops, under the read data pins.
 
 No signal crosses a partition. The partitions fill M1 to M6, and the global router then takes M7 over them

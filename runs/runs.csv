@@ -79,3 +79,4 @@ top_m1_2,2026-12-26,l15i_top,grt,0.0151,0,0.0100,0,,,64664c7,eleven scan chains 
 bank_final_2,2026-12-26,l15i_bank,signoff,0.014887,0,0.007278,0,0,1827,75d521d,the bank built again with the committed flow (chains in order after the tree and the gate split at 24); 42 minutes on four threads; utilization 57.3%; tree skew 19.4 ps and mean register arrival 192.2 ps (project's clock check); SIGNOFF PASS with --record (runs/signoff/l15i_bank.txt); its own testbench as an extra bench catches mutant 30 (30 of 30 and 20 of 20)
 top_m3_1,2026-12-26,l15i_top,grt,,,,,,,48986f8,top_m1_2's tree lined up again after global route on its parasitics (a script after the router's own repair: trunk taps and macro pins padded towards the latest tap; 49 buffers in three rounds; groups from 507.8-573.7 ps to 564.3-581.2 ps); the hold repair that must follow stopped with EST-0104 (inconsistent parasitics state) in three tries; the script was left out of the flow
 ci_1db8abc,2026-12-26,all,ci,,,,,,,1db8abc,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
+top_final_2,2026-12-26,l15i_top,route,0.0327,0,0.0100,0,255,,1db8abc,the top on the partitions of bank_final_2 and decomp_final_2 with the decompressor at the east edge: global route clean at +32.7 ps SS and +10.0 ps FF; registers 65.6 ps apart at global route (gates_1 at 548.0 ps mean); partitions 26 to 38 ps early; detailed route stopped by hand after its eighth pass at 255 violations; 270 of the 292 left after the fifth were Rect Only on the trunk's double-width nets (M5 213; M4 48); trunk rule changed to double spacing at the default width

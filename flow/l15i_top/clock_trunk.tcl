@@ -266,19 +266,21 @@ dict for {tap points} $sinks {
     }
 }
 
-# Trunk nets at double width and spacing, on M5 to M7: global route takes MIN_CLK_ROUTING_LAYER for
-# every clock net that drives no register. Their estimate is that of the trunk's own nets after global
-# route (run t2b: 7 to 9 ohm/um along the channels on M6, 12 to 14 up them); the platform's clock
-# figure, or the layers' own, took the trunk for slower than it routed and left the partitions' pins
-# 13 to 26 ps early.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Trunk nets at double spacing, on M5 to M7: global route takes MIN_CLK_ROUTING_LAYER for every clock
+# net that drives no register. They keep the default width, because every ASAP7 metal layer takes
+# rectangles only, and at double width the router left 270 such violations at the trunk's pins and
+# vias after its fifth pass (run top_final_2). Their estimate is that of the trunk's own nets after
+# global route at double width (run t2b: 7 to 9 ohm/um along the channels on M6, 12 to 14 up them)
+# with the resistance doubled for the single width; the platform's clock figure, or the layers' own,
+# took the trunk for slower than it routed and left the partitions' pins 13 to 26 ps early.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 assign_ndr -ndr clock_trunk -net clk
 dict for {name node} $::trunk_nodes {
     if {$name ni $::trunk_taps} {
         assign_ndr -ndr clock_trunk -net clknet_trunk_$name
     }
 }
-set ::trunk_wire_rc {-h_resistance 0.0085 -h_capacitance 0.185 -v_resistance 0.0130 -v_capacitance 0.190}
+set ::trunk_wire_rc {-h_resistance 0.0170 -h_capacitance 0.170 -v_resistance 0.0260 -v_capacitance 0.175}
 set_wire_rc -clock {*}$::trunk_wire_rc
 
 detailed_placement

@@ -97,7 +97,7 @@ export FLOW_FREES_TEST_PINS = 1
 # 50 ps ahead. A partition's lead is a number here (192 and 282 ps, the mean register arrivals that the
 # project's clock check measured on the routed partitions of runs bank_final_2 and decomp_final_2) or the
 # arrivals file that the check saved from its database.
-# Clock nets that drive no register route on M5 to M7, the trunk at double width and spacing.
+# Clock nets that drive no register route on M5 to M7, the trunk at double spacing.
 export PRE_CTS_TCL             = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL            = $(TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
