@@ -40,3 +40,10 @@ export L15I_CLOCK_BALANCE_PCT = 75
 # A gate's registers on both sides of the middle SRAM pair get a leaf net round it: they go to a copy
 # of the gate on the far side (flow/lib/cts_pre.tcl)
 export L15I_ICG_SPLIT_AT_MACROS = 1
+
+# The threshold-swap ECO after routing puts SLVT and RVT cells in the database, so their layouts join
+# every later merge of the GDS too, not only the ECO's own (which loads them with its threshold list)
+ifeq ($(findstring SLVT,$(ASAP7_USE_VT)),)
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif

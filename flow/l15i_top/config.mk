@@ -135,3 +135,10 @@ export L15I_LAYER_ADJUSTMENTS = M4 0.15 M6 0.10
 # Global route keeps its routes when some overflow is left, so that the result can be judged on the
 # database before detailed routing starts
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The threshold-swap ECO after routing puts SLVT and RVT cells in the database, so their layouts join
+# every later merge of the GDS too, not only the ECO's own (which loads them with its threshold list)
+ifeq ($(findstring SLVT,$(ASAP7_USE_VT)),)
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
