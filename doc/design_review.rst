@@ -193,8 +193,9 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - The clk pin sits on the west edge in the fill channel's row; a placed trunk with its root at the clock
        centre feeds taps in every region and a buffer at each partition's clock pin, ahead by that
        partition's own insertion delay, and the leaf trees hang below the taps
-     - run top_t2h_1 (at global route: 46.2 ps among the top's registers, partitions within 18.4 ps);
-       not yet routed
+     - run top_final_3, by the project's clock check on the routed top: every partition's register mean
+       within 6.5 ps of the top's; the top's registers 78.0 ps apart, open (port 1's gate tap came out 25 ps
+       late at global route)
    * - Hold buffers on nearly every scan input (2,737 a bank, 9,510 in the decompressor), since the chains
        were stitched by location before the tree
      - high
@@ -205,17 +206,20 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        ``fill_data`` 60 ps early
      - medium
      - Version 2 is derived again from a top with the designed tree, once, and the final flat run judges it
-     - open: no flat run on the designed tree yet
+     - run flat_2 on the designed tree: every instance meets setup and hold; 36 version 1 hold budgets
+       fail at the partitions' edges; version 2 waits for a top within both clock targets
    * - The test-enable net reaches 335 clock-gate SE pins unbuffered at 1.06 ns of slew, because the flow
        holds the test enable constant and repair passes over it
      - high
      - Its buffer tree is built by a script before the clock tree
-     - not yet on a routed top
+     - run top_signoff_3: no SE pin over its limit; 92 other pins and 9 drivers on the fill bus across the
+       fill channel are still over at SS, open
    * - The outline is 1.67 to 1 against "about twice as wide as tall"
      - medium
      - 402.732 x 223.56 um (1.80) with the decompressor at 323.298 x 60.75 um; the own targets check the
        aspect
-     - ``make targets-outline`` (its planted case of the earlier die fails); not yet placed
+     - ``make targets-outline`` (its planted case of the earlier die fails); routed at that outline (run
+       top_final_3)
    * - Static drop at the top 3.16%, worst at the decompressor's centre, where the drop check feeds the
        partition's current
      - high
@@ -244,7 +248,7 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
    * - Setup -50.4 ps from ``index_head`` to ``setup_prefix`` in the miss unit
      - medium
      - Both queue heads are registers loaded one pop ahead
-     - the miss unit placed alone (slack from 212 to 506 ps); not yet on a routed top
+     - run top_final_3 (setup +29.2 ps at SS routed, +33.6 ps after the ECO)
    * - Shift mode: -221 ps from ``rst_n`` to ``axi_arvalid`` through the test-mode reset bypass
      - low
      - The shift SDC holds both resets released, with its reason, as the tester and the scan shift

@@ -427,6 +427,15 @@ bank 0's ``fill_data`` at -42.6 ps against a budget of 0 at the fast corner) and
 (-18.8 ps, 20 endpoints) and out of bank 2 (-4.4 ps, 2 endpoints). Setup into, inside and out of every
 instance was met.
 
+The second flat run (flat_2, on the top of run top_final_3 with the designed trunk and on the partitions of
+runs bank_final_2 and decomp_final_2) met setup and hold into, inside and out of every instance, at both
+corners and in both modes. The 36 items that failed are all version 1 hold budgets at the partitions' edges:
+the partitions' scan, miss and fill outputs must hold 8 to 43 ps past their own edge (bank 0's ``scan_out``
+43.4 ps), and their scan inputs arrive up to 6.8 ps early. Its proposal (``runs/flat/flat_2_budgets_v2.csv``)
+is not applied yet. By the project's clock check every partition's register mean lies within 6.5 ps of the
+top's, but the top's own registers are still 78.0 ps apart, and the version that the partitions are built on
+again is derived once, from a top within both clock targets.
+
 .. list-table::
    :header-rows: 1
 
@@ -465,6 +474,6 @@ Power. Static IR drop is limited to 3% of the supply per rail, shared as 1.0% in
 top, since the drops add. The SRAMs count 4 mW per 256x128 and 2.5 mW per 256x64. SLVT cells are at most 35% of
 the cells at each level.
 
-Scan. A bank has 2,765 flops in four chains (691 or 692 each) and the decompressor 9,671 in four (2,417 or
-2,418 each). The top has 4,632 flops of its own, 164 of them on ``hclk``, so 25,363 in all. Its nine ``clk``
-chains hold 2,799 or 2,800 flops each, partition chains included, and chain 9 holds the 164 ``hclk`` flops.
+Scan. A bank has 2,765 flops in four chains (691 or 692 each) and the decompressor 11,797 in four (2,949 or
+2,950 each). The top has 4,561 ``clk`` flops of its own and 164 on ``hclk``, so 27,582 in all. Its ten ``clk``
+chains hold 2,603 to 2,950 flops each, partition chains included, and chain 9 holds the 164 ``hclk`` flops.

@@ -319,3 +319,61 @@ On the 1.8:1 outline the placer spread the miss unit out of the narrower south-w
 registers stayed there) and its merge compare missed setup by 262 ps after placement and about 290 ps after
 the tree; a placement region for it broke legalization after the tree (DPL-0036). That is open, and the
 decompressor's second line buffer has since made the column narrower still.
+
+The routed top on the final partitions (runs top_m1_2 to top_final_3)
+----------------------------------------------------------------------
+
+The decompressor now sits 11 um from the core's east edge, which leaves the south-west column 63.9 um wide.
+Placed that way (run top_m1_2), the miss unit's registers stay within x 18 to 66 um, its report registers line
+the column's top by the fill channel, and the merge compare meets with 111 ps at placement. A placement region
+for the unit was tried beside it (run top_m2_1) and had no effect, because global placement reads regions only
+through groups; it was dropped. The stitch of that first placement stopped on a chain of 3,046 flops, since the
+``clk`` flops of all levels now come to 27,418, which took the top to eleven scan ports.
+
+The first route on the final partitions (run top_final_2) met timing at global route (+32.7 ps SS, +10.0 ps
+FF, no overflow), but detailed routing kept 255 violations after eight passes::
+
+    270 violation type: Rect Only        (of 292 after the fifth pass)
+     63 srcs: net:clknet_trunk_north
+     39 srcs: net:clknet_trunk_north_west
+    213 on M5, 48 on M4
+
+Every ASAP7 metal layer takes rectangles only, and the trunk's double-width wires made other shapes at pins and
+vias. The run was stopped; the trunk keeps double spacing at the default width. Routed again from the tree
+(run top_final_3), detailed routing ended clean after 1 h 40 min on eight threads. The routed database then went
+through the threshold-swap ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, SS
+     - Hold, FF
+     - Cells
+   * - global route
+     - +5.8 ps
+     - +10.0 ps
+     - 1,520 + 390 hold buffers
+   * - routed
+     - +29.2 ps
+     - -0.1 ps (1 endpoint)
+     - 
+   * - ECO
+     - +33.6 ps
+     - +3.3 ps
+     - 167 slew drivers to SLVT, 16 hold cells to RVT
+
+Clock, by the project's clock check on the routed database (slow corner, extracted, no derates): the top's
+4,572 registers at 462.0 to 540.0 ps (78.0 ps apart, mean 499.2 ps), and the partitions' register means at
+494.5 ps (decompressor) and 499.0 to 505.7 ps (banks), within 6.5 ps of the top's. The partitions meet the
+target of 20 ps; the top's registers miss the 50 ps target. At global route the tap of port 1's gates
+(880 registers) came out 25 ps after the others, and the balance after the tree cannot see that. A second
+balance after global route, on its parasitics (run top_m3_1), lined the taps up within 17 ps, but the hold
+repair that must follow it stopped on EST-0104 (inconsistent parasitics state) in three tries and was left
+out of the flow.
+
+Sign-off of this database passes slack (setup and hold at every corner and mode) and clocks (port skew) for the
+first time; the electrical check still fails on 92 pins over slew and 9 drivers over capacitance at SS, the
+worst on the fill route's data inverters, which drive the fill bus across the fill channel to every bank
+(``route_fill_data[63]``, 98.0 fF against 92.16 fF), where no cell may stand. A driver over its capacitance needs
+a larger cell or a buffer, which a threshold swap cannot give.
