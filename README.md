@@ -15,7 +15,8 @@ The design is **not signed off**. The bank and the decompressor pass sign-off on
 (SIGNOFF PASS, runs bank_final_2 and decomp_final_2). The top is routed on them (run top_final_3, commit
 15984c9) and passes every sign-off check but three: electrical (92 pins over slew and 9 drivers over
 capacitance at SS, on the fill bus across the fill channel), static drop, and the lane rate at the pins
-(see the table; run top_signoff_3). The second budget version has not been applied, so the final flat run
+(see the table; run top_signoff_3, whose slack and clocks checks failed only on pending rows that nothing
+failed under any more, since removed). The second budget version has not been applied, so the final flat run
 and the rebuild of the partitions on it are still to come. runs/runs.csv gives each run's commit, and
 runs/signoff/ holds the summaries of the full sign-off runs.
 
@@ -47,7 +48,7 @@ What changed since the first routed top (run top_final_1):
 | coverage | 90% lines and branches | every level passes | runs top_signoff_3, decomp_final_2, bank_final_2 |
 | bank sign-off | SIGNOFF PASS | **PASS**: setup +14.9 ps SS, hold +7.3 ps FF | run bank_final_2 (commit 75d521d), runs/signoff/l15i_bank.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS**: setup +10.2 ps SS, hold +3.2 ps FF | run decomp_final_2 (commit ee271b4), runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **TOP_VERDICT** | run top_signoff_3 (commit 15984c9), runs/signoff/l15i_top.txt |
+| top sign-off | SIGNOFF PASS | **FAIL**: 24 checks pass (DRC, LVS, equivalence, slack at every corner and mode, port skew among them); open are electrical (92 pins over slew, 9 drivers over capacitance at SS), drop on VSS (2.31%) and the lane rate at the pins; slack and clocks failed only on their stale pending rows, since removed | run top_signoff_3 (commit 15984c9), runs/signoff/l15i_top.txt |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run top_final_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | setup and hold met in every instance; **36 version 1 hold budgets fail** at the partitions' edges; version 2 not applied | run flat_2, runs/flat/flat_2_summary.txt |
 | partition utilization | 54% (51 to 60% after repair) | bank 57.3%, decompressor 57.5% | `make targets-utilization`, runs bank_final_2, decomp_final_2 |
@@ -63,6 +64,13 @@ Open items, with their figures and causes, stand in signoff/pending. The lane ra
 because the two lanes must both expand in every cycle, and at the pins lane 1 waits for beats or a job in 15%
 of the window: the ports, each stopped at its oldest miss, report misses late. The plan's "Miss and fill"
 section derives the entries' turnaround (L + 21.8 cycles), which does not bound the rate.
+
+Own checks that fail on these databases: `make targets-channels` (the 14.0 um gap under the block index
+SRAM, which stands centred in the taller south-west column), `make targets-ir` (the top's drop), the
+top's scan check, whose rule that the chains of one clock differ by at most 2 flops cannot hold with the
+decompressor's 2,950-flop chains taken whole (every chain shifts its pattern), and `make flat-timing` (36
+version 1 hold budgets). `make targets-utilization`, `-outline`, `-slvt`, `-srams` and `-clocks`, the scan
+shift of both partitions and the four-state reset simulation pass.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
