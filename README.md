@@ -112,7 +112,8 @@ the own target checks on their planted faults, and closes with a line `N passed,
 | target | what it does |
 |---|---|
 | `make signoff` | the sign-off command in full at every level, partitions first, then the own checks (`own-checks`) |
-| `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS |
+| `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, the decompressor and the top through their ECO |
+| `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route |
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
 | `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
 | `make handoff` | hand-off views of every level in build/handoff |
