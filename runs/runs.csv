@@ -83,3 +83,4 @@ top_final_2,2026-12-26,l15i_top,route,0.0327,0,0.0100,0,255,,1db8abc,the top on 
 top_final_3,2026-12-26,l15i_top,route,0.0336,0,0.0033,0,0,59349,15984c9,top_final_2 with the trunk at double spacing and the default width from the tree on: global route clean at +5.8 ps SS and +10.0 ps FF (1520 + 390 hold buffers); detailed route clean after 1 h 40 min on eight threads; routed +29.2 ps SS and -0.1 ps FF; the ECO took 167 slew drivers to SLVT and 16 hold cells to RVT: +33.6 ps SS and +3.3 ps FF; project's clock check: top registers 462.0 to 540.0 ps (78.0 ps) and partition means within 6.5 ps of the top's 499.2 ps
 flat_2,2026-12-26,all,flat,,,,,,,15984c9,flat timing on the final netlists and extracted parasitics of top_final_3 (after its ECO); bank_final_2 and decomp_final_2; both corners and modes: setup and hold met into; inside and out of every instance; 36 items fail; all version 1 hold budgets at the partitions' edges (worst bank 0 scan_out 43.4 ps; decompressor fill_data 27.4 ps; bank 0 miss_valid 21.4 ps); proposal in runs/flat/flat_2_budgets_v2.csv; not applied
 top_signoff_3,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,0,0,4678,15984c9,full sign-off with --record of top_final_3 after its ECO: 24 checks pass (equiv; rtl; crossings; routing; drc; lvs; levels; power; bench; coverage; mutants 28 and 18 among them); slack and clocks pass but failed on their pending rows (removed); open: electrical (92 pins over slew; 9 drivers over capacitance at SS on the fill bus); ir (VSS 2.31%; VDD 1.62%); goals (lane 8.799 at the pins)
+top_pending_1,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,,,,47a25fa,signoff run --only slack;clocks;electrical;ir;goals on the database of top_signoff_3 with the slack and clocks rows removed from the pending list: slack 39 of 39 and clocks 16 of 16 pass; electrical and ir open on their rows; goals could not run without the bench figures of a full run (a partial run's error; not a result)

@@ -16,7 +16,7 @@ The design is **not signed off**. The bank and the decompressor pass sign-off on
 15984c9) and passes every sign-off check but three: electrical (92 pins over slew and 9 drivers over
 capacitance at SS, on the fill bus across the fill channel), static drop, and the lane rate at the pins
 (see the table; run top_signoff_3, whose slack and clocks checks failed only on pending rows that nothing
-failed under any more, since removed). The second budget version has not been applied, so the final flat run
+failed under any more; with the rows removed both pass, run top_pending_1). The second budget version has not been applied, so the final flat run
 and the rebuild of the partitions on it are still to come. runs/runs.csv gives each run's commit, and
 runs/signoff/ holds the summaries of the full sign-off runs.
 
