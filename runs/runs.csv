@@ -84,3 +84,4 @@ top_final_3,2026-12-26,l15i_top,route,0.0336,0,0.0033,0,0,59349,15984c9,top_fina
 flat_2,2026-12-26,all,flat,,,,,,,15984c9,flat timing on the final netlists and extracted parasitics of top_final_3 (after its ECO); bank_final_2 and decomp_final_2; both corners and modes: setup and hold met into; inside and out of every instance; 36 items fail; all version 1 hold budgets at the partitions' edges (worst bank 0 scan_out 43.4 ps; decompressor fill_data 27.4 ps; bank 0 miss_valid 21.4 ps); proposal in runs/flat/flat_2_budgets_v2.csv; not applied
 top_signoff_3,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,0,0,4678,15984c9,full sign-off with --record of top_final_3 after its ECO: 24 checks pass (equiv; rtl; crossings; routing; drc; lvs; levels; power; bench; coverage; mutants 28 and 18 among them); slack and clocks pass but failed on their pending rows (removed); open: electrical (92 pins over slew; 9 drivers over capacitance at SS on the fill bus); ir (VSS 2.31%; VDD 1.62%); goals (lane 8.799 at the pins)
 top_pending_1,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,,,,47a25fa,signoff run --only slack;clocks;electrical;ir;goals on the database of top_signoff_3 with the slack and clocks rows removed from the pending list: slack 39 of 39 and clocks 16 of 16 pass; electrical and ir open on their rows; goals could not run without the bench figures of a full run (a partial run's error; not a result)
+ci_5f05f1a,2026-12-26,all,ci,,,,,,,5f05f1a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes; the commits after it touch only run records and the README
