@@ -13,8 +13,8 @@ images:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module l15i_top \
-	    tb/models/asap7_cells.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+	verilator --lint-only --quiet -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module l15i_top \
+	    flow/lint/waivers.vlt tb/models/asap7_cells.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
 	    $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v rtl/*.v
 
 # Testbench and design checks at every level, each run in its own folder

@@ -8,7 +8,8 @@ module ICGx1_ASAP7_75t_L (
 
     reg enable_latch;
 
-    always @(CLK or ENA or SE) begin
+    // Transparent while CLK is low
+    always_latch begin
         if (!CLK)
             enable_latch = ENA | SE;
     end
