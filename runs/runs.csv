@@ -53,6 +53,7 @@ top_signoff_2,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,14e2e1e,ful
 top_equiv_1,2026-12-26,l15i_top,signoff,,,,,,,9c162fe,signoff --only equiv rtl crossings slack sdc constrained exceptions on top_final_1 with the partitions' scan inputs held at the RTL's tie and the resets held released in shift: 1940 of 1940 macro inputs and 4737 of 4737 registers proved; shift-mode output setup +8.48 ns SS (was -221 ps)
 decomp_bench_1,2026-12-26,l15i_decomp,bench,,,,,,,6bcf196,signoff --only design bench coverage mutants gatesim power goals with the decompressor's own bench: mutants 27/30 and 17/20; coverage 100% lines and branches; gatesim 20/20; power 35.79 mW; lane rate 8.825 against 8.0 (goals fail; same-bank lines back to back wait a bus cycle)
 ir_study_1,2026-12-26,l15i_top,ir,,,,,,,,the sign-off drop analysis of top_signoff_2 repeated on grid variants of the routed top_final_1 (grid rebuilt by pdngen and bumps moved): 3.15/3.03% as built; VDD bump over the decompressor 2.33%; M7 pair astride its centre 1.84/2.36%; M8 and M9 straps every 5 um 1.49/1.51%; at the decompressor's new 35.8 mW with the pair 0.136 um apart 1.61/1.72%
+ir_study_2,2026-12-26,l15i_top,ir,,,,,,,8ae8765,the sign-off drop check alone (--only ir) on the routed top of top_final_3 with three bump tables: VDD and VSS 12.5 um west and east of the decompressor's centre 2.21/2.24%; VSS 25 um east in the row of the VDD bump over the centre 1.62/2.54%; VDD 12.5 um south and VSS 12.5 um north of the centre 1.72/1.74% (taken)
 top_lane_1,2026-12-26,l15i_top,bench,,,,,,,6f4c978,signoff --only design bench coverage mutants on the top after the miss unit finishes entries from the fill route's beat 1: lane 9.083 cycles a line (9.584 before); bench 16/16; coverage 1369/1369 lines 646/648 branches; mutants 29/30 and 18/20 (new survivor: index_take stuck at 1); xcheck passes
 model_2,2026-12-26,model,model,,,,,,,5b49f32,make model after the miss unit's earlier HOLD: messages 2386584 states in 64 s and bank_pipeline 693290 states in 77 s; No error found in both
 top_lane_2,2026-12-26,l15i_top,bench,,,,,,,6aaa4e9,signoff --only design bench coverage mutants on the top with two line buffers a lane: lane 8.799 cycles a line (9.083 before); coverage 100% lines 99.7% branches; mutants 28/30 and 18/20; lane 1 waits for beats or jobs in 15% of the window

@@ -93,3 +93,36 @@ which the top's routing needs, so they were not used.
 
 Not checked here: the new outline (223.56 um) and the reshaped decompressor, whose drop comes from the
 next full sign-off run on the routed top; DRC of the doubled M8 and M9 straps.
+
+The routed top on the final partitions (run ir_study_2)
+-------------------------------------------------------
+
+On the routed top of run top_final_3, the full sign-off run top_signoff_3 read VDD 1.62% and VSS 2.31%, worst
+at the decompressor's centre (228.8, 41.0). VSS has no bump within 35 um of it there, and the analysis files
+show the decompressor's ground current leaving the centre through one M7 strap and its M8 vias. We ran the
+sign-off command's drop check alone (``--only ir``) on that database with three other bump tables, each
+written by flow/l15i_top/bump_sites.py, every rail still on a 50 um pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bumps near the decompressor's centre
+     - VDD
+     - VSS
+   * - VDD over the centre, VSS 25 um off both ways (as signed off in top_signoff_3)
+     - 1.62%
+     - 2.31%
+   * - VDD and VSS in one row, 12.5 um west and east of the centre
+     - 2.21%
+     - 2.24%
+   * - VDD over the centre, VSS 25 um east in the same row
+     - 1.62%
+     - 2.54%
+   * - VDD 12.5 um south and VSS 12.5 um north of the centre
+     - 1.72%
+     - 1.74%
+
+A bump offset along the M9 straps (north and south) brings its nearest feed point to within 6.5 um of the
+centre along one strap, while an offset across them (east and west) sends the current through the M8 straps
+first. The bump table now takes the last row. The grid is unchanged. The drop of the new top's routed database
+is measured again by its own sign-off run.
