@@ -119,8 +119,17 @@ export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_post.tcl
 # Final report at both corners
 export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
 
-# Global route: clock nets across the partitions lose their double-spacing rule first
+# Global route: clock nets across the partitions lose their double-spacing rule first, and the taps are
+# lined up again on a trial global route (clock_rebalance.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
+export L15I_GRT_REBALANCE  ?= 1
+
+# Repair keeps 20% of the slew and capacitance limits in hand. The fill bus runs from the fill route's
+# registers in the middle bank channel along the cell-free fill channel to all four banks, and routed,
+# its drivers came out up to 6% over their capacitance and 17% over the slew limit that repair at global
+# route had met (run top_signoff_3).
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
 
 # Timing repair runs after global route. In run top_r4 the incremental route after repair_design had
 # stopped on a gcell of overflow at the south edge among the read-data pins (GRT-0116), where the old

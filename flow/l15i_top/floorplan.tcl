@@ -85,11 +85,12 @@ set north_height [expr {$core_y1 - $bank_y - [height_of $bank]}]
 
 puts "Top floorplan: decompressor at $decomp_x $decomp_y, banks at $bank_y up to $bank_east, north region $north_height um"
 
-# Block index SRAM at the west edge of the south band, mirrored so that its pins face the miss unit. Its
-# M4 pins lie on the track grid at multiples of 2.16 um, which are whole rows too.
+# Block index SRAM at the west edge, mirrored so that its pins face the miss unit, and standing on the
+# south band like the decompressor. Centred in the column it left a 14 um strip below it, too wide for a
+# channel and too narrow for logic. Its M4 pins lie on the track grid at multiples of 2.16 um, which are
+# whole rows too.
 set sram [master_of u_bindex.u_sram.u_ram]
-set sram_y [expr {($core_y0 + $decomp_top - [height_of $sram]) / 2}]
-set sram_y [expr {floor($sram_y / 2.16) * 2.16}]
+set sram_y [expr {floor($decomp_y / 2.16) * 2.16}]
 place_macro_at u_bindex.u_sram.u_ram $core_x0 $sram_y MY
 
 # North edge: each core's pins above its bank, in the order of the bank's own north pins

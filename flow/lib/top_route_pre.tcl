@@ -61,3 +61,8 @@ puts "Global route: M8 in the layer range with no capacity, so that M7 over the 
 if {[info exists ::env(L15I_LAYER_ADJUSTMENTS)]} {
     source $::env(L15I_FLOW_LIB)/route_pre.tcl
 }
+
+# The taps lined up again on a trial global route
+if {[info exists ::env(L15I_GRT_REBALANCE)] && $::env(L15I_GRT_REBALANCE) eq "1"} {
+    source $::env(TOP_DIR)/clock_rebalance.tcl
+}
