@@ -12,8 +12,10 @@ scan-sim:
 	bash tests/scan/run.sh $(SCAN_ARGS) l15i_bank $(call scan_odb,bank) $(SCAN_DIR)/l15i_bank
 	bash tests/scan/run.sh $(SCAN_ARGS) l15i_decomp $(call scan_odb,decomp) $(SCAN_DIR)/l15i_decomp
 
-# Passes only if the check rejects a bank with one SI left open and one with a flop left out
+# Passes only if the check rejects a bank with one SI left open, one with a flop left out, and chains
+# more uneven than their block chains make them
 scan-sim-fault:
+	! python3 tests/scan/scan_check.py balance tests/cases/scan_chains_uneven.txt
 	bash tests/scan/run.sh $(SCAN_ARGS) --cut 1 l15i_bank $(call scan_odb,bank) $(SCAN_DIR)/l15i_bank_cut
 	bash tests/scan/run.sh $(SCAN_ARGS) --bypass 2 l15i_bank $(call scan_odb,bank) $(SCAN_DIR)/l15i_bank_bypass
 

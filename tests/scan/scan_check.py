@@ -3,6 +3,7 @@
 
 usage: scan_check.py dut NETLIST.v TOP OUT.vh
        scan_check.py check TOP REPORT LOG NETLIST.v [NETLIST.v ...] [--max-length N] [--spread N]
+       scan_check.py balance REPORT [--spread N]
 """
 import argparse
 import re
@@ -49,13 +50,49 @@ def write_dut(args):
 
 def read_report(path):
     chains = []
+    segments = {}
     for line in open(path):
+        segment = re.match(r"#\s*chain (\d+): (\S+) chain \d+ \((\d+) flops\)", line)
+        if segment:
+            segments.setdefault(int(segment.group(1)), []).append(int(segment.group(3)))
         if line.startswith("#") or line.startswith("chain"):
             continue
         fields = line.split()
         if len(fields) >= 8:
             chains.append({"chain": int(fields[0]), "clock": fields[3], "length": int(fields[4])})
+    for chain in chains:
+        chain["segments"] = segments.get(chain["chain"], [])
     return chains
+
+
+def balance_failures(chains, spread):
+    """Chains of one clock must be as even as the blocks' chains, which are stitched whole, allow: the
+    longest at most spread flops over the larger of the even share and the longest block chain."""
+    failures = []
+    by_clock = {}
+    for chain in chains:
+        by_clock.setdefault(chain["clock"], []).append(chain)
+    for clock, group in by_clock.items():
+        lengths = [chain["length"] for chain in group]
+        share = -(-sum(lengths) // len(lengths))
+        whole = max((length for chain in group for length in chain["segments"]), default=0)
+        bound = max(share, whole) + spread
+        if max(lengths) > bound:
+            failures.append("chains on %s range from %d to %d flops, the longest over %d (even share %d, "
+                            "longest block chain %d)" % (clock, min(lengths), max(lengths), bound, share, whole))
+    return failures
+
+
+def balance(args):
+    chains = read_report(args.report)
+    if not chains:
+        sys.exit("scan_check: no chains in %s" % args.report)
+    failures = balance_failures(chains, args.spread)
+    for failure in failures:
+        print("scan_check: FAIL, %s" % failure)
+    if failures:
+        sys.exit(1)
+    print("scan_check: PASS, %d chains as even as their block chains allow" % len(chains))
 
 
 def count_scan_flops(netlists, top):
@@ -113,12 +150,7 @@ def check(args):
     for chain in chains:
         if chain["length"] > args.max_length:
             failures.append("chain %d has %d flops, more than %d" % (chain["chain"], chain["length"], args.max_length))
-    by_clock = {}
-    for chain in chains:
-        by_clock.setdefault(chain["clock"], []).append(chain["length"])
-    for clock, lengths in by_clock.items():
-        if max(lengths) - min(lengths) > args.spread:
-            failures.append("chains on %s range from %d to %d flops" % (clock, min(lengths), max(lengths)))
+    failures += balance_failures(chains, args.spread)
 
     # Shifted patterns: each bit that a flop passes on is inverted, as SDFH drives only QN
     longest = len(rows) - args.window
@@ -167,11 +199,16 @@ def main():
     checker.add_argument("log")
     checker.add_argument("netlists", nargs="+")
     checker.add_argument("--max-length", type=int, default=3000)
-    checker.add_argument("--spread", type=int, default=2, help="largest difference in length on one clock")
+    checker.add_argument("--spread", type=int, default=2, help="flops a chain may stand over the even share")
     checker.add_argument("--window", type=int, default=64, help="pattern bits seen beyond the longest chain")
+    balancer = commands.add_parser("balance")
+    balancer.add_argument("report")
+    balancer.add_argument("--spread", type=int, default=2, help="flops a chain may stand over the even share")
     args = parser.parse_args()
     if args.command == "dut":
         write_dut(args)
+    elif args.command == "balance":
+        balance(args)
     else:
         check(args)
 
