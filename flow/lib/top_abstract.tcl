@@ -85,6 +85,35 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 
+# No port driver may be left, in whatever form the constraints set it (after a semicolon, in a
+# block or in a file they source, where the line filter above cannot see it). A driving cell on the
+# clock port would put its delay into every clock-to-output arc.
+set read_file $out_dir/${design}_${corner}_read.sdc
+write_sdc -no_timestamp $read_file
+set read_in [open $read_file]
+set driven {}
+foreach line [split [read $read_in] "\n"] {
+    if {[regexp {^set_driving_cell\s.*\[get_ports \{(.*)\}\]\s*$} $line -> ports]} {
+        lappend driven {*}$ports
+    } elseif {[regexp {^set_driving_cell\s} $line]} {
+        lappend driven $line
+    }
+}
+close $read_in
+if {$driven ne ""} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] in $driven} {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+    }
+    error "driving cell left on [llength $driven] ports after the filter of $::env(SDC_FILE)\
+        (clock ports: [expr {$clock_ports eq {} ? {none} : [join $clock_ports {, }]}];\
+        see $read_file)"
+}
+
 # The view must hold no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
