@@ -84,6 +84,10 @@ export POST_GLOBAL_PLACE_TCL = $(L15I_FLOW_LIB)/scan_stitch.tcl
 export SCAN_BLOCK_REPORTS   ?= $(foreach name,$(PARTITIONS),$(L15I_HOME)/build/orfs/results/asap7/$(name)/base/scan_chains.txt)
 export SCAN_CLOCK_CHAINS     = hclk 9
 
+# Clock ECO on the routed database: a tap's or macro's registers may stand this far (ps) off the top's
+# register mean before its own buffers change threshold
+export L15I_CLOCK_ECO_TOLERANCE = 3
+
 # Final report: resistance for the M8 and M9 mesh ahead of the drop analysis
 export PRE_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/top_layer_rc.tcl
 
