@@ -86,4 +86,4 @@ flat_2,2026-12-26,all,flat,,,,,,,15984c9,flat timing on the final netlists and e
 top_signoff_3,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,0,0,4678,15984c9,full sign-off with --record of top_final_3 after its ECO: 24 checks pass (equiv; rtl; crossings; routing; drc; lvs; levels; power; bench; coverage; mutants 28 and 18 among them); slack and clocks pass but failed on their pending rows (removed); open: electrical (92 pins over slew; 9 drivers over capacitance at SS on the fill bus); ir (VSS 2.31%; VDD 1.62%); goals (lane 8.799 at the pins)
 top_pending_1,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,,,,47a25fa,signoff run --only slack;clocks;electrical;ir;goals on the database of top_signoff_3 with the slack and clocks rows removed from the pending list: slack 39 of 39 and clocks 16 of 16 pass; electrical and ir open on their rows; goals could not run without the bench figures of a full run (a partial run's error; not a result)
 ci_5f05f1a,2026-12-26,all,ci,,,,,,,5f05f1a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes; the commits after it touch only run records and the README
-clock_eco_1,2026-12-26,l15i_top,eco,0.0483,0,0.0052,,,,54af7fd,the clock ECO (flow/l15i_top/clock_eco.tcl) tried on a copy of the routed and ECO'd database of top_final_3: 70 threshold swaps on the taps' own buffers in 12 rounds; top registers 462.0-540.0 ps (78.0 ps) to 474.9-516.0 ps (41.1 ps); partitions within 2.7 ps of the top's mean; eco_vt after it: +48.3 ps SS and +5.2 ps FF; gates_3 stays 19 ps early (every own buffer at RVT)
+clock_eco_1,2026-12-26,l15i_top,eco,0.0483,0,0.0052,,,,902ba6a,the clock ECO (flow/l15i_top/clock_eco.tcl) tried on a copy of the routed and ECO'd database of top_final_3: 70 threshold swaps on the taps' own buffers in 12 rounds; top registers 462.0-540.0 ps (78.0 ps) to 474.9-516.0 ps (41.1 ps); partitions within 2.7 ps of the top's mean; eco_vt after it: +48.3 ps SS and +5.2 ps FF; gates_3 stays 19 ps early (every own buffer at RVT)
