@@ -29,27 +29,39 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets, from the mean clock arrival at the registers
+# Port budgets, from the mean clock arrival at the registers (ps): an input arrives between its
+# earliest and latest time, an output leaves by its latest time and holds until its hold time.
+# L15I_BUDGETS selects the version.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set period [get_property [get_clocks clk] period]
+set budget_versions {
+    v1 {requests {0 850} responses {300 0} south {0 700} misses {300 0} test {0 700} scan_out {300 0}}
+}
+set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v1"}]]
 
 # Request interface, north
-set_input_delay {*}$outside -max 850 [get_ports req_*]
-set_input_delay {*}$outside -min 0 [get_ports req_*]
-set_output_delay {*}$outside -max [expr {$period - 300}] [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+lassign [dict get $budgets requests] earliest latest
+set_input_delay {*}$outside -max $latest [get_ports req_*]
+set_input_delay {*}$outside -min $earliest [get_ports req_*]
+lassign [dict get $budgets responses] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] [get_ports rsp_*]
+set_output_delay {*}$outside -min [expr {-$holds}] [get_ports rsp_*]
 
 # Fill, miss and control interface, south; rst_n comes from the top's synchronizer
 set south_inputs [get_ports {fill_valid fill_beat* fill_line* fill_data* ctl_* rst_n}]
-set_input_delay {*}$outside -max 700 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max [expr {$period - 300}] [get_ports {miss_* fill_done}]
-set_output_delay {*}$outside -min 0 [get_ports {miss_* fill_done}]
+lassign [dict get $budgets south] earliest latest
+set_input_delay {*}$outside -max $latest $south_inputs
+set_input_delay {*}$outside -min $earliest $south_inputs
+lassign [dict get $budgets misses] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] [get_ports {miss_* fill_done}]
+set_output_delay {*}$outside -min [expr {-$holds}] [get_ports {miss_* fill_done}]
 
 # Test and scan ports, south
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max 700 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max [expr {$period - 300}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+lassign [dict get $budgets test] earliest latest
+set_input_delay {*}$outside -max $latest $test_inputs
+set_input_delay {*}$outside -min $earliest $test_inputs
+lassign [dict get $budgets scan_out] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$holds}] [get_ports scan_out*]

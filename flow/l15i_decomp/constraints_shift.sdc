@@ -22,30 +22,43 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets, from the mean clock arrival at the registers
+# Port budgets, from the mean clock arrival at the registers (ps): an input arrives between its
+# earliest and latest time, an output leaves by its latest time and holds until its hold time.
+# L15I_BUDGETS selects the version.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set period [get_property [get_clocks clk] period]
+set budget_versions {
+    v1 {fill_outputs {350 0} fill_free {0 700} south_inputs {0 700} south_outputs {300 0} test {0 700}
+        scan_out {300 0}}
+}
+set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v1"}]]
 
 # Fill bus, north
 set fill_outputs [get_ports {fill_valid fill_bank* fill_beat* fill_line* fill_entry* fill_data*}]
-set_output_delay {*}$outside -max [expr {$period - 350}] $fill_outputs
-set_output_delay {*}$outside -min 0 $fill_outputs
-set_input_delay {*}$outside -max 700 [get_ports fill_free*]
-set_input_delay {*}$outside -min 0 [get_ports fill_free*]
+lassign [dict get $budgets fill_outputs] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] $fill_outputs
+set_output_delay {*}$outside -min [expr {-$holds}] $fill_outputs
+lassign [dict get $budgets fill_free] earliest latest
+set_input_delay {*}$outside -max $latest [get_ports fill_free*]
+set_input_delay {*}$outside -min $earliest [get_ports fill_free*]
 
 # Jobs, compressed beats and dictionary beats, south; rst_n comes from the top's synchronizer
 set south_inputs [get_ports {job_valid job_entry* job_offset* job_size* job_beats* job_line* cin_*
     dict_start dict_beat_valid dict_beat_data* dict_beat_error rst_n}]
-set_input_delay {*}$outside -max 700 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+lassign [dict get $budgets south_inputs] earliest latest
+set_input_delay {*}$outside -max $latest $south_inputs
+set_input_delay {*}$outside -min $earliest $south_inputs
 set south_outputs [get_ports {job_room* job_idle job_done_* dict_beat_free dict_done dict_loaded dict_failed}]
-set_output_delay {*}$outside -max [expr {$period - 300}] $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+lassign [dict get $budgets south_outputs] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] $south_outputs
+set_output_delay {*}$outside -min [expr {-$holds}] $south_outputs
 
 # Test and scan ports, south
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max 700 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max [expr {$period - 300}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+lassign [dict get $budgets test] earliest latest
+set_input_delay {*}$outside -max $latest $test_inputs
+set_input_delay {*}$outside -min $earliest $test_inputs
+lassign [dict get $budgets scan_out] leaves holds
+set_output_delay {*}$outside -max [expr {$period - $leaves}] [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$holds}] [get_ports scan_out*]
