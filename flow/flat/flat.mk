@@ -53,7 +53,7 @@ $(FLAT_LIB_DIR)/lists: $(FLAT_LEVEL_CONFIGS) flow/lib/partition.mk flow/flat/fla
 	mkdir -p $(FLAT_LIB_DIR)
 	for config in $(FLAT_LEVEL_CONFIGS); do \
 	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$$config \
-	        WORK_HOME=$(CURDIR)/$(FLAT_LIB_DIR)/orfs print-SLOW_LIB_FILES print-FAST_LIB_FILES || exit 1; \
+	        WORK_HOME=$(CURDIR)/$(FLAT_LIB_DIR)/orfs ASAP7_USE_VT="LVT SLVT RVT" print-SLOW_LIB_FILES print-FAST_LIB_FILES || exit 1; \
 	done > $(FLAT_LIB_DIR)/flows.txt
 	for corner in slow fast; do \
 	    sed -n "s/^$${corner^^}_LIB_FILES: //p" $(FLAT_LIB_DIR)/flows.txt | tr ' ' '\n' | \

@@ -80,6 +80,24 @@ def read_run(folder):
     return run
 
 
+def connected_instances(master, netlists):
+    """Instances of master in the netlists that connect any pin."""
+    pattern = re.compile(r"^\s*%s\s+\S+\s*\((.*?)\);" % re.escape(master), re.M | re.S)
+    found = 0
+    for netlist in netlists:
+        found += sum(1 for ports in pattern.findall(netlist_text(netlist)) if ports.strip())
+    return found
+
+
+NETLISTS = {}
+
+
+def netlist_text(path):
+    if path not in NETLISTS:
+        NETLISTS[path] = open(path).read()
+    return NETLISTS[path]
+
+
 def resources(folder):
     elapsed, memory = "?", "?"
     path = os.path.join(folder, "time.txt")
@@ -173,6 +191,15 @@ def main():
                 raise Unreadable("the session did not run")
             if status != "0":
                 raise Unreadable(f"sta exited with {status} (see {folder}/sta.log)")
+            # A cell that no Liberty names becomes a black box when the netlists link, and the paths
+            # through it go untimed. Only cells without pins (decaps, fillers, taps) may be left so.
+            boxes = sorted({line.split("module ")[-1].split(" not found")[0]
+                            for line in open(os.path.join(folder, "sta.log")) if "Creating black box" in line})
+            connected = [box for box in boxes
+                         if connected_instances(box, [level[1] for level in options.level])]
+            if connected:
+                raise Unreadable(f"{len(connected)} cells with pins linked as black boxes, such as "
+                                 f"{connected[0]} (see {folder}/sta.log)")
             results[name] = read_run(folder)
             lines.append(f"  {mode:6} {corner:7} {elapsed:>8} {memory:>8}  read")
         except Unreadable as error:
