@@ -20,41 +20,41 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Port budgets, version 1, in both modes
+# Port budgets, version 2, in both modes
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.85]
+input_ns = [0.030, 0.770]
 
 [[timing.port]]
 name = "rsp_*"
-output_ns = [0.0, 0.811]
+output_ns = [0.0, 0.681]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.811]
+input_ns = [0.010, 0.740]
+output_ns = [-0.050, 0.441]
 
 [[timing.port]]
 name = "miss_*"
-output_ns = [0.0, 0.811]
+output_ns = [-0.050, 0.441]
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.70]
+input_ns = [0.010, 0.740]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.70]
+input_ns = [0.010, 0.740]
 
 # Scan and test ports, south, stitched after global placement
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.811]
+input_ns = [-0.010, 0.670]
+output_ns = [-0.070, 0.301]
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 0.70]
+input_ns = [-0.010, 0.670]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,39 +20,39 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Port budgets, version 1, in both modes
+# Port budgets, version 2, in both modes
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.761]
+input_ns = [0.090, 0.570]
+output_ns = [-0.040, 0.401]
 
 [[timing.port]]
 name = "job_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.811]
+input_ns = [0.060, 0.420]
+output_ns = [-0.040, 0.761]
 
 [[timing.port]]
 name = "cin_*"
-input_ns = [0.0, 0.70]
+input_ns = [0.060, 0.420]
 
 [[timing.port]]
 name = "dict_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.811]
+input_ns = [0.060, 0.420]
+output_ns = [-0.040, 0.761]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.70]
+input_ns = [0.060, 0.420]
 
 # Scan and test ports, south, stitched after global placement
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.811]
+input_ns = [-0.030, 0.640]
+output_ns = [0.040, 0.651]
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 0.70]
+input_ns = [-0.030, 0.640]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -31,14 +31,16 @@ set_load 5 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers (ps): an input arrives between its
 # earliest and latest time, an output leaves by its latest time and holds until its hold time.
-# L15I_BUDGETS selects the version.
+# Version 2 comes from flat timing across the levels (run flat_3), version 1 was the first; L15I_BUDGETS
+# selects one.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set period [get_property [get_clocks clk] period]
 set budget_versions {
     v1 {requests {0 850} responses {300 0} south {0 700} misses {300 0} test {0 700} scan_out {300 0}}
+    v2 {requests {30 770} responses {430 0} south {10 740} misses {670 50} test {-10 670} scan_out {810 70}}
 }
-set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v1"}]]
+set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v2"}]]
 
 # Request interface, north
 lassign [dict get $budgets requests] earliest latest

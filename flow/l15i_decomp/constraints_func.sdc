@@ -31,15 +31,18 @@ set_load 5 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers (ps): an input arrives between its
 # earliest and latest time, an output leaves by its latest time and holds until its hold time.
-# L15I_BUDGETS selects the version.
+# Version 2 comes from flat timing across the levels (run flat_3), version 1 was the first; L15I_BUDGETS
+# selects one.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set period [get_property [get_clocks clk] period]
 set budget_versions {
     v1 {fill_outputs {350 0} fill_free {0 700} south_inputs {0 700} south_outputs {300 0} test {0 700}
         scan_out {300 0}}
+    v2 {fill_outputs {710 40} fill_free {90 570} south_inputs {60 420} south_outputs {350 40} test {-30 640}
+        scan_out {460 -40}}
 }
-set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v1"}]]
+set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? $::env(L15I_BUDGETS) : "v2"}]]
 
 # Fill bus, north
 set fill_outputs [get_ports {fill_valid fill_bank* fill_beat* fill_line* fill_entry* fill_data*}]
