@@ -193,9 +193,9 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - The clk pin sits on the west edge in the fill channel's row; a placed trunk with its root at the clock
        centre feeds taps in every region and a buffer at each partition's clock pin, ahead by that
        partition's own insertion delay, and the leaf trees hang below the taps
-     - run top_final_3, by the project's clock check on the routed top: every partition's register mean
-       within 6.5 ps of the top's; the top's registers 78.0 ps apart, open (port 1's gate tap came out 25 ps
-       late at global route)
+     - run top_final_4, by the project's clock check on the routed top: the top's registers 40.7 ps apart
+       and every partition's register mean within 1.0 ps of the top's, after the taps were lined up on a
+       trial global route and again by threshold swap on the routed database (78.0 ps on top_final_3)
    * - Hold buffers on nearly every scan input (2,737 a bank, 9,510 in the decompressor), since the chains
        were stitched by location before the tree
      - high
@@ -206,14 +206,15 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        ``fill_data`` 60 ps early
      - medium
      - Version 2 is derived again from a top with the designed tree, once, and the final flat run judges it
-     - run flat_2 on the designed tree: every instance meets setup and hold; 36 version 1 hold budgets
-       fail at the partitions' edges; version 2 waits for a top within both clock targets
+     - run flat_3 on top_final_4 (within both clock targets): every instance meets setup and hold; version 2
+       written from it and applied; the partitions' builds on it and the final flat run are open
    * - The test-enable net reaches 335 clock-gate SE pins unbuffered at 1.06 ns of slew, because the flow
        holds the test enable constant and repair passes over it
      - high
      - Its buffer tree is built by a script before the clock tree
-     - run top_signoff_3: no SE pin over its limit; 92 other pins and 9 drivers on the fill bus across the
-       fill channel are still over at SS, open
+     - run top_signoff_3: no SE pin over its limit. With 20% slew and capacitance margin in repair, run
+       top_signoff_4: no driver over capacitance; 4 pins over slew on bank 0's request bus (0.347 ns) and 6
+       scan inputs without a port buffer, open
    * - The outline is 1.67 to 1 against "about twice as wide as tall"
      - medium
      - 402.732 x 223.56 um (1.80) with the decompressor at 323.298 x 60.75 um; the own targets check the
@@ -225,7 +226,9 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - high
      - An M7 pair astride the decompressor's centre line, M8 and M9 straps every 5 um, and bumps placed from
        the floorplan with a VDD bump over the decompressor
-     - run ir_study_1 (1.61% and 1.72% on the earlier layout); not yet on a routed top
+     - run ir_study_1 (1.61% and 1.72% on the earlier layout); on the routed top VSS dropped 2.31% with its
+       bumps 25 um off the centre (top_signoff_3); with VDD and VSS bumps 12.5 um south and north of the
+       centre, run top_signoff_4 passes
    * - With the 323.298 um decompressor centred, each south column kept 38.4 um, and the placer spread the
        miss unit from the bank channels to the band; its merge compare missed setup by about 300 ps after
        the tree
@@ -266,3 +269,15 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - Two line buffers a lane, used in turn, and a fill arbiter that grants the oldest line whose bank holds
        its credit; each lane selects between its own buffers
      - run decomp_lane_2 (8.000 at the decompressor's ports); at the pins 8.799, open
+   * - Flat timing read only the LVT views, so the ECOs' SLVT and RVT cells linked as black boxes and the paths
+       through them went untimed (in flat_2 the decompressor's and the top's ECO cells; on top_final_4 also the
+       trunk buffers that the clock ECO had swapped, which left three partitions without a clock)
+     - high
+     - The flat run reads the views of all three flavours, and its report fails on a black box whose instances
+       connect a pin
+     - run flat_3 (its first try failed on 39 such masters; the rerun links every cell with pins)
+   * - Six top scan inputs meet a partition's scan input with no buffer, since port buffering and hold repair
+       pass over a port whose only load is a block's pin
+     - low
+     - The scan stitch puts a buffer at the port of a chain that starts at a block's scan input
+     - run top_signoff_4 found them; the stitch is tried at placement (run top_pb_1), the routed top is open

@@ -9,7 +9,7 @@ its AHB-Lite slave at the south-east corner. What happens at the pins is specifi
 specification, and the reasons behind the sizes and margins are in the design plan.
 
 Unless a paragraph says otherwise, coordinates are in um from the die's lower left corner and come from
-the routed database of run top_final_3, which the committed floorplan made.
+the routed database of run top_final_4, which the committed floorplan made.
 
 Outline
 -------
@@ -28,7 +28,7 @@ decompressor (60.75 um) and the band of R channel registers under it (11.34 um).
 11 um from the core's east edge, so the south-west column beside it is 63.9 um wide for the miss unit, the
 block index and the read address logic.
 
-.. table:: Macros of the top (run top_final_3)
+.. table:: Macros of the top (run top_final_4)
 
    ==========================  ===================  ==================================  ===========  ===============
    Instance                    Master               Origin                              Orientation  Size (um)
@@ -36,12 +36,11 @@ block index and the read address logic.
    ``u_bank0``, ``u_bank1``    ``l15i_bank``        (1.296, 85.05), (103.824, 85.05)    R0           92.502 x 92.34
    ``u_bank2``, ``u_bank3``    ``l15i_bank``        (206.370, 85.05), (308.898, 85.05)  MY           92.502 x 92.34
    ``u_decomp``                ``l15i_decomp``      (67.152, 12.42)                     R0           323.298 x 60.75
-   ``u_bindex.u_sram.u_ram``   ``fakeram_256x64``   (1.296, 15.12)                      MY           16.72 x 42.0
+   ``u_bindex.u_sram.u_ram``   ``fakeram_256x64``   (1.296, 10.8)                       MY           16.72 x 42.0
    ==========================  ===================  ==================================  ===========  ===============
 
-The block index SRAM stands at the core's west edge, mirrored so that its pins face the miss unit, and
-centred between the core's south edge and the decompressor's top. That leaves a 14.0 um strip of core
-under it.
+The block index SRAM stands at the core's west edge, mirrored so that its pins face the miss unit, on the
+south band like the decompressor, so the strip under it is a 9.72 um channel.
 
 Pins
 ----
@@ -52,7 +51,7 @@ centred over its bank. On the south edge the read address group is centred on th
 read data group on the core's centre line, and the AHB-Lite group ends about 2 um inside the core's east
 edge.
 
-.. table:: Pin groups (run top_final_3)
+.. table:: Pin groups (run top_final_4)
 
    =====  =============================================  ========  ===========================================
    Edge   Group                                          Pins      Extent (um)
@@ -115,11 +114,12 @@ need not keep any phase relation between the two clocks.
 ``clk`` enters on the west edge so that its wire to the root buffer runs along the fill channel and crosses
 no partition. From the root a designed trunk feeds a tap in every region and a buffer beside each
 partition's clock pin, hung ahead of the top's registers by that partition's mean register arrival (192 ps
-for a bank from run bank_final_2, 282 ps for the decompressor from run decomp_final_2). By the project's
-clock check on the routed top (run top_final_3, SS, extracted, no derates) the top's registers are clocked
-at 462.0 to 540.0 ps with a mean of 499.2 ps, and the partitions' register means lie within 6.5 ps of it.
-The port budgets below count from that mean, so for chip-level timing the block's insertion delay from the
-``clk`` pin is 499.2 ps at SS.
+for a bank from run bank_final_2, 282 ps for the decompressor from run decomp_final_2). The taps are lined
+up once more on a trial global route and again on the routed database by threshold swaps of their own
+buffers. By the project's clock check on the routed top (run top_final_4, SS, extracted, no derates) the
+top's registers are clocked at 491.4 to 532.1 ps with a mean of 510.9 ps, and the partitions' register means
+lie within 1.0 ps of it. The port budgets below count from that mean, so for chip-level timing the block's
+insertion delay from the ``clk`` pin is 510.9 ps at SS.
 
 Resets
 ------
@@ -227,11 +227,13 @@ counted the same way from the partition's mean register arrival.
      - arrives by 700 ps, leaves by 300 ps
      - not derived in the plan
 
-Flat timing across all three levels (run flat_2, on the routed top of top_final_3 with the partitions of
+Flat timing across all three levels (run flat_3, on the routed top of top_final_4 with the partitions of
 bank_final_2 and decomp_final_2) met setup and hold into, inside and out of every instance at both corners
-and in both modes. It failed 36 items, all of them version 1 hold budgets at the partitions' edges (the
-worst is bank 0's ``scan_out``, which must hold 43.4 ps past its own edge). A second version has been
-proposed but not applied, so the partitions still carry version 1.
+and in both modes. It failed 30 items, all of them version 1 hold budgets at the partitions' edges (the
+worst is bank 1's ``scan_out``, which must hold 55.4 ps past its own edge). The second version was derived
+from that run, with 50 ps of setup and 10 ps of hold margin, and stands beside version 1 in
+``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. The
+partitions are being built on it, so the databases of this guide still carry version 1.
 
 Power
 -----
@@ -254,19 +256,20 @@ meet the M5 straps that cross it.
    ========  ==========  ============  ==========  ============================================================
 
 Bumps. Each rail has a bump every 50 um in both directions with a 16 um pad, and only sites whose pad lies
-inside the die are used. A VDD bump stands over the decompressor's centre (228.8, 42.8), and the VSS bumps
-are 25 um off in both directions. A bump feeds the M9 strap of its rail that is nearest to it, at three
-points 6 um apart along the strap. The table is generated from the floorplan into the top's sign-off
+inside the die are used. A VDD bump stands 12.5 um south of the decompressor's centre (228.8, 42.8) and a
+VSS bump 12.5 um north of it, both on the M9 straps that run north and south through it, so each column of
+bumps alternates VDD and VSS every 25 um. A bump feeds the M9 strap of its rail that is nearest to it, at
+three points 6 um apart along the strap. The table is generated from the floorplan into the top's sign-off
 configuration by ``make top-bumps``, and ``make top-bumps-check`` fails when the two differ. The sign-off
-run top_signoff_3 used this table.
+run top_signoff_4 used this table.
 
 .. table:: Bump sites
 
    ====  ==========  ========================  ==================================  ======================
    Rail  Bumps       Bump centres, x (um)      Rows, y (um)                        Fed M9 straps, x (um)
    ====  ==========  ========================  ==================================  ======================
-   VDD   32 (8 x 4)  28.8 to 378.8, every 50   42.795, 92.795, 142.795, 192.795    26.796 to 376.796
-   VSS   28 (7 x 4)  53.8 to 353.8, every 50   17.795, 67.795, 117.795, 167.795    54.296 to 354.296
+   VDD   32 (8 x 4)  28.8 to 378.8, every 50   30.295, 80.295, 130.295, 180.295    26.796 to 376.796
+   VSS   32 (8 x 4)  28.8 to 378.8, every 50   55.295, 105.295, 155.295, 205.295   29.296 to 379.296
    ====  ==========  ========================  ==================================  ======================
 
 Static IR drop is limited to 3% of the supply per rail, shared as 1.0% in each partition and 2.0% at the
@@ -281,12 +284,12 @@ current in at the partition's centre.
    =============  ================  =====  ====================================  =====  ==============
    bank (each)    15.39 mW          0.40%  0.37%                                 1.0%   bank_final_2
    decompressor   41.07 mW          0.44%  0.83%                                 1.0%   decomp_final_2
-   top            120.83 mW in all  1.62%  **2.31%** (16.1 mV at (228.8, 41.0))  2.0%   top_signoff_3
+   top            120.98 mW in all  1.72%  1.75% (12.2 mV at (228.8, 41.0))      2.0%   top_signoff_4
    =============  ================  =====  ====================================  =====  ==============
 
-The top's VSS drop is open. The decompressor's ground current has to reach its centre through about 35 um
-of grid from the nearest VSS bumps, and a VSS bump beside the VDD bump over the decompressor is the next
-step. The grid study behind the present layout is in the run record "Top static drop".
+With the VSS bumps 25 um off the decompressor's centre in both directions, VSS had dropped 2.31% (run
+top_signoff_3). The bump study behind the present table and the grid study before it are in the run record
+"Top static drop".
 
 Scan and test
 -------------
@@ -313,7 +316,7 @@ chains (691 or 692 flops in a bank, 2,949 or 2,950 in the decompressor), and the
 whole into one of its chains. A chain holds at most 3,000 flops, never mixes clocks and never ends on the
 first stage of a synchronizer. The 13 reset-synchronizer flops (DFFASRHQNx1) are not scanned.
 
-.. table:: Top chains (chain report of the routed top, run top_final_3, stitched at placement)
+.. table:: Top chains (chain report of the routed top, run top_final_4, stitched at placement)
 
    =======  ========  ==========================  ===================================================
    Chain    Clock     Flops                       Partition chains in it
@@ -357,10 +360,10 @@ black boxes with their LEF pins.
 What is not signed off
 ----------------------
 
-The bank and the decompressor are signed off (SIGNOFF PASS, runs bank_final_2 and decomp_final_2). The top
-is not. Its full sign-off (run top_signoff_3) passed 24 checks, among them DRC, LVS, equivalence and slack
-at every corner and mode, and the slack and clocks checks pass once their stale pending rows are removed
-(run top_pending_1).
+The bank and the decompressor are signed off (SIGNOFF PASS, runs bank_final_2 and decomp_final_2) on the
+first version of their port budgets. The top is not. Its full sign-off (run top_signoff_4) passed 26 checks,
+among them DRC, LVS, equivalence, slack at every corner and mode, clocks and port skew, and the drop check
+passes once its stale pending row is removed (run top_pending_2).
 
 .. list-table::
    :header-rows: 1
@@ -370,30 +373,19 @@ at every corner and mode, and the slack and clocks checks pass once their stale 
      - Figure
      - Run
    * - electrical
-     - 92 pins over the 0.32 ns slew limit at SS (worst 0.374 ns) and 9 drivers over capacitance (worst
-       98.0 fF against 92.16 fF), on the fill bus across the fill channel
-     - top_signoff_3
-   * - static drop
-     - VSS 2.31% against 2.0%
-     - top_signoff_3
+     - 4 pins over the 0.32 ns slew limit at SS (worst 0.347 ns, on bank 0's request bus) and 6 scan inputs
+       that meet a partition's scan input with no buffer
+     - top_signoff_4
    * - lane rate at the pins
      - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_2)
-     - top_signoff_3
-   * - channels
-     - the 14.0 um strip under the block index SRAM is wider than a 12 um channel
-     - top_final_3
-   * - clock
-     - the top's registers 78.0 ps apart against a target of 50 ps
-     - top_final_3
-   * - scan balance
-     - the project's rule that chains of one clock differ by at most 2 flops fails (2,603 to 2,950)
-     - top_final_3
+     - top_signoff_4
    * - partition budgets
-     - 36 version 1 hold budgets fail at the partitions' edges, and version 2 is neither applied nor built
-     - flat_2
+     - version 2 is derived (run flat_3) and applied to the constraints, but the partitions, the top and the
+       final flat run are still to be built on it
+     - flat_3
    * - hand-off views
-     - made from the earlier databases and not rebuilt for the routed top
+     - ``make handoff`` was tried on the databases of top_final_3, not on a signed-off top
      - handoff_top_1
 
-The DRC deck of run top_signoff_3 ran on 189 of the die's 943 windows, and the layout-versus-schematic check
-traced the partitions only to their pins.
+The DRC deck of run top_signoff_4 ran on 189 of the die's 943 windows and found no violation in the rules
+that it judges, and the layout-versus-schematic check traced the partitions only to their pins.

@@ -400,41 +400,84 @@ all four. So every vertical cut is crossed by 1,024 answer bits and about 120 re
 The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um) give 937 + 703 = 1,640 tracks in 45 um, so the
 north region is about 45 um tall at 70% track use.
 
-Budgets. These are the first partition port budgets (version 1), which both partitions were built and signed
-off with. They are revised once from flat timing with extracted parasitics across both levels
-(``make flat-timing`` writes the proposal), and both versions are kept in ``flow/budgets``. Version 1 stands
-there as ``v1.csv``. Version 2 (``v2.csv``) is the proposal of the first flat run on the routed top (run
-flat_1, commit 4e135a8: every level's final netlist and extracted parasitics, slow and fast corners, both
-modes; ``runs/flat/flat_1_summary.txt``), with 50 ps of setup margin and 10 ps of hold margin on what it
-showed. It is written, not yet applied: the partitions' constraints still carry version 1, and applying it
-means building both partitions again. What moved, and why:
+Budgets. The partitions were first built and signed off with the port budgets of version 1 (``flow/budgets/v1.csv``
+and the table below). They are revised once, from flat timing with extracted parasitics across both levels
+(``make flat-timing`` writes the proposal), and both versions stand in ``flow/budgets`` and in each partition's
+constraints, where ``L15I_BUDGETS`` selects one (version 2 by default).
 
-* Outputs leave later than version 1 allowed. The bank's responses left up to 454 ps after its mean register
-  clock (``rsp_hit`` of bank 0; 300 ps budget) and version 2 allows 400; the decompressor's fill outputs left
-  up to 769 ps (350 ps budget), its job and dictionary answers 539 ps (300 ps). The top still met those
-  paths, because the north region and the fill channel had the room; version 2 records it so that the top's
-  share is what it really is.
-* Inputs need hold budgets below zero. Bank 0 is clocked 47 ps after the top's mean (435.6 ps against
-  389.1 ps at SS), so fill data and scan inputs reach it up to 42.6 ps before its own edge at the fast
-  corner; version 2 lets them arrive 60 and 50 ps early, and asks the partition to hold them, where version 1
-  assumed 0. The decompressor's ``fill_free`` and job inputs move the same way by 30 ps.
-* Input setup budgets tighten where the top delivers early: the bank's scan inputs arrive by 315 ps and the
-  decompressor's south inputs by 320 ps, against 700 ps in version 1; version 2 asks 370 ps, which gives the
-  partitions back time inside.
+Version 2 (``v2.csv``) comes from run flat_3: the final netlists and extracted parasitics of every level (the
+top of run top_final_4 after its ECOs, whose registers lie within 40.7 ps of each other and every partition's
+register mean within 1.0 ps of the top's; the partitions of runs bank_final_2 and decomp_final_2), both corners
+and both modes, with 50 ps of setup margin and 10 ps of hold margin on what the run showed. flat_3 met setup and
+hold into, inside and out of every instance. Its 30 failures were all version 1 hold budgets at the
+partitions' edges. What moved:
 
-The run itself failed 32 items, every one of them hold: port hold budgets at the partitions' edges (worst:
-bank 0's ``fill_data`` at -42.6 ps against a budget of 0 at the fast corner) and the paths into bank 0
-(-18.8 ps, 20 endpoints) and out of bank 2 (-4.4 ps, 2 endpoints). Setup into, inside and out of every
-instance was met.
+.. list-table::
+   :header-rows: 1
 
-The second flat run (flat_2, on the top of run top_final_3 with the designed trunk and on the partitions of
-runs bank_final_2 and decomp_final_2) met setup and hold into, inside and out of every instance, at both
-corners and in both modes. The 36 items that failed are all version 1 hold budgets at the partitions' edges:
-the partitions' scan, miss and fill outputs must hold 8 to 43 ps past their own edge (bank 0's ``scan_out``
-43.4 ps), and their scan inputs arrive up to 6.8 ps early. Its proposal (``runs/flat/flat_2_budgets_v2.csv``)
-is not applied yet. By the project's clock check every partition's register mean lies within 6.5 ps of the
-top's, but the top's own registers are still 78.0 ps apart, and the version that the partitions are built on
-again is derived once, from a top within both clock targets.
+   * - Ports
+     - Version 1 (earliest or hold, latest)
+     - Flat run flat_3
+     - Version 2
+   * - bank ``req_*`` in
+     - 0, 850 ps
+     - no earlier than 46.0 ps, by 717.7 ps
+     - 30, 770 ps
+   * - bank ``fill_*``, ``ctl_*``, ``rst_n`` in
+     - 0, 700 ps
+     - 29.7 ps, 684.9 ps
+     - 10, 740 ps
+   * - bank ``rsp_*`` out
+     - holds 0, leaves by 300 ps
+     - holds -10.9 ps, may leave by 489.7 ps
+     - 0, 430 ps
+   * - bank ``miss_*``, ``fill_done`` out
+     - 0, 300 ps
+     - 36.6 ps, 723.6 ps
+     - 50, 670 ps
+   * - bank ``scan_out*``
+     - 0, 300 ps
+     - 55.4 ps, 865.8 ps
+     - 70, 810 ps
+   * - bank test inputs
+     - 0, 700 ps
+     - 5.9 ps, 615.0 ps
+     - -10, 670 ps
+   * - decompressor ``fill_free*`` in
+     - 0, 700 ps
+     - 106.3 ps, 517.9 ps
+     - 90, 570 ps
+   * - decompressor job, beat and dictionary inputs, ``rst_n``
+     - 0, 700 ps
+     - 70.1 ps, 362.2 ps
+     - 60, 420 ps
+   * - decompressor fill outputs
+     - 0, 350 ps
+     - 28.9 ps, 760.9 ps
+     - 40, 710 ps
+   * - decompressor job and dictionary outputs
+     - 0, 300 ps
+     - 23.9 ps, 407.3 ps
+     - 40, 350 ps
+   * - decompressor ``scan_out*``
+     - 0, 300 ps
+     - -56.0 ps, 519.2 ps
+     - -40, 460 ps
+   * - decompressor test inputs
+     - 0, 700 ps
+     - -12.5 ps, 585.6 ps
+     - -30, 640 ps
+
+Outputs may leave later than version 1 allowed, because the top's paths from the partitions' edges are short
+next to its own. Several outputs must now hold past their own edge (a bank's ``scan_out`` 70 ps, its miss
+outputs 50 ps), because the top's capturing registers are clocked a little after the partitions' means and
+their paths are short; version 1 had assumed 0. Inputs that the top delivers early (the decompressor's south
+inputs by 362 ps) give the partitions back time inside. Earlier flat runs (flat_1 on the first top, flat_2 on
+top_final_3) also proposed versions, but from tops whose registers were 143 and 78 ps apart; flat_2 also
+linked the ECOs' SLVT and RVT cells as black boxes, since it read only the LVT views, so paths through them went
+untimed there. The flat check now reads every flavour and fails on any black box with pins.
+
+The budgets of version 1 were derived so:
 
 .. list-table::
    :header-rows: 1

@@ -87,3 +87,11 @@ top_signoff_3,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,0,0,4678,15984c9,ful
 top_pending_1,2026-12-26,l15i_top,signoff,0.03358,0,0.00423,,,,47a25fa,signoff run --only slack;clocks;electrical;ir;goals on the database of top_signoff_3 with the slack and clocks rows removed from the pending list: slack 39 of 39 and clocks 16 of 16 pass; electrical and ir open on their rows; goals could not run without the bench figures of a full run (a partial run's error; not a result)
 ci_5f05f1a,2026-12-26,all,ci,,,,,,,5f05f1a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes; the commits after it touch only run records and the README
 clock_eco_1,2026-12-26,l15i_top,eco,0.0483,0,0.0052,,,,902ba6a,the clock ECO (flow/l15i_top/clock_eco.tcl) tried on a copy of the routed and ECO'd database of top_final_3: 70 threshold swaps on the taps' own buffers in 12 rounds; top registers 462.0-540.0 ps (78.0 ps) to 474.9-516.0 ps (41.1 ps); partitions within 2.7 ps of the top's mean; eco_vt after it: +48.3 ps SS and +5.2 ps FF; gates_3 stays 19 ps early (every own buffer at RVT)
+ci_a38ceca,2026-12-26,all,ci,,,,,,,a38ceca,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/a38ceca.txt)
+top_rb_1,2026-12-26,l15i_top,grt,,,,0,,,37f097e,the global-route stage with clock_rebalance.tcl on a copy of top_final_3's tree: first try stopped in repair_design on EST-0104; with a placement estimate clearing the new nets' marks the group means went from 509.6-557.2 ps to 548.2-564.9 ps (43 buffers) and the repair ran (412 hold buffers)
+top_final_4,2026-12-26,l15i_top,route,0.0149,0,0.0036,0,0,,902ba6a,the top from synthesis with the taps lined up on a trial global route (498.2-552.5 ps to 512.0-552.5 ps; 14 buffers); 20% slew and capacitance margin; block index SRAM on the south band; flow of 37f097e: global route clean at +0.7 ps SS and +10.0 ps FF (74 buffers; 780 hold buffers); detailed route clean after 1 h 32 min on eight threads; routed -26.0 ps SS and -9.2 ps FF with the registers 75.4 ps apart; clock ECO of 902ba6a (94 swaps): 40.7 ps apart; timing ECO (45 slew drivers to SLVT; 3 hold cells to RVT): +14.9 ps SS and +3.6 ps FF
+flat_3,2026-12-26,all,flat,,,,,,,3b8b716,flat timing on the final netlists and extracted parasitics of top_final_4 (after its ECOs); bank_final_2 and decomp_final_2; both corners and modes; Liberty of all three flavours (a first try with the LVT views alone failed on 39 masters linked as black boxes): setup and hold met into; inside and out of every instance; 30 items fail; all version 1 hold budgets at the partitions' edges (worst bank 1 scan_out 55.4 ps); version 2 derived from it (flow/budgets/v2.csv)
+top_signoff_4,2026-12-26,l15i_top,signoff,0.014879,0,0.005348,0,0,4714,902ba6a,full sign-off with --record of top_final_4 after its ECOs: 26 checks pass (DRC; LVS; equiv; slack; clocks; mutants 28 and 18 among them); ir 1.72% VDD and 1.75% VSS failed only on its stale pending row (removed); open: electrical (4 pins over slew at SS; 6 scan inputs without a port buffer; no capacitance violation) and goals (lane 8.799 at the pins)
+top_pending_2,2026-12-26,l15i_top,signoff,,,,,,,902ba6a,signoff run --only ir;electrical;goals on top_final_4 with the ir row removed and the electrical row rewritten: ir 2 of 2 passed; electrical open on its row; goals could not run without the bench (not a result)
+targets_4,2026-12-26,all,targets,,,,,,,902ba6a,make targets on top_final_4 with the partitions of bank_final_2 and decomp_final_2: utilization; channels (9.72 um under the block index SRAM); outline; SLVT (top 0.2%); SRAMs and clocks pass; top registers 491.4-532.1 ps (40.7 ps); partitions' means 509.9-511.9 ps against 510.9 ps; the IR split fails on top_signoff_4's report (its stale pending item is not understood) and passes on top_pending_2's: VDD 2.163% (decompressor 0.439% + top 1.724%) and VSS 2.571% (0.825% + 1.746%) against 3%
+scan_top_4,2026-12-26,l15i_top,scan,,,,,,,ff3865a,make scan-sim-top on the routed top of top_final_4: 11 chains shift their patterns; balance rule passes

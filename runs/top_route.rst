@@ -377,3 +377,61 @@ first time; the electrical check still fails on 92 pins over slew and 9 drivers 
 worst on the fill route's data inverters, which drive the fill bus across the fill channel to every bank
 (``route_fill_data[63]``, 98.0 fF against 92.16 fF), where no cell may stand. A driver over its capacitance needs
 a larger cell or a buffer, which a threshold swap cannot give.
+
+The top's registers lined up (runs top_rb_1, clock_eco_1 and top_final_4)
+--------------------------------------------------------------------------
+
+On top_final_3 the balance after the tree had left the tap groups within 17 ps of each other on placement
+estimates, but the taps below the north trunk buffer came out some 25 ps late at global route, and the routed
+top's registers were 78.0 ps apart. Two fixes went in.
+
+A trial global route at the start of the global-route stage (``clock_rebalance.tcl``) pads the early taps and
+macro pins on its parasitics, and the stage then routes again and repairs on the new tree. Tried on the tree
+of top_final_3 (run top_rb_1), the stage's ``repair_design`` stopped on EST-0104 (inconsistent parasitics
+state) until a placement estimate cleared the marks that the new nets had left. With that, the group means
+went from 509.6-557.2 ps to 548.2-564.9 ps.
+
+The second fix works on the routed database. ``clock_eco.tcl`` measures each tap's and each macro's registers
+as the project's clock check does and swaps the buffers that only that group uses (its pad chain, trunk
+buffer and leaf root) to RVT or SLVT, so no wire moves. On a copy of top_final_3 (run clock_eco_1) it took the
+registers from 78.0 to 41.1 ps apart with 70 swaps.
+
+Run top_final_4 built the top with both, the block index SRAM on the south band and a 20% slew and
+capacitance margin in repair, from synthesis on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Top registers (SS, no derates)
+     - Setup, SS
+     - Hold, FF
+   * - trial global route
+     - 498.2 to 552.5 ps (54.3 ps)
+     -
+     -
+   * - padded (14 buffers)
+     - 512.0 to 552.5 ps (40.5 ps)
+     -
+     -
+   * - global route, repaired (74 buffers, 780 hold buffers)
+     - 512.1 to 570.0 ps (57.9 ps)
+     - +0.7 ps
+     - +10.0 ps
+   * - routed (1 h 32 min on eight threads, no violations)
+     - 471.4 to 546.7 ps (75.4 ps)
+     - -26.0 ps
+     - -9.2 ps
+   * - clock ECO (94 swaps)
+     - 491.4 to 532.1 ps (40.7 ps)
+     -
+     -
+   * - timing ECO (45 slew drivers to SLVT, 3 hold cells to RVT)
+     -
+     - +14.9 ps
+     - +3.6 ps
+
+The stage's own route moved the west branches some 30 ps later than the trial route had put them, so the
+padding at global route helped little, and the clock ECO did the work. By the project's clock check on the
+routed database, the top's registers are 40.7 ps apart (target 50 ps) with a mean of 510.9 ps, and every
+partition's register mean lies within 1.0 ps of it (509.9 to 511.9 ps; target 20 ps).
