@@ -997,6 +997,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $load disconnect
     }
 
+    # At a level with blocks, each scan input gets a buffer at its port: port buffering passes over a
+    # port whose only load is a block's pin, and only hold repair had buffered the others (the top's
+    # sign-off found six without one)
+    if {$previous eq [$input getNet] && $segments > 0} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$buffer findITerm $buffer_in] connect $previous
+        set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm $buffer_out] connect $previous
+        set box [$input getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+
     set wire 0.0
     set last_place {}
     set names {}
