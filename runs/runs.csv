@@ -95,4 +95,4 @@ top_signoff_4,2026-12-26,l15i_top,signoff,0.014879,0,0.005348,0,0,4714,902ba6a,f
 top_pending_2,2026-12-26,l15i_top,signoff,,,,,,,902ba6a,signoff run --only ir;electrical;goals on top_final_4 with the ir row removed and the electrical row rewritten: ir 2 of 2 passed; electrical open on its row; goals could not run without the bench (not a result)
 targets_4,2026-12-26,all,targets,,,,,,,902ba6a,make targets on top_final_4 with the partitions of bank_final_2 and decomp_final_2: utilization; channels (9.72 um under the block index SRAM); outline; SLVT (top 0.2%); SRAMs and clocks pass; top registers 491.4-532.1 ps (40.7 ps); partitions' means 509.9-511.9 ps against 510.9 ps; the IR split fails on top_signoff_4's report (its stale pending item is not understood) and passes on top_pending_2's: VDD 2.163% (decompressor 0.439% + top 1.724%) and VSS 2.571% (0.825% + 1.746%) against 3%
 scan_top_4,2026-12-26,l15i_top,scan,,,,,,,ff3865a,make scan-sim-top on the routed top of top_final_4: 11 chains shift their patterns; balance rule passes
-top_pb_1,2026-12-26,l15i_top,place,,,,,,,9b2cbb9,the top through placement with the scan stitch buffering every scan input at a level with blocks: all 11 scan_in ports drive a scan_in_buffer (6 had met a partition's scan input directly on top_final_4); make scan-sim-top at placement: 11 chains shift their patterns
+top_pb_1,2026-12-26,l15i_top,place,,,,,,,7c36312,the top through placement with the scan stitch buffering every scan input at a level with blocks: all 11 scan_in ports drive a scan_in_buffer (6 had met a partition's scan input directly on top_final_4); make scan-sim-top at placement: 11 chains shift their patterns
