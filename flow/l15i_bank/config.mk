@@ -20,3 +20,10 @@ export CORE_AREA = 1.08 1.08 91.422 91.26
 # put 45 ps of skew between the gated branches. Split by location into copies of at most 24
 # (flow/lib/icg_clone.tcl), they sit near the leaves like the tag entries' gates.
 export L15I_ICG_MAX_FANOUT = 24
+
+# The threshold-swap ECO after routing puts SLVT and RVT cells in the database, so their layouts join
+# every later merge of the GDS too, not only the ECO's own (which loads them with its threshold list)
+ifeq ($(findstring SLVT,$(ASAP7_USE_VT)),)
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
