@@ -207,7 +207,8 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - medium
      - Version 2 is derived again from a top with the designed tree, once, and the final flat run judges it
      - run flat_3 on top_final_4 (within both clock targets): every instance meets setup and hold; version 2
-       written from it and applied; the partitions' builds on it and the final flat run are open
+       written from it and applied; the bank built and signed off on it (run bank_final_3); the
+       decompressor, the top and the final flat run on it are open
    * - The test-enable net reaches 335 clock-gate SE pins unbuffered at 1.06 ns of slew, because the flow
        holds the test enable constant and repair passes over it
      - high

@@ -233,7 +233,8 @@ and in both modes. It failed 30 items, all of them version 1 hold budgets at the
 worst is bank 1's ``scan_out``, which must hold 55.4 ps past its own edge). The second version was derived
 from that run, with 50 ps of setup and 10 ps of hold margin, and stands beside version 1 in
 ``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. The
-partitions are being built on it, so the databases of this guide still carry version 1.
+bank is built and signed off on it (run bank_final_3); the decompressor and the top of this guide still
+carry version 1.
 
 Power
 -----
@@ -360,8 +361,8 @@ black boxes with their LEF pins.
 What is not signed off
 ----------------------
 
-The bank and the decompressor are signed off (SIGNOFF PASS, runs bank_final_2 and decomp_final_2) on the
-first version of their port budgets. The top is not. Its full sign-off (run top_signoff_4) passed 26 checks,
+The bank is signed off on the second version of its port budgets (SIGNOFF PASS, run bank_final_3) and the
+decompressor on the first (run decomp_final_2). The top is not. Its full sign-off (run top_signoff_4) passed 26 checks,
 among them DRC, LVS, equivalence, slack at every corner and mode, clocks and port skew, and the drop check
 passes once its stale pending row is removed (run top_pending_2).
 

@@ -96,3 +96,7 @@ top_pending_2,2026-12-26,l15i_top,signoff,,,,,,,902ba6a,signoff run --only ir;el
 targets_4,2026-12-26,all,targets,,,,,,,902ba6a,make targets on top_final_4 with the partitions of bank_final_2 and decomp_final_2: utilization; channels (9.72 um under the block index SRAM); outline; SLVT (top 0.2%); SRAMs and clocks pass; top registers 491.4-532.1 ps (40.7 ps); partitions' means 509.9-511.9 ps against 510.9 ps; the IR split fails on top_signoff_4's report (its stale pending item is not understood) and passes on top_pending_2's: VDD 2.163% (decompressor 0.439% + top 1.724%) and VSS 2.571% (0.825% + 1.746%) against 3%
 scan_top_4,2026-12-26,l15i_top,scan,,,,,,,ff3865a,make scan-sim-top on the routed top of top_final_4: 11 chains shift their patterns; balance rule passes
 top_pb_1,2026-12-26,l15i_top,place,,,,,,,7c36312,the top through placement with the scan stitch buffering every scan input at a level with blocks: all 11 scan_in ports drive a scan_in_buffer (6 had met a partition's scan input directly on top_final_4); make scan-sim-top at placement: 11 chains shift their patterns
+bank_v2_1,2026-12-26,l15i_bank,route,0.0006,0,0.0061,0,0,,2f80e2f,the bank built again on the second budget version (constraints of 5a05383) in variant v2: 557 + 40 hold buffers; detailed route clean in 32 min on four threads; routed -2.0 ps SS and -1.2 ps FF; the new bank ECO with 5 ps of setup margin (15 cells to SLVT; 2 to RVT): +0.6 ps SS and +6.1 ps FF in the flow's report; promoted to base
+bank_signoff_v2_1,2026-12-26,l15i_bank,signoff,-0.000662,,,,,,2f80e2f,sign-off of bank_v2_1: slack failed on one endpoint at SS (-0.66 ps; rst_n to a clock-gate enable); stopped by hand once the ECO was run again
+bank_final_3,2026-12-26,l15i_bank,signoff,0.013127,0,0.006159,0,0,1799,ba90294,bank_v2_1's routed database with the ECO run again at 10 ps of setup margin (73 cells to SLVT; 2 to RVT; +14.3 ps SS and +6.1 ps FF in the flow's report); SIGNOFF PASS with --record: +13.1 ps SS; +6.2 ps FF; 56.9% utilization; drop 0.40%; mutants by the top bench alone 93.3%
+ci_ba90294,2026-12-26,all,ci,,,,,,,ba90294,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/ba90294.txt)

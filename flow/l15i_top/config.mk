@@ -98,8 +98,8 @@ export FLOW_FREES_TEST_PINS = 1
 # clock pin (clock_trunk.tcl), leaf trees below the taps by the tree builder, and then the taps and macro
 # pins lined up on the top's registers (clock_balance.tcl), after the tree and again on a first global
 # route: each partition's pin ahead by its own registers' mean clock arrival and the block index SRAM
-# 50 ps ahead. A partition's lead is a number here (192 and 282 ps, the mean register arrivals that the
-# project's clock check measured on the routed partitions of runs bank_final_2 and decomp_final_2) or the
+# 50 ps ahead. A partition's lead is a number here (189 and 282 ps, the mean register arrivals that the
+# project's clock check measured on the routed partitions of runs bank_final_3 and decomp_final_2) or the
 # arrivals file that the check saved from its database.
 # Clock nets that drive no register route on M5 to M7, the trunk at double spacing.
 export PRE_CTS_TCL             = $(TOP_DIR)/cts_pre.tcl
@@ -110,7 +110,7 @@ export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
 export CTS_BUF_DISTANCE        = 60
 export MIN_CLK_ROUTING_LAYER   = M5
 export L15I_SRAM_CLOCK_ADVANCE = 50
-export L15I_MACRO_CLOCK_ADVANCE ?= l15i_bank 192 l15i_decomp 282
+export L15I_MACRO_CLOCK_ADVANCE ?= l15i_bank 189 l15i_decomp 282
 export L15I_ICG_MAX_FANOUT     = 24
 export L15I_HOLD_BUFFER_PCT    = 40
 export L15I_HOLD_DELAY_CELLS   = */HB*xp67_ASAP7_75t_L
