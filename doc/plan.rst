@@ -248,14 +248,23 @@ that much of its cycle (the aligner's window gate missed by 147 ps). At the top 
 hung the same way, ahead of the top's registers by the partition's own mean register arrival, so that the
 registers of both levels line up.
 
+The top's tree is a placed trunk from the ``clk`` pin on the west edge to a tap in every region and a buffer at
+each macro's clock pin, with leaf trees below the taps. It is lined up three times: after the tree on placement
+estimates, at the start of global route on a trial route, and on the routed database, where each tap's own
+buffers (its pad chain, trunk buffer and leaf root) take RVT or SLVT twins until its registers stand within
+3 ps of the top's mean or it has no buffer left to swap. Estimates moved too much between the stages for the first two to hold on their own:
+the routed top of run top_final_4 was 75.4 ps apart before that last step and 40.7 ps after it, with every
+partition's register mean within 1.0 ps of the top's (targets 50 and 20 ps).
+
 Full scan covers both domains. The top has ``scan_in[10:0]`` and ``scan_out[10:0]`` and each partition
 ``[3:0]``. A chain holds at most 3,000 flops, never mixes clocks and never ends on the first stage of a
 synchronizer. Each partition stitches its own four chains, and the top takes each of them whole into one of its
 chains. Chain 9 holds the ``hclk`` flops alone, and the other ten share the ``clk`` flops of all levels. The
 ``clk`` flops of all levels come to 27,418 (the decompressor's 11,797 among them, since its second line buffer
 added about 2,100), more than nine chains of 3,000 can hold, so the top needs ten ``clk`` chains and one for the
-``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_2). Clock gates take ``test_mode | scan_en`` on
-their test enable.
+``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_2). Whole partition chains set
+the spread: the longest chain of a clock may stand at most 2 flops over the larger of the even share (2,742)
+and the longest partition chain (2,950). Clock gates take ``test_mode | scan_en`` on their test enable.
 
 Floorplan
 ---------
@@ -335,7 +344,9 @@ double-spacing rule before global route.
 Compressed data enters on the south edge and instructions leave on the north. Each bank takes fills on its south
 edge and requests and read data on its north, and the decompressor follows the same pattern. Partitions route on
 M1 to M6, with M5 and M6 straps and supply pins on M6. The top routes on M1 to M7 and puts its straps on M8 and
-M9, fed at bump sites 50 um apart for each rail.
+M9, fed at bump sites 50 um apart for each rail, with a VDD bump 12.5 um south and a VSS bump 12.5 um north of
+the decompressor's centre, where the drop check feeds its current (run ir_study_2). The block index SRAM stands
+on the south band at the column's west edge, so the strip under it is a 9.72 um channel.
 
 Sizes and margins
 -----------------
