@@ -13,13 +13,13 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 The design is **not signed off**. The bank passes sign-off on the second budget version (SIGNOFF PASS, run
 bank_final_3) and the decompressor on the first (run decomp_final_2); the decompressor is being built on the
-second. The top is routed on the partitions of the first version (run top_final_4: flow of commit 37f097e, ECOs of commit 902ba6a) and its full sign-off (run
-top_signoff_4) fails only on electrical (4 pins over slew, 6 scan inputs without a port buffer) and the lane
-rate at the pins; its drop check passed on the new bump table and failed only on the pending row that nothing
-failed under any more (removed). The second budget version is derived (run flat_3) and applied to both
-partitions' constraints; the bank is built and signed off on it, the decompressor follows, then the top is
-built again on them and the final flat run judges version 2. runs/runs.csv gives each run's commit, and runs/signoff/ holds the
-summaries of the full sign-off runs.
+second. The top is routed on the partitions of the first version (run top_final_4: flow of commit 37f097e,
+ECOs of commit 902ba6a). Its full sign-off (run top_signoff_4) fails only on electrical (4 pins over slew, 6
+scan inputs without a port buffer) and the lane rate at the pins; its drop check passed on the new bump table
+and failed only on the pending row that nothing failed under any more (removed). The second budget version is
+derived (run flat_3) and applied to both partitions' constraints. Once the decompressor is built on it, the top
+is built again on both partitions and the final flat run judges version 2. runs/runs.csv gives each run's
+commit, and runs/signoff/ holds the summaries of the full sign-off runs.
 
 What changed since the previous routed top (run top_final_3):
 
@@ -33,7 +33,10 @@ What changed since the previous routed top (run top_final_3):
 * The block index SRAM stands on the south band, so no strip under it is wider than a channel.
 * Flat timing reads the Liberty of all three threshold flavours and fails on any black box with pins; the
   earlier run flat_2 had linked the ECOs' SLVT and RVT cells as black boxes.
-* The scan check lets a clock's chains differ as much as the partitions' chains, stitched whole, make them.
+* The scan check lets a clock's chains differ as much as the partitions' chains, stitched whole, make them,
+  and the top's stitch now puts a buffer at every scan input port (it takes effect at the next top build).
+* The bank is built on the second budget version and repaired on its routed database by the same
+  threshold-swap ECO as the decompressor's, with 10 ps of setup margin.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
