@@ -12,13 +12,13 @@ three levels: the bank partition (placed four times), the decompressor partition
 ## Status
 
 The design is **not signed off**. The bank passes sign-off on the second budget version (SIGNOFF PASS, run
-bank_final_3) and the decompressor on the first (run decomp_final_2); the decompressor is being built on the
-second. The top is routed on the partitions of the first version (run top_final_4: flow of commit 37f097e,
+bank_final_3) and the decompressor on the first (run decomp_final_2). The decompressor is built and repaired on
+the second (run decomp_v2_1: +5.4 ps SS and +6.9 ps FF in the flow's report), and its sign-off has not run. The top is routed on the partitions of the first version (run top_final_4: flow of commit 37f097e,
 ECOs of commit 902ba6a). Its full sign-off (run top_signoff_4) fails only on electrical (4 pins over slew, 6
 scan inputs without a port buffer) and the lane rate at the pins; its drop check passed on the new bump table
 and failed only on the pending row that nothing failed under any more (removed). The second budget version is
-derived (run flat_3) and applied to both partitions' constraints. Once the decompressor is built on it, the top
-is built again on both partitions and the final flat run judges version 2. runs/runs.csv gives each run's
+derived (run flat_3) and applied to both partitions' constraints. Once the decompressor is signed off on it,
+the top is built again on both partitions and the final flat run judges version 2. runs/runs.csv gives each run's
 commit, and runs/signoff/ holds the summaries of the full sign-off runs.
 
 What changed since the previous routed top (run top_final_3):
