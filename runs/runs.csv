@@ -102,3 +102,5 @@ bank_final_3,2026-12-26,l15i_bank,signoff,0.013127,0,0.006159,0,0,1799,ba90294,b
 ci_ba90294,2026-12-26,all,ci,,,,,,,ba90294,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/ba90294.txt)
 top_slew_1,2026-12-26,l15i_top,grt,,,,,,,e2282d7,study on top_final_4's global-route database: the drivers of 2 of the 4 slew pins (AO221x1 on bank 0's req_tag[12] and req_set[3]; 21.6 and 20.7 fF of 107 um wire) read 276.7 and 263.4 ps against the 256 ps target of the 20% margin; repair_design -slew_margin 20 run again finds 126 slew violations; resizes 2 and buffers 2 nets; leaves both; cause not found
 decomp_v2_1,2026-12-26,l15i_decomp,route,0.0054,0,0.0069,0,0,,ba90294,the decompressor built again on the second budget version (constraints of 5a05383) in variant v2 and promoted to base (the build of decomp_final_2 kept as v1final): 412 + 133 hold buffers (1855 + 220 before); global route -2.2 ps SS; detailed route clean in 2 h 04 min on eight threads; routed -14.0 ps SS and +6.9 ps FF; ECO at 5 ps of setup margin (19 cells and 4 slew drivers to SLVT): +5.4 ps SS and +6.9 ps FF in the flow's report; sign-off not run
+decomp_signoff_v2_1,2026-12-26,l15i_decomp,signoff,0.005415,0,0.006928,0,0,7842,4c404dc,sign-off with --record of decomp_v2_1 after its threshold-swap ECO: 27 checks pass (DRC; LVS; equiv; slack +5.4 ps SS and +6.9 ps FF; mutants among them); electrical fails on 5 pins over slew at SS (worst u_intake.u_beat_gate.u_icg/ENA 0.333 ns against 0.32: an OR2x2 SLVT driving eleven clock-gate enables over 140 um); mean register arrival 280.8 ps (the top's lead of 282 ps stands)
+bank_slew_1,2026-12-26,l15i_bank,eco,,,,,,,,the slew ECO (flow/lib/eco_slew.tcl) on a copy of bank_final_3: no driver within 5% of the slew limit; database left as it was (the bank's worst slew at sign-off is 0.250 ns)
