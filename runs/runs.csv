@@ -104,3 +104,6 @@ top_slew_1,2026-12-26,l15i_top,grt,,,,,,,e2282d7,study on top_final_4's global-r
 decomp_v2_1,2026-12-26,l15i_decomp,route,0.0054,0,0.0069,0,0,,ba90294,the decompressor built again on the second budget version (constraints of 5a05383) in variant v2 and promoted to base (the build of decomp_final_2 kept as v1final): 412 + 133 hold buffers (1855 + 220 before); global route -2.2 ps SS; detailed route clean in 2 h 04 min on eight threads; routed -14.0 ps SS and +6.9 ps FF; ECO at 5 ps of setup margin (19 cells and 4 slew drivers to SLVT): +5.4 ps SS and +6.9 ps FF in the flow's report; sign-off not run
 decomp_signoff_v2_1,2026-12-26,l15i_decomp,signoff,0.005415,0,0.006928,0,0,7842,4c404dc,sign-off with --record of decomp_v2_1 after its threshold-swap ECO: 27 checks pass (DRC; LVS; equiv; slack +5.4 ps SS and +6.9 ps FF; mutants among them); electrical fails on 5 pins over slew at SS (worst u_intake.u_beat_gate.u_icg/ENA 0.333 ns against 0.32: an OR2x2 SLVT driving eleven clock-gate enables over 140 um); mean register arrival 280.8 ps (the top's lead of 282 ps stands)
 bank_slew_1,2026-12-26,l15i_bank,eco,,,,,,,,the slew ECO (flow/lib/eco_slew.tcl) on a copy of bank_final_3: no driver within 5% of the slew limit; database left as it was (the bank's worst slew at sign-off is 0.250 ns)
+top_f5_1,2026-12-26,l15i_top,route,0.0104,0,0.0100,0,,,a26d607,the top from synthesis on both version 2 partitions (bank_final_3; decomp_v2_1) in variant f5: scan stitch with a buffer at every scan input; global route +10.4 ps SS and +10.0 ps FF; stopped an hour into detailed routing once the slew fix after global route was written (the slew that repair leaves would have needed it); its placement and tree kept for the next run
+decomp_slew_1,2026-12-26,l15i_decomp,eco,,,,,,,a26d607,a routed-database slew ECO on a copy of decomp_v2_1 (5 drivers resized: four AO21x1 to x2 and the OR2x2 enable driver to OR2x4; 15 nets marked): the detailed router worked the whole block again (1971 then 1835 violations in its first two passes; 19 GB) and stopped in the third on a pin without access (DRT-1231 on a scan flop's SI that no resize touched); abandoned
+bank_slew_2,2026-12-26,l15i_bank,eco,,,,,,,a26d607,the same ECO on a copy of bank_final_3 with a 30% margin to force a resize (1 driver) and the guides of every other net cleared: the wires stayed (88778 um) but the detailed router found 415 violations in its first pass and 401 in the second on nets it could not rip up; stopped; the slew fix moved to the end of the global-route stage

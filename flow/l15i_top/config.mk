@@ -135,6 +135,12 @@ export L15I_GRT_REBALANCE  ?= 1
 export CAP_MARGIN  = 20
 export SLEW_MARGIN = 20
 
+# What repair leaves over that slew target takes a larger drive after global route (slew_fix.tcl):
+# four AO221x1 drivers of bank 0's request bus read 263 to 277 ps there on run top_final_4 and 347 ps
+# routed. 320 ps is the standard cells' max_transition in the slow Liberty.
+export L15I_SLEW_LIMIT      = 320
+export L15I_SLEW_FIX_MARGIN = 20
+
 # Timing repair runs after global route. In run top_r4 the incremental route after repair_design had
 # stopped on a gcell of overflow at the south edge among the read-data pins (GRT-0116), where the old
 # tree clocked the R channel registers 880 ps late and their inputs took 1,700 hold buffers; with the

@@ -73,7 +73,12 @@ export HOLD_SLACK_MARGIN    = 10
 export L15I_HOLD_BUFFER_PCT = 40
 
 # Global route, reported at both corners before detailed routing starts
-export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/route_post.tcl
+
+# Drivers that repair leaves over the slew limit less 20% after global route take a larger drive
+# (slew_fix.tcl); 320 ps is the standard cells' max_transition in the slow Liberty
+export L15I_SLEW_LIMIT      = 320
+export L15I_SLEW_FIX_MARGIN = 20
 
 # Final report at both corners. The stock report reads the extracted parasitics for one corner only.
 export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl

@@ -1,11 +1,17 @@
-# Drive strength for slew: procedures for the slew ECO on a routed database (eco_slew.tcl).
-# l15i_fix_slew finds every standard-cell driver whose net reads over the slew limit less a margin in
-# percent, at the driver or at any load, and resizes it up its own family (same function and
-# threshold voltage, next larger drive) until it is under that or has no larger size left; with
-# resize 0 it only reports. The threshold swap (eco_vt.tcl) cannot mend such a driver: on the top of
-# run top_final_4 four AO221x1 drivers of bank 0's request bus were already SLVT and stayed 8% over,
-# and on the decompressor of run decomp_v2_1 an OR2x2 enable driving eleven clock gates over 140 um
-# stayed 4% over.
+# Drive strength for the slew that repair leaves after global route. repair_design, even with a
+# margin, leaves drivers over its target: on the decompressor's global-route database of run
+# decomp_v2_1, 35 drivers read over 256 ps (the 320 ps limit less 20%), among them an OR2x2 driving
+# eleven clock-gate enables over 140 um at 316.8 ps, which routed and swapped to SLVT still read
+# 333 ps at sign-off; on the top of run top_final_4 four AO221x1 request-bus drivers read 263 to 277 ps
+# there and 347 ps routed. Here every standard-cell driver whose net reads over the limit
+# (L15I_SLEW_LIMIT, the standard cells' max_transition in the slow Liberty) less L15I_SLEW_FIX_MARGIN
+# percent, at the driver or at any load, on global-route parasitics, is resized up its own family
+# (same function and threshold voltage, next larger drive) until it is under that or has no larger size
+# left; the resized cells are legalised and their nets routed again incrementally. Sourced at the end of
+# the global-route stage, ahead of the database that detailed routing starts from. A routed-database
+# ECO of the same resizing did not serve: the detailed router, run again on the whole block, stopped
+# on a pin without access (DRT-1231) on the decompressor and did not converge on the bank (runs
+# decomp_slew_1 and bank_slew_2).
 
 # The flow's dont-use list (DONT_USE_CELLS), which the Liberty's own attribute does not carry
 proc l15i_slew_dont_use {name} {
@@ -118,3 +124,10 @@ proc l15i_fix_slew {limit margin {resize 1}} {
     puts "Slew fix: $resized drivers resized; [llength $left] left over the target[expr {[llength $left] ? ": [join $left {; }]" : ""}]"
     return [llength $left]
 }
+
+global_route -start_incremental
+l15i_fix_slew $::env(L15I_SLEW_LIMIT) $::env(L15I_SLEW_FIX_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_fix.rpt
+estimate_parasitics -global_routing
+l15i_fix_slew $::env(L15I_SLEW_LIMIT) $::env(L15I_SLEW_FIX_MARGIN) 0

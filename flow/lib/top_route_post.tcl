@@ -1,6 +1,10 @@
-# After the top's global route: the layer range goes back to the top's own (M2 to M7) before the
-# database is written for detailed routing, and no route guide may lie on M8, which top_route_pre.tcl
-# put in the range with no capacity only so that M7 over the partitions counts.
+# After the top's global route: the drivers that repair left over its slew target take a larger drive
+# while M8 is still in the range (with no capacity), so that their nets are routed again as the rest
+# were. Then the layer range goes back to the top's own (M2 to M7) before the database is written for
+# detailed routing, and no route guide may lie on M8, which top_route_pre.tcl put in the range with
+# no capacity only so that M7 over the partitions counts.
+source $::env(L15I_FLOW_LIB)/slew_fix.tcl
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set max_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
