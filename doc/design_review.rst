@@ -282,3 +282,15 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - low
      - The scan stitch puts a buffer at the port of a chain that starts at a block's scan input
      - run top_signoff_4 found them; the stitch is tried at placement (run top_pb_1), the routed top is open
+   * - Repair after global route leaves drivers over its own slew target: 35 on the decompressor, among them an
+       OR2x2 that drives eleven clock-gate enables over 140 um and failed sign-off at 0.333 ns once routed and
+       swapped to SLVT; at the top, the request-bus drivers of bank 0
+     - medium
+     - At the end of global route every driver still over the limit less 20% takes the next larger drive of its
+       own family, with an incremental global route (``flow/lib/slew_fix.tcl``). The same resizing as an ECO
+       on the routed database did not serve: the detailed router reworked the whole block and stopped on a pin
+       without access
+     - run decomp_signoff_v2_1 found it; runs decomp_slew_1 and bank_slew_2 (the routed ECO); runs
+       decomp_v2_2 (32 drivers resized, 4 left with no larger size or barred, none over the limit routed) and
+       top_final_5 (332 resized)
+

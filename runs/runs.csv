@@ -107,3 +107,11 @@ bank_slew_1,2026-12-26,l15i_bank,eco,,,,,,,,the slew ECO (flow/lib/eco_slew.tcl)
 top_f5_1,2026-12-26,l15i_top,route,0.0104,0,0.0100,0,,,a26d607,the top from synthesis on both version 2 partitions (bank_final_3; decomp_v2_1) in variant f5: scan stitch with a buffer at every scan input; global route +10.4 ps SS and +10.0 ps FF; stopped an hour into detailed routing once the slew fix after global route was written (the slew that repair leaves would have needed it); its placement and tree kept for the next run
 decomp_slew_1,2026-12-26,l15i_decomp,eco,,,,,,,a26d607,a routed-database slew ECO on a copy of decomp_v2_1 (5 drivers resized: four AO21x1 to x2 and the OR2x2 enable driver to OR2x4; 15 nets marked): the detailed router worked the whole block again (1971 then 1835 violations in its first two passes; 19 GB) and stopped in the third on a pin without access (DRT-1231 on a scan flop's SI that no resize touched); abandoned
 bank_slew_2,2026-12-26,l15i_bank,eco,,,,,,,a26d607,the same ECO on a copy of bank_final_3 with a 30% margin to force a resize (1 driver) and the guides of every other net cleared: the wires stayed (88778 um) but the detailed router found 415 violations in its first pass and 401 in the second on nets it could not rip up; stopped; the slew fix moved to the end of the global-route stage
+ci_90dec38,2026-12-26,all,ci,,,,,,,90dec38,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/90dec38.txt)
+decomp_v2_2,2026-12-26,l15i_decomp,route,0.0245,0,0.0061,0,0,,90dec38,decomp_v2_1's placement and tree (build kept as variant v2a) routed again from global route with the slew fix: 35 drivers over 256 ps after repair; 32 resized; 4 left (two SDFHx1 barred by the dont-use list; OA211x2 and BUFx24 with no larger size; all under the 320 ps limit); global route -2.2 ps SS; detailed route clean in 2 h 14 min on eight threads beside the top's; routed -29.9 ps SS; ECO at 5 ps of margin (36 cells to SLVT): +24.5 ps SS and +6.1 ps FF in the flow's report; mean register arrival 281.2 ps (the top's lead of 282 ps stands)
+decomp_final_3,2026-12-26,l15i_decomp,signoff,0.024529,0,0.006112,0,0,7843,90dec38,SIGNOFF PASS with --record of decomp_v2_2 on version 2: 28 checks pass; +24.5 ps SS; +6.1 ps FF; no pin over slew; mutants 2 of 2 items; utilization 56.9%; power 40.3 mW (runs/signoff/l15i_decomp.txt)
+top_final_5,2026-12-26,l15i_top,route,0.0087,0,0.0027,0,0,,90dec38,top_f5_1's placement and tree (variant f5; promoted to base; top_final_4 kept as f4) routed again from global route with the slew fix and the partitions' views of bank_final_3 and decomp_v2_1: rebalance 27 buffers; 355 drivers over 256 ps; 332 resized (the request-bus AO221x1 among them); 235 hold buffers; global route +10.4 ps SS and -8.1 ps FF; detailed route clean in 1 h 15 min on eight threads; routed +22.8 ps SS and -5.2 ps FF; clock ECO (60 swaps): registers 50.6 to 36.8 ps apart; timing ECO (9 slew drivers to SLVT; 7 hold cells to RVT): +8.7 ps SS and +2.7 ps FF in the flow's report; the GDS merged once decomp_v2_2 was routed
+top_signoff_5,2026-12-26,l15i_top,signoff,,,,,,,90dec38,full sign-off of top_final_5 on views of bank_final_3 and decomp_v2_2; stopped by hand after 11 minutes once the cause of its crossings and constrained failures was found: the views had read the LVT Liberty alone, so the bank's SLVT and RVT ECO cells linked as black boxes and scan_out[0] (chain 0 ends on an RVT flop) lost its arc; it had shown crossings (2 unlisted: bank 0 and bank 2 scan_out[0] to their own scan_in); constrained (4 endpoints); slack (hold -0.96 ps at FF; 3 endpoints from core3_req_addr); electrical (1 pin at 0.3202 ns against 0.32)
+abstract_fault_1,2026-12-26,l15i_bank,abstract,,,,,,,,top_abstract.tcl's new black-box check on the bank of bank_final_3 with the LVT Liberty alone (the old way): fails as it should (23 masters; 73 SLVT and 2 RVT cells); with all three flavours the views are written and the bank's scan_out[0] has its arc again
+flat_4,2026-12-26,all,flat,,,,,,,90dec38,flat timing on top_final_5 (after its ECOs); bank_final_3; decomp_v2_2; version 2 budgets: setup and hold met inside every instance; 3 items fail; all at the decompressor's south inputs: rst_n arrives 535.2 ps against the 420 ps budget (-115.2 ps); cin_valid holds 53.3 ps against 60 ps at FF in both modes (runs/flat/flat_4_summary.txt)
+targets_5,2026-12-26,all,targets,,,,,,,90dec38,make targets-utilization; channels; outline; slvt; srams; clocks on top_final_5; bank_final_3; decomp_v2_2: all pass; top registers 510.8 to 547.6 ps (36.8 ps); partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; decompressor 56.9%; SLVT bank 0.7%; decompressor 0.1%; top 0.2%

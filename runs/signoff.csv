@@ -17,18 +17,18 @@ l15i_bank,timed_endpoints,12436
 l15i_bank,wire_length_um,88774.1
 l15i_decomp,bench_cycles,5067
 l15i_decomp,bench_lane_cycles_per_line,8
-l15i_decomp,cell_area_um2,7842.38
+l15i_decomp,cell_area_um2,7843.12
 l15i_decomp,core_area_um2,18815.5
 l15i_decomp,die_area_um2,19640.4
 l15i_decomp,excepted_endpoints,0
 l15i_decomp,exceptions,4
-l15i_decomp,hold_slack_ns,0.006928
+l15i_decomp,hold_slack_ns,0.006112
 l15i_decomp,period_ns,1.111
-l15i_decomp,power_mw,40.2898
-l15i_decomp,setup_slack_ns,0.005415
+l15i_decomp,power_mw,40.297
+l15i_decomp,setup_slack_ns,0.024529
 l15i_decomp,synth_cells,39201
 l15i_decomp,timed_endpoints,49420
-l15i_decomp,wire_length_um,450775
+l15i_decomp,wire_length_um,450677
 l15i_top,bench_cycles,13441
 l15i_top,bench_hit_latency_max,5
 l15i_top,bench_hits_per_cycle,4

@@ -28,6 +28,24 @@ foreach lib $libs {
 
 read_db $odb
 
+# Every cell with a connected signal pin must have a timing view, or the view loses its arcs through it
+set unlinked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [llength [get_lib_cells -quiet */[$master getName]]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+            dict incr unlinked [$master getName]
+            break
+        }
+    }
+}
+if {[dict size $unlinked]} {
+    error "[dict size $unlinked] masters have no Liberty at the $corner corner and would link as black boxes: $unlinked"
+}
+
 # A routed database comes with its extracted SPEF beside it: one file a corner where the flow wrote
 # them, else the flow's single extraction for every corner. It is read ahead of the constraints,
 # since the port budgets are measured from the clock arrivals on it.
