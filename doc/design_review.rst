@@ -294,3 +294,12 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        decomp_v2_2 (32 drivers resized, 4 left with no larger size or barred, none over the limit routed) and
        top_final_5 (332 resized)
 
+   * - The partitions' timing views for the top read only the LVT Liberty, so the ECOs' SLVT and RVT cells
+       linked as black boxes there too: the bank's scan_out[0] (chain 0 ends on an RVT flop) lost its arc, and
+       paths through the swapped cells lost theirs (the views of decomp_final_2 that top_signoff_4 used had
+       the same gap)
+     - high
+     - The views, and the hand-off views, read all three flavours, and the view script fails on any master
+       with connected pins and no Liberty
+     - run top_signoff_5 found it (unlisted crossings and unconstrained scan inputs); abstract_fault_1 (the
+       check fails on the old setting); top_signoff_6 on the new views

@@ -361,10 +361,12 @@ black boxes with their LEF pins.
 What is not signed off
 ----------------------
 
-The bank is signed off on the second version of its port budgets (SIGNOFF PASS, run bank_final_3) and the
-decompressor on the first (run decomp_final_2). The top is not. Its full sign-off (run top_signoff_4) passed 26 checks,
-among them DRC, LVS, equivalence, slack at every corner and mode, clocks and port skew, and the drop check
-passes once its stale pending row is removed (run top_pending_2).
+Both partitions are signed off on the second version of their port budgets: the bank (SIGNOFF PASS, run
+bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3). The top is not. Its full sign-off
+(run top_signoff_6, on the routed top of top_final_5 built on both) passed 26 checks, among them DRC, LVS,
+equivalence, crossings, clocks and port skew, the drop check and setup at every corner and mode. The rest
+of this document describes the top of top_final_4 where a figure names that run; the floorplan, pins and
+clock structure are the same in top_final_5.
 
 .. list-table::
    :header-rows: 1
@@ -373,20 +375,24 @@ passes once its stale pending row is removed (run top_pending_2).
    * - Item
      - Figure
      - Run
+   * - hold
+     - -0.96 ps at FF on 3 endpoints from ``core3_req_addr[9]`` into port 3's entry 0 (both cells on the path
+       are RVT already)
+     - top_signoff_6
    * - electrical
-     - 4 pins over the 0.32 ns slew limit at SS (worst 0.347 ns, on bank 0's request bus) and 6 scan inputs
-       that meet a partition's scan input with no buffer
-     - top_signoff_4
+     - 1 pin 0.2 ps over the 0.32 ns slew limit at SS (``_44001_/A``)
+     - top_signoff_6
    * - lane rate at the pins
-     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_2)
-     - top_signoff_4
+     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3)
+     - top_signoff_6
    * - partition budgets
-     - version 2 is derived (run flat_3) and applied to the constraints, but the partitions, the top and the
-       final flat run are still to be built on it
-     - flat_3
+     - the final flat run on version 2 meets setup and hold inside every instance and fails 3 items at the
+       decompressor's south inputs: ``rst_n`` arrives 115.2 ps after its 420 ps budget, and ``cin_valid``
+       holds 6.7 ps short of its 60 ps at FF
+     - flat_4
    * - hand-off views
      - ``make handoff`` was tried on the databases of top_final_3, not on a signed-off top
      - handoff_top_1
 
-The DRC deck of run top_signoff_4 ran on 189 of the die's 943 windows and found no violation in the rules
+The DRC deck of run top_signoff_6 ran on 189 of the die's 943 windows and found no violation in the rules
 that it judges, and the layout-versus-schematic check traced the partitions only to their pins.

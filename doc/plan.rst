@@ -421,7 +421,10 @@ top of run top_final_4 after its ECOs, whose registers lie within 40.7 ps of eac
 register mean within 1.0 ps of the top's; the partitions of runs bank_final_2 and decomp_final_2), both corners
 and both modes, with 50 ps of setup margin and 10 ps of hold margin on what the run showed. flat_3 met setup and
 hold into, inside and out of every instance. Its 30 failures were all version 1 hold budgets at the
-partitions' edges. What moved:
+partitions' edges. Both partitions are built and signed off on version 2 (runs bank_final_3 and
+decomp_final_3). The final flat run on it (run flat_4, on the top of top_final_5) meets setup and hold inside
+every instance and fails 3 items, all at the decompressor's south inputs: ``rst_n`` arrives at 535.2 ps against
+420 ps (the path has not yet been read), and ``cin_valid`` holds 53.3 ps against 60 ps at FF. What moved from version 1:
 
 .. list-table::
    :header-rows: 1

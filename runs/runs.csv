@@ -115,3 +115,6 @@ top_signoff_5,2026-12-26,l15i_top,signoff,,,,,,,90dec38,full sign-off of top_fin
 abstract_fault_1,2026-12-26,l15i_bank,abstract,,,,,,,,top_abstract.tcl's new black-box check on the bank of bank_final_3 with the LVT Liberty alone (the old way): fails as it should (23 masters; 73 SLVT and 2 RVT cells); with all three flavours the views are written and the bank's scan_out[0] has its arc again
 flat_4,2026-12-26,all,flat,,,,,,,90dec38,flat timing on top_final_5 (after its ECOs); bank_final_3; decomp_v2_2; version 2 budgets: setup and hold met inside every instance; 3 items fail; all at the decompressor's south inputs: rst_n arrives 535.2 ps against the 420 ps budget (-115.2 ps); cin_valid holds 53.3 ps against 60 ps at FF in both modes (runs/flat/flat_4_summary.txt)
 targets_5,2026-12-26,all,targets,,,,,,,90dec38,make targets-utilization; channels; outline; slvt; srams; clocks on top_final_5; bank_final_3; decomp_v2_2: all pass; top registers 510.8 to 547.6 ps (36.8 ps); partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; decompressor 56.9%; SLVT bank 0.7%; decompressor 0.1%; top 0.2%
+scan_top_5,2026-12-26,l15i_top,scan,,,,,,,dadcb09,make scan-sim-top on the routed top of top_final_5: 11 chains shift their patterns (3014 shift cycles after 2958 flush cycles); balance rule passes; every scan input port drives a buffer
+top_eco_e6,2026-12-26,l15i_top,eco,0.0087,0,0.0027,,,,dadcb09,trial of the top's ECO on a copy of top_final_5's routed database (variant e6) with 8 ps of hold and 3% of slew in hand: 266 drivers to SLVT; 95 cells to RVT; the worst hold at FF stays +2.7 ps in the flow's view, since the path from core3_req_addr[9] that sign-off reads at -0.96 ps has only RVT cells left (input buffer and AND2x2); a delay cell there needs routing; not promoted and the settings not kept
+top_signoff_6,2026-12-26,l15i_top,signoff,0.008673,0,-0.000961,0,0,4751,dadcb09,full sign-off with --record of top_final_5 on views of all three flavours: 26 checks pass (DRC; LVS; equiv; rtl; crossings; constrained; clocks; ir 1.69% VDD and 1.71% VSS; mutants 28 and 18; coverage); slack fails on hold at FF (-0.96 ps; 3 endpoints from core3_req_addr[9] into u_port3's entry 0; setup +8.7 ps SS); open: electrical (1 pin: _44001_/A 0.3202 ns against 0.32 at SS; no scan input without a buffer) and goals (lane 8.799 at the pins); the IR split passes on its report (VDD 2.088%; VSS 2.443%)

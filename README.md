@@ -7,57 +7,57 @@ decompressor and fills the bank. An AHB-Lite slave on the 400 MHz fabric clock l
 invalidates the cache and reports status. The design is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C, as
 three levels: the bank partition (placed four times), the decompressor partition and the top.
 
-![Routed top (run top_final_4): the port logic in the north region, the bank row, the fill channel, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
+![Routed top (run top_final_5): the port logic in the north region, the bank row, the fill channel, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
 
 ## Status
 
-The design is **not signed off**. The bank passes sign-off on the second budget version (SIGNOFF PASS, run
-bank_final_3) and the decompressor on the first (run decomp_final_2). The decompressor is built and repaired on
-the second (run decomp_v2_1: +5.4 ps SS and +6.9 ps FF in the flow's report), and its sign-off has not run. The top is routed on the partitions of the first version (run top_final_4: flow of commit 37f097e,
-ECOs of commit 902ba6a). Its full sign-off (run top_signoff_4) fails only on electrical (4 pins over slew, 6
-scan inputs without a port buffer) and the lane rate at the pins; its drop check passed on the new bump table
-and failed only on the pending row that nothing failed under any more (removed). The second budget version is
-derived (run flat_3) and applied to both partitions' constraints. Once the decompressor is signed off on it,
-the top is built again on both partitions and the final flat run judges version 2. runs/runs.csv gives each run's
-commit, and runs/signoff/ holds the summaries of the full sign-off runs.
+The design is **not signed off**. Both partitions pass sign-off on the second budget version: the bank
+(SIGNOFF PASS, run bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3 on the build of run
+decomp_v2_2). The top is routed on both of them (run top_final_5, flow of commit 90dec38) and its full
+sign-off (run top_signoff_6, commit dadcb09) is open on: one pin 0.2 ps over the slew limit at SS, 3 hold
+endpoints at FF (worst -0.96 ps, from the input `core3_req_addr[9]`), and the lane rate at the pins
+(pending row). The final flat run on version 2 (run flat_4) meets setup and hold inside every instance and
+fails 3 budget items at the decompressor's south inputs: `rst_n` arrives 115.2 ps after its 420 ps budget and
+`cin_valid` holds 6.7 ps short of its 60 ps. The release run (one `make signoff` from a clean checkout) has
+not been made: at the present run times (decompressor route 2 h 14 min, top route 1 h 15 min on eight
+threads, sign-off about an hour in all) it needs about seven hours. runs/runs.csv gives each run's commit,
+and runs/signoff/ holds the summaries of the full sign-off runs.
 
-What changed since the previous routed top (run top_final_3):
+What changed since the previous routed top (run top_final_4):
 
-* The top's registers are lined up twice: once on a trial global route at the start of the global-route
-  stage, and again on the routed database by swapping the threshold of each tap's own buffers
-  (`flow/l15i_top/clock_eco.tcl`). By the project's clock check the top's registers are 40.7 ps apart
-  (78.0 ps before) and every partition's register mean lies within 1.0 ps of the top's.
-* Repair keeps 20% of the slew and capacitance limits in hand, so no driver is over its capacitance.
-* VDD and VSS bumps stand 12.5 um south and north of the decompressor's centre (VSS dropped 2.31% with its
-  bumps 25 um off both ways; now both rails pass).
-* The block index SRAM stands on the south band, so no strip under it is wider than a channel.
-* Flat timing reads the Liberty of all three threshold flavours and fails on any black box with pins; the
-  earlier run flat_2 had linked the ECOs' SLVT and RVT cells as black boxes.
-* The scan check lets a clock's chains differ as much as the partitions' chains, stitched whole, make them,
-  and the top's stitch now puts a buffer at every scan input port (it takes effect at the next top build).
-* The bank is built on the second budget version and repaired on its routed database by the same
-  threshold-swap ECO as the decompressor's, with 10 ps of setup margin.
+* Drivers that repair leaves over its own slew target after global route (the limit less 20%) take a
+  larger drive of their own family there (`flow/lib/slew_fix.tcl`), at every level: 32 on the
+  decompressor, among them the enable driver of eleven clock gates that had failed its sign-off at 0.333 ns
+  (run decomp_signoff_v2_1), and 332 at the top, among them bank 0's request-bus drivers. A routed-database
+  ECO of the same resizing did not serve (runs decomp_slew_1, bank_slew_2).
+* The partitions' timing views read the Liberty of all three threshold flavours and fail on a black box.
+  With the LVT views alone, the ECOs' SLVT and RVT cells linked as black boxes, and the bank's scan_out[0]
+  lost its arc (run top_signoff_5).
+* The scan stitch puts a buffer at every scan input port at a level with block chains; all 11 do on the
+  routed top.
+* The top's registers are 36.8 ps apart after the clock ECO, and every partition's register mean lies
+  within 2.8 ps of the top's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_signoff_4 |
-| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_signoff_4 |
-| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run decomp_final_2 |
-| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_signoff_4 |
-| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_signoff_4, decomp_final_2, bank_final_3 |
-| coverage | 90% lines and branches | every level passes | runs top_signoff_4, decomp_final_2, bank_final_3 |
+| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_signoff_6 |
+| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_signoff_6 |
+| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run decomp_final_3 |
+| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_signoff_6 |
+| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_signoff_6, decomp_final_3, bank_final_3 |
+| coverage | 90% lines and branches | every level passes | runs top_signoff_6, decomp_final_3, bank_final_3 |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run bank_final_3 (commit ba90294), runs/signoff/l15i_bank.txt |
-| decompressor sign-off | SIGNOFF PASS | **PASS** on version 1 budgets: setup +10.2 ps SS, hold +3.2 ps FF | run decomp_final_2 (commit ee271b4), runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **FAIL**: 26 checks pass (DRC, LVS, equivalence, slack at every corner and mode with +14.9 ps at SS and +5.3 ps at FF, clocks and port skew among them) and the drop check passes once its stale pending row is removed (run top_pending_2); open are electrical (4 pins over slew at SS, 6 scan inputs without a port buffer) and the lane rate at the pins | run top_signoff_4 (commit 902ba6a), runs/signoff/l15i_top.txt |
-| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run top_final_4 |
-| flat timing per instance | every instance meets setup, hold and its budgets | setup and hold met in every instance; 30 version 1 hold budgets fail at the partitions' edges, from which version 2 was derived; **the final run on version 2 is open** | run flat_3, runs/flat/flat_3_summary.txt |
-| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 57.5% | sign-off of run bank_final_3, `make targets-utilization` on decomp_final_2 |
-| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run top_final_4 |
+| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run decomp_final_3 (commit 90dec38), runs/signoff/l15i_decomp.txt |
+| top sign-off | SIGNOFF PASS | **FAIL**: 26 checks pass (DRC, LVS, equivalence, crossings, constrained, clocks and port skew, drop, setup +8.7 ps at SS among them); open are electrical (1 pin at 0.3202 ns against 0.32 ns at SS), slack (hold -0.96 ps at FF, 3 endpoints from `core3_req_addr[9]`) and the lane rate at the pins (pending) | run top_signoff_6 (commit dadcb09), runs/signoff/l15i_top.txt |
+| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
+| flat timing per instance | every instance meets setup, hold and its budgets | setup and hold met inside every instance on version 2; **3 budget items fail** at the decompressor's south inputs (`rst_n` setup -115.2 ps, `cin_valid` hold -6.7 ps in both modes) | run flat_4, runs/flat/flat_4_summary.txt |
+| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
+| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
 | SRAMs | 13 | 13 | `make targets-srams` |
-| SLVT share | at most 35% a level | bank 0%, decompressor 0.2%, top 0.2% (the ECOs' swaps) | `make targets-slvt`, run top_final_4 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim`, `make scan-sim-top`, run top_final_4 |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.37%, decompressor 0.44% and 0.83% (VDD and VSS); top VDD 1.72% and VSS 1.75% | sign-off `ir`, runs bank_final_3, decomp_final_2, top_signoff_4 |
-| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 491.4 to 532.1 ps (40.7 ps), partitions' means 509.9 to 511.9 ps against the top's 510.9 ps; bank 17.1 ps skew, 189.2 ps mean (run bank_final_3); decompressor 43.5 ps, 281.9 ps | `make targets-clocks`, runs top_final_4, bank_final_3 |
+| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.2% (the ECOs' swaps) | `make targets-slvt`, run targets_5 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of the routed top shifts its pattern | `make scan-sim-top`, run scan_top_5; `make scan-sim` on the partitions, runs bank_final_3 and decomp_final_2 |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs bank_final_3, decomp_final_3, top_signoff_6 |
+| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 510.8 to 547.6 ps (36.8 ps), partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run targets_5 |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` builds them with a manifest of run and commit; tried on the databases of top_final_3; **not yet built from a signed-off top** | `make handoff` |
 
 Open items, with their figures and causes, stand in signoff/pending. The lane rate at the pins misses 8.0
@@ -65,12 +65,12 @@ because the two lanes must both expand in every cycle, and at the pins lane 1 wa
 of the window: the ports, each stopped at its oldest miss, report misses late. The plan's "Miss and fill"
 section derives the entries' turnaround (L + 21.8 cycles), which does not bound the rate.
 
-Own checks on these databases: `make targets` (utilization, channels, outline, SLVT, SRAMs and clocks), the
-scan shift of every level, the four-state reset simulation and `make lint` pass. The IR split passes on the
-report of run top_pending_2 (VDD 2.16%, VSS 2.57% in all against 3%); on the full run's report it stops at the
-stale pending item, which it does not read. `make
-flat-timing` fails on the 30 version 1 hold budgets of run flat_3, which version 2 answers once the partitions
-are built on it.
+Own checks on these databases: `make targets` (utilization, channels, outline, SLVT, SRAMs and clocks,
+run targets_5; the IR split: VDD 2.09% and VSS 2.44% in all against 3%), the scan shift of the routed top (run scan_top_5), the four-state reset
+simulation and `make lint` pass. `make flat-timing` fails on the 3 version 2 budget items of run flat_4 at the
+decompressor's south inputs. The sign-off slack of the top is met at `rst_n` into the decompressor, whose view
+accepts it later; the budget is what the decompressor was built to, so either the top's reset copy for it
+moves closer or the budget is revised, which the plan allows once and which was spent on version 2.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
