@@ -391,8 +391,9 @@ clock structure are the same in top_final_5.
        holds 6.7 ps short of its 60 ps at FF
      - flat_4
    * - hand-off views
-     - ``make handoff`` was tried on the databases of top_final_3, not on a signed-off top
-     - handoff_top_1
+     - ``make handoff`` built them from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4;
+       the top among them is not signed off
+     - handoff_2
 
 The DRC deck of run top_signoff_6 ran on 189 of the die's 943 windows and found no violation in the rules
 that it judges, and the layout-versus-schematic check traced the partitions only to their pins.

@@ -118,3 +118,5 @@ targets_5,2026-12-26,all,targets,,,,,,,90dec38,make targets-utilization; channel
 scan_top_5,2026-12-26,l15i_top,scan,,,,,,,dadcb09,make scan-sim-top on the routed top of top_final_5: 11 chains shift their patterns (3014 shift cycles after 2958 flush cycles); balance rule passes; every scan input port drives a buffer
 top_eco_e6,2026-12-26,l15i_top,eco,0.0087,0,0.0027,,,,dadcb09,trial of the top's ECO on a copy of top_final_5's routed database (variant e6) with 8 ps of hold and 3% of slew in hand: 266 drivers to SLVT; 95 cells to RVT; the worst hold at FF stays +2.7 ps in the flow's view, since the path from core3_req_addr[9] that sign-off reads at -0.96 ps has only RVT cells left (input buffer and AND2x2); a delay cell there needs routing; not promoted and the settings not kept
 top_signoff_6,2026-12-26,l15i_top,signoff,0.008673,0,-0.000961,0,0,4751,dadcb09,full sign-off with --record of top_final_5 on views of all three flavours: 26 checks pass (DRC; LVS; equiv; rtl; crossings; constrained; clocks; ir 1.69% VDD and 1.71% VSS; mutants 28 and 18; coverage); slack fails on hold at FF (-0.96 ps; 3 endpoints from core3_req_addr[9] into u_port3's entry 0; setup +8.7 ps SS); open: electrical (1 pin: _44001_/A 0.3202 ns against 0.32 at SS; no scan input without a buffer) and goals (lane 8.799 at the pins); the IR split passes on its report (VDD 2.088%; VSS 2.443%)
+handoff_2,2026-12-27,all,handoff,,,,,,,2f0683a,make handoff with HANDOFF_BANK_RUN=bank_final_3 HANDOFF_DECOMP_RUN=decomp_final_3 HANDOFF_TOP_RUN=top_final_5 HANDOFF_FLAT_RUN=flat_4: 66 files in build/handoff with the manifest and its checksums (views of all three flavours; one session a corner); built from the best routed databases; the top among them is not signed off
+ci_2f0683a,2026-12-27,all,ci,,,,,,,2f0683a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/2f0683a.txt)

@@ -58,7 +58,7 @@ What changed since the previous routed top (run top_final_4):
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of the routed top shifts its pattern | `make scan-sim-top`, run scan_top_5; `make scan-sim` on the partitions, runs bank_final_3 and decomp_final_2 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs bank_final_3, decomp_final_3, top_signoff_6 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 510.8 to 547.6 ps (36.8 ps), partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run targets_5 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` builds them with a manifest of run and commit; tried on the databases of top_final_3; **not yet built from a signed-off top** | `make handoff` |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4; **the top among them is not signed off** | run handoff_2 (commit 2f0683a) |
 
 Open items, with their figures and causes, stand in signoff/pending. The lane rate at the pins misses 8.0
 because the two lanes must both expand in every cycle, and at the pins lane 1 waits for beats or a job in 15%
