@@ -45,12 +45,15 @@ ci:
 
 # Full sign-off: the sign-off command at every level, partitions first, then the project's own
 # checks on the final databases. Only a last line of SIGNOFF PASS from each run is signed off.
-SIGNOFF_JOBS ?= 8
+# The two partitions are built side by side (4 and 8 routing threads, as pinned in flow/Makefile.flow),
+# so their sign-off runs take fewer jobs than the top's.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_PARTITION_JOBS ?= 3
 
 .PHONY: signoff-bank signoff-decomp signoff-top own-checks
 
 signoff-bank signoff-decomp: signoff-%: %-final
-	signoff run signoff/l15i_$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/l15i_$*.toml -j $(SIGNOFF_PARTITION_JOBS)
 
 signoff-top: top-final
 	$(MAKE) --no-print-directory top-bumps-check
@@ -67,8 +70,7 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing flat-timing-fault
 
 signoff:
-	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory signoff-decomp
+	$(MAKE) --no-print-directory -j2 signoff-bank signoff-decomp
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
