@@ -52,7 +52,7 @@ $(FLAT_LIB_DIR)/lists: $(FLAT_LEVEL_CONFIGS) flow/lib/partition.mk flow/flat/fla
 	rm -rf $(FLAT_LIB_DIR)
 	mkdir -p $(FLAT_LIB_DIR)
 	for config in $(FLAT_LEVEL_CONFIGS); do \
-	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$$config \
+	    $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$$config \
 	        WORK_HOME=$(CURDIR)/$(FLAT_LIB_DIR)/orfs ASAP7_USE_VT="LVT SLVT RVT" print-SLOW_LIB_FILES print-FAST_LIB_FILES || exit 1; \
 	done > $(FLAT_LIB_DIR)/flows.txt
 	for corner in slow fast; do \
