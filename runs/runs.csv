@@ -120,3 +120,5 @@ top_eco_e6,2026-12-26,l15i_top,eco,0.0087,0,0.0027,,,,dadcb09,trial of the top's
 top_signoff_6,2026-12-26,l15i_top,signoff,0.008673,0,-0.000961,0,0,4751,dadcb09,full sign-off with --record of top_final_5 on views of all three flavours: 26 checks pass (DRC; LVS; equiv; rtl; crossings; constrained; clocks; ir 1.69% VDD and 1.71% VSS; mutants 28 and 18; coverage); slack fails on hold at FF (-0.96 ps; 3 endpoints from core3_req_addr[9] into u_port3's entry 0; setup +8.7 ps SS); open: electrical (1 pin: _44001_/A 0.3202 ns against 0.32 at SS; no scan input without a buffer) and goals (lane 8.799 at the pins); the IR split passes on its report (VDD 2.088%; VSS 2.443%)
 handoff_2,2026-12-27,all,handoff,,,,,,,2f0683a,make handoff with HANDOFF_BANK_RUN=bank_final_3 HANDOFF_DECOMP_RUN=decomp_final_3 HANDOFF_TOP_RUN=top_final_5 HANDOFF_FLAT_RUN=flat_4: 66 files in build/handoff with the manifest and its checksums (views of all three flavours; one session a corner); built from the best routed databases; the top among them is not signed off
 ci_2f0683a,2026-12-27,all,ci,,,,,,,2f0683a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/2f0683a.txt)
+top_eco_e7,2026-12-27,l15i_top,eco,0.0087,0,0.0020,,,,2bc9588,trial of the top's ECO with its new steps on a copy of top_final_5's routed database (variant e7; flow/lib/eco_vt.tcl as committed next): the flow's SDC read again over the routed tree puts the worst hold where sign-off found it (-0.8 ps; it read +2.7 ps on the stage's own SDC); 9 drivers to SLVT and 2 neighbours swapped leave no pin over slew (_44001_/A was 320.2 ps); 18 cells to RVT; 38 cells for the partitions' input budgets (29 inputs early by the ECO's count; cin_valid among them); 7 clock buffers below port 3's entry gates to SLVT: worst hold +2.0 ps at FF; setup +8.7 ps at SS
+flat_e7,2026-12-27,all,flat,,,,,,,2bc9588,flat timing on the top of top_eco_e7 (bank_final_3; decomp_v2_2): every budget met but one; u_decomp rst_n arrives 481.0 ps against 420 ps (535.2 in flat_4; the ECO counted 483.4 ps); cin_valid now passes (runs/flat/flat_e7_summary.txt)

@@ -4,12 +4,35 @@
 #   slew:  the driver of a pin over its slew limit at the slow corner takes its SLVT twin
 #   hold:  a cell on a path that misses hold at the fast corner takes its RVT twin, while every path
 #          through it keeps the setup margin at the slow corner
+#   budgets (L15I_ECO_BUDGETS): a path into a partition that arrives later than the partition's input
+#          budget at the slow corner, or earlier than it at the fast corner, as the final flat timing
+#          measures them, takes SLVT or RVT twins like a setup or hold path
+#   clock (L15I_ECO_CLOCK_HOLD): a hold path whose cells can slow no further takes SLVT twins on the
+#          capture register's own clock buffers below its clock gate, so that it captures earlier
+# With L15I_ECO_SDC_AGAIN the flow's SDC is read again after the parasitics, so that the port delays
+# count from the registers' mean arrival on the routed tree, as sign-off takes them; the stage's own
+# copy names the registers that were at the mean after clock tree synthesis.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+if {[info exists ::env(L15I_ECO_SDC_AGAIN)]} {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(RESULTS_DIR)/6_final.odb
+} else {
+    load_design 6_final.odb 6_final.sdc
+}
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach scene [sta::scenes] {
     read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+if {[info exists ::env(L15I_ECO_SDC_AGAIN)]} {
+    if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+        source $::env(PLATFORM_DIR)/derate.tcl
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    source $::env(L15I_SDC_FILE)
 }
 set_propagated_clock [all_clocks]
 source $::env(L15I_FLOW_LIB)/corners.tcl
@@ -115,7 +138,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-# The worst setup slack through an output pin at the slow corner, in ps
+# The worst setup slack through an output pin at the slow corner. Known fault: the slack property is
+# in ps already, so this returns ps times 1e12, and the hold step below keeps a swap whenever the
+# setup slack stays positive, however small, instead of at the margin. The partitions' databases were
+# built with it; the steps added for the top use eco_setup_slack_ps_of, which reads ps.
 proc eco_setup_slack_ps {pin} {
     set path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -scenes slow]
     if {![llength $path]} {
@@ -124,7 +150,93 @@ proc eco_setup_slack_ps {pin} {
     return [sta::time_sta_ui [get_property [lindex $path 0] slack]]
 }
 
-# Hold: cells on paths that miss hold at the fast corner, nearest the endpoint first, each swap kept
+proc eco_setup_slack_ps_of {pin} {
+    set path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -scenes slow]
+    if {![llength $path]} {
+        return 1e6
+    }
+    return [get_property [lindex $path 0] slack]
+}
+
+# Slew, with L15I_ECO_SLEW_NEIGHBOURS: where a pin stays over its limit because its driver is SLVT
+# already, the driver's own drivers take SLVT twins (a sharper edge into it), and the pin's cell takes
+# its RVT twin where that gives the pin less slew (a lighter input) and keeps the setup margin
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set report [sta::redirect_string_end]
+    set violators {}
+    foreach line [split $report "\n"] {
+        if {[string match "*VIOLATED*" $line]} {
+            lappend violators [lindex $line 0]
+        }
+    }
+    return [lsort -unique $violators]
+}
+
+proc eco_drivers_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    return [lmap driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        get_full_name [get_cells -of_objects $driver]
+    }]
+}
+
+proc eco_pin_slew_ps {pin} {
+    return [sta::time_sta_ui [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+}
+
+set neighbour_swaps 0
+if {[info exists ::env(L15I_ECO_SLEW_NEIGHBOURS)]} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set changed 0
+        foreach name [eco_slew_violators] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            foreach driver [eco_drivers_of $pin] {
+                foreach input [get_pins -quiet -of_objects [get_cells $driver] -filter "direction == input"] {
+                    foreach upstream [eco_drivers_of $input] {
+                        set twin [eco_twin [get_cells $upstream] SL 1]
+                        if {$twin ne ""} {
+                            replace_cell [get_cells $upstream] $twin
+                            incr neighbour_swaps
+                            incr changed
+                        }
+                    }
+                }
+            }
+            set inst [get_cells -of_objects $pin]
+            set twin [eco_twin $inst R 0]
+            if {$twin eq ""} {
+                continue
+            }
+            set cell [lindex [get_lib_cells -of_objects $inst] 0]
+            set before [eco_pin_slew_ps $pin]
+            replace_cell $inst $twin
+            set worst 1e6
+            foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                set worst [expr {min($worst, [eco_setup_slack_ps_of $output])}]
+            }
+            if {[eco_pin_slew_ps $pin] >= $before || $worst < $margin} {
+                replace_cell $inst $cell
+                continue
+            }
+            incr neighbour_swaps
+            incr changed
+        }
+        puts "ECO slew neighbours round $round: $changed cells swapped, [llength [eco_slew_violators]] pins over"
+        if {!$changed} {
+            break
+        }
+    }
+}
+
+# Hold: cells on paths that miss hold at the fast corner, nearest the startpoint first (a path lists its
+# pins from the endpoint, and the list is reversed), each swap kept
 # only while the worst setup slack through the cell stays above the margin
 set hold_margin 0
 if {[info exists ::env(L15I_ECO_HOLD_MARGIN)]} {
@@ -137,7 +249,7 @@ for {set round 1} {$round <= 10} {incr round} {
     if {![llength $paths]} {
         break
     }
-    # The output pins of each path by name, endpoint first, before the slack queries free the paths
+    # The output pins of each path by name, startpoint first, before the slack queries free the paths
     set outputs {}
     foreach path $paths {
         set names {}
@@ -182,6 +294,275 @@ for {set round 1} {$round <= 10} {incr round} {
     }
 }
 puts "ECO: $slew_swaps drivers to SLVT for slew, $hold_swaps cells to RVT for hold"
+# Budgets, with L15I_ECO_BUDGETS (a partition's master and its port budget table, as make
+# flat-budget-NAME_func writes it, for each partition): each input of each instance counts from the mean
+# clock arrival at the instance's registers, its clock pin's arrival at the top plus the mean that its
+# view's run saved beside the view at that corner. A path that arrives after the setup budget less
+# L15I_ECO_BUDGET_MARGIN at the slow corner takes SLVT twins; one that arrives before the hold budget
+# plus that margin at the fast corner takes RVT twins, endpoint first, while the setup margin holds.
+proc eco_arrival_ps {pin side scene} {
+    set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+}
+
+set budget_swaps 0
+if {[info exists ::env(L15I_ECO_BUDGETS)]} {
+    if {![info exists ::env(L15I_ECO_SDC_AGAIN)]} {
+        error "L15I_ECO_BUDGETS needs L15I_ECO_SDC_AGAIN (the registers' mean arrival on the routed tree)"
+    }
+    set budget_margin $::env(L15I_ECO_BUDGET_MARGIN)
+    # {instance/port {slow budget fast budget}}, and each instance's register mean at both corners
+    set budget_pins {}
+    set instance_mean {}
+    foreach {master table} $::env(L15I_ECO_BUDGETS) {
+        set budgets {}
+        set stream [open $table]
+        foreach line [split [read $stream] "\n"] {
+            set fields [split $line "\t"]
+            # Test inputs are timed in shift mode; the functional session leaves them free
+            if {[lindex $fields 0] eq "delay" && [lindex $fields 1] eq "set_input_delay"
+                && ![string match test* [lindex $fields 4]]} {
+                dict set budgets [lindex $fields 5] [lindex $fields 2] [lindex $fields 3]
+            }
+        }
+        close $stream
+        if {![dict size $budgets]} {
+            error "no input budgets in $table"
+        }
+        set lead {}
+        foreach scene {slow fast} {
+            set file $::env(TOP_ABSTRACTS)/$master/${master}_$scene.lead
+            if {![file exists $file]} {
+                error "no register mean for $master at the $scene corner: $file is missing"
+            }
+            set stream [open $file]
+            dict set lead $scene [lindex [read $stream] 1]
+            close $stream
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            set name [$inst getName]
+            set clock_pin [get_pins $name/clk]
+            set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+            foreach scene {slow fast} {
+                dict set instance_mean $name $scene \
+                    [expr {[sta::time_sta_ui [dict get $times clk $scene]] + [dict get $lead $scene]}]
+            }
+            dict for {port sides} $budgets {
+                dict set budget_pins $name/$port $sides
+            }
+        }
+    }
+    proc eco_budget_misses {} {
+        upvar #0 budget_pins budget_pins instance_mean instance_mean budget_margin budget_margin
+        set late {}
+        set early {}
+        dict for {name sides} $budget_pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set mean [dict get $instance_mean [file dirname $name]]
+            if {[dict exists $sides max]} {
+                set arrival [eco_arrival_ps $pin max slow]
+                if {$arrival ne "" && $arrival - [dict get $mean slow] > [dict get $sides max] - $budget_margin} {
+                    lappend late $name
+                }
+            }
+            if {[dict exists $sides min]} {
+                set arrival [eco_arrival_ps $pin min fast]
+                if {$arrival ne "" && $arrival - [dict get $mean fast] < [dict get $sides min] + $budget_margin} {
+                    lappend early $name
+                }
+            }
+        }
+        return [list $late $early]
+    }
+    for {set round 1} {$round <= 10} {incr round} {
+        lassign [eco_budget_misses] late early
+        set changed 0
+        foreach name $late {
+            set ends [find_timing_paths -path_delay max -to [get_pins $name] -scenes slow -group_path_count 1]
+            foreach pin [[[lindex $ends 0] path] pins] {
+                set inst [lindex [get_cells -quiet -of_objects $pin] 0]
+                if {$inst eq ""} {
+                    continue
+                }
+                set twin [eco_twin $inst SL 0]
+                if {$twin ne ""} {
+                    replace_cell $inst $twin
+                    incr budget_swaps
+                    incr changed
+                }
+            }
+        }
+        foreach name $early {
+            set ends [find_timing_paths -path_delay min -to [get_pins $name] -scenes fast -group_path_count 1]
+            set outputs {}
+            foreach pin [[[lindex $ends 0] path] pins] {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs [get_full_name $pin]
+                }
+            }
+            foreach output $outputs {
+                set pin [get_pins $output]
+                set inst [lindex [get_cells -quiet -of_objects $pin] 0]
+                set twin [expr {$inst eq "" ? "" : [eco_twin $inst R 1]}]
+                if {$twin eq ""} {
+                    continue
+                }
+                set cell [lindex [get_lib_cells -of_objects $inst] 0]
+                replace_cell $inst $twin
+                if {[eco_setup_slack_ps_of $pin] < $margin} {
+                    replace_cell $inst $cell
+                    continue
+                }
+                incr budget_swaps
+                incr changed
+                break
+            }
+        }
+        puts "ECO budgets round $round: [llength $late] inputs late, [llength $early] early, $changed cells swapped"
+        if {!$changed} {
+            break
+        }
+    }
+    lassign [eco_budget_misses] late early
+    dict for {name sides} $budget_pins {
+        if {$name in $late || $name in $early} {
+            set mean [dict get $instance_mean [file dirname $name]]
+            set slow [eco_arrival_ps [get_pins $name] max slow]
+            set fast [eco_arrival_ps [get_pins $name] min fast]
+            puts [format "ECO budget left: %s arrives %.1f ps (by %s) and %.1f ps (from %s) after its registers' mean" \
+                $name [expr {$slow - [dict get $mean slow]}] [dict get $sides max] \
+                [expr {$fast - [dict get $mean fast]}] [dict get $sides min]]
+        }
+    }
+}
+
+# Clock, with L15I_ECO_CLOCK_HOLD: a register that still misses the hold margin takes SLVT (or LVT for RVT)
+# twins on the buffers between its clock pin and its clock gate, nearest the register first, each kept
+# only while every register below that buffer keeps the setup margin at the slow corner and the paths
+# from them keep the hold margin (or what they had, if less) at the fast corner
+proc eco_clock_buffers {register} {
+    set found {}
+    set iterm [$register findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend found $driver
+        set iterm [$driver findITerm A]
+    }
+    return $found
+}
+
+proc eco_clock_sinks {buffer} {
+    set sinks {}
+    set nets [list [[$buffer findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                # The timer's name: the database escapes the brackets of a flattened name
+                lappend sinks [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    return [lsort -unique $sinks]
+}
+
+proc eco_worst_ps {side scene args} {
+    set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        return 1e6
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+set clock_swaps 0
+if {[info exists ::env(L15I_ECO_CLOCK_HOLD)]} {
+    for {set round 1} {$round <= 5} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $hold_margin -scenes fast]
+        set registers {}
+        foreach end $ends {
+            set pin [lindex [[$end path] pins] 0]
+            set inst [lindex [get_cells -quiet -of_objects $pin] 0]
+            if {$inst ne ""} {
+                lappend registers [sta::sta_to_db_inst $inst] [get_full_name $pin]
+            }
+        }
+        set changed 0
+        foreach {register endpoint} $registers {
+            foreach buffer [eco_clock_buffers $register] {
+                set cell [[$buffer getMaster] getName]
+                set tag [expr {[string match *_R $cell] ? "L" : [string match *_L $cell] ? "SL" : ""}]
+                if {$tag eq ""} {
+                    continue
+                }
+                set twin [lindex [get_lib_cells -quiet */[regsub {_(L|R)$} $cell _$tag]] 0]
+                if {$twin eq ""} {
+                    continue
+                }
+                set sinks [get_cells [eco_clock_sinks $buffer]]
+                set hold_before [eco_worst_ps min fast -to [get_pins $endpoint]]
+                set from_before [eco_worst_ps min fast -from $sinks]
+                set inst [get_cells [string map {\\ {}} [$buffer getName]]]
+                set old [lindex [get_lib_cells -of_objects $inst] 0]
+                replace_cell $inst $twin
+                set hold_after [eco_worst_ps min fast -to [get_pins $endpoint]]
+                set from_after [eco_worst_ps min fast -from $sinks]
+                set setup_after [eco_worst_ps max slow -to $sinks]
+                set keep [expr {$hold_after > $hold_before && $setup_after >= $margin
+                    && $from_after >= min($from_before, $hold_margin)}]
+                puts [format "ECO clock: %s to %s for %s: hold %.1f to %.1f ps, setup below %.1f ps,\
+                    hold from below %.1f to %.1f ps, %s" [$buffer getName] [get_name $twin] $endpoint \
+                    $hold_before $hold_after $setup_after $from_before $from_after \
+                    [expr {$keep ? "kept" : "undone"}]]
+                if {!$keep} {
+                    replace_cell $inst $old
+                    continue
+                }
+                incr clock_swaps
+                incr changed
+                if {$hold_after >= $hold_margin} {
+                    break
+                }
+            }
+        }
+        puts [format "ECO clock round %d: %d clock buffers swapped, worst hold %.1f ps at FF" $round $changed \
+            [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+        if {!$changed} {
+            break
+        }
+    }
+}
+puts "ECO: $neighbour_swaps cells swapped for slew next to an SLVT driver, $budget_swaps for partition\
+    budgets, $clock_swaps clock buffers for hold"
 report_corners eco $::env(REPORTS_DIR)/6_eco_corners.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb

@@ -132,6 +132,14 @@ if {$driven ne ""} {
         see $read_file)"
 }
 
+# The mean clock arrival at the partition's registers at this corner (ps), as its port budgets count
+# it: the top's ECO measures a partition's inputs against their budgets from it (flow/lib/eco_vt.tcl)
+if {$tree} {
+    set lead_out [open $out_dir/${design}_$corner.lead w]
+    puts $lead_out [format "clk %.1f" [mean_clock_arrival clk $corner]]
+    close $lead_out
+}
+
 # The view must hold no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
