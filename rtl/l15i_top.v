@@ -61,14 +61,16 @@ module l15i_top (
     output wire         ahb_hresp
 );
 
-    // Resets. The clk reset leaves its synchronizer through nine copies of a third stage, one for each
+    // Resets. The clk reset leaves its synchronizer through ten copies of a third stage, one for each
     // group of loads: a single stage 2 driving every register and the port gates from one place left the
-    // far ports 232 ps short. Every copy asserts at once and releases on the same edge.
-    wire [8:0] rst_copy_n;
+    // far ports 232 ps short. Every copy asserts at once and releases on the same edge. The decompressor
+    // has a copy of its own: sharing the fill route's, its rst_n came through that copy's buffer tree
+    // 535 ps after its clock against a budget of 420 ps (flat timing, run flat_4).
+    wire [9:0] rst_copy_n;
     wire       hrst_sync_n;
 
     l15i_reset_sync #(
-        .COPIES (9)
+        .COPIES (10)
     ) u_rst_sync (
         .clk        (clk),
         .rst_n_in   (rst_n),
@@ -85,6 +87,7 @@ module l15i_top (
     wire       rst_r_n    = rst_copy_n[6];
     wire       rst_fill_n = rst_copy_n[7];
     wire       rst_ctrl_n = rst_copy_n[8];
+    wire       rst_decomp_n = rst_copy_n[9];
 
     l15i_reset_sync u_hrst_sync (
         .clk        (hclk),
@@ -602,7 +605,7 @@ module l15i_top (
     // Decompressor
     l15i_decomp u_decomp (
         .clk             (clk),
-        .rst_n           (rst_fill_n),
+        .rst_n           (rst_decomp_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),

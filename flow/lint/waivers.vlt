@@ -13,27 +13,27 @@ lint_off -rule UNUSEDSIGNAL -file "*/platforms/asap7/verilog/fakeram_256x*.v" -m
 // Reset synchronizers
 
 // The nine third-stage copies drive every clk load, so stage 2 has no reader outside the synchronizer
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 76
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 78
 
 // With no copies rst_n_copy is only rst_n_out again, which the hclk side takes
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 94
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 97
 
 // Scan chains, which the flow stitches after placement
 
 // u_bank0 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 365
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 368
 
 // u_bank1 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 395
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 398
 
 // u_bank2 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 425
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 428
 
 // u_bank3 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 455
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 458
 
 // u_decomp scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 609
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 612
 
 // The top's scan_in reaches the chains only through the stitch
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_top.v" -lines 9
@@ -47,30 +47,30 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_decomp.v" -lines 12
 // Bank responses
 
 // u_bank0 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 372
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 375
 
 // u_bank1 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 402
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 405
 
 // u_bank2 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 432
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 435
 
 // u_bank3 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 462
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 465
 
 // Bank fills
 
 // u_bank0 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 379
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 382
 
 // u_bank1 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 409
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 412
 
 // u_bank2 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 439
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 442
 
 // u_bank3 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 469
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 472
 
 // fill_line[1:0] is the bank number, which already arrives as fill_bank
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_fill_route.v" -lines 11
