@@ -303,3 +303,36 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        with connected pins and no Liberty
      - run top_signoff_5 found it (unlisted crossings and unconstrained scan inputs); abstract_fault_1 (the
        check fails on the old setting); top_signoff_6 on the new views
+   * - The top's ECO read its stage's SDC, whose port delays count from the register that was at the mean
+       after clock tree synthesis; sign-off counts from the routed tree, so the ECO saw +2.7 ps of hold on
+       ``core3_req_addr[9]`` into port 3's entries where sign-off found -0.96 ps, and both cells of that path
+       were RVT already
+     - high
+     - The top's ECO reads the flow's SDC again after the parasitics, as sign-off does. Where a register
+       still misses hold and its path can slow no further, the buffers between its clock pin and its clock
+       gate take SLVT twins, each kept only while setup at every register below it keeps the margin and
+       hold from them keeps its own
+     - run top_signoff_6 found it; trial top_eco_e7 on top_final_5 (the ECO now sees -0.8 ps; seven clock
+       buffers take the worst hold to +2.0 ps)
+   * - One pin 0.2 ps over the slew limit (``_44001_/A``, 0.3202 ns) behind a driver that is SLVT already,
+       which left the threshold-swap ECO nothing to swap
+     - low
+     - The ECO gives such a pin SLVT drivers one stage up (a sharper edge into its driver) and its own cell
+       the RVT twin where that has the lighter input and setup keeps its margin
+     - trial top_eco_e7 (no pin over the limit)
+   * - The partitions' input budgets are not seen by the top's flow: a partition's view carries only its own
+       checks, so the top passed the decompressor's ``rst_n`` (535.2 ps against 420 ps) and ``cin_valid``
+       (53.3 ps against 60 ps at the fast corner) that the final flat run failed
+     - high
+     - The decompressor takes a reset copy of its own, placed at its pin, in place of the fill route's copy
+       and its tree (an RTL change with the flat report as its reason). The top's ECO holds every partition
+       input to its budget as the flat run counts it: from the partition's own SDC, and from its clock pin's
+       arrival plus the register mean that the view's run saves for each corner
+     - run flat_4 found them; flat_e7 on trial top_eco_e7 (``cin_valid`` passes after 38 swaps; ``rst_n``
+       481.0 ps by swaps alone)
+   * - The ECO's hold step guards setup with a slack read in the wrong unit (ps times 10^12), so it keeps a
+       swap whenever setup stays positive instead of at its 5 ps margin
+     - low
+     - Open. The partitions' databases were built with it and pass sign-off with their setup margins; the
+       steps added for the top read ps, and the script says so
+     - found reading the clock step's log in trial top_eco_e7

@@ -133,7 +133,7 @@ Reset          Domain                                            Minimum length 
 
 Both resets may be asserted asynchronously, and they may overlap in any way. ``hresetn`` must be released
 synchronously to ``hclk``, as AMBA requires. Each reset enters through a synchronizer of its own, whose
-flops assert at once and release on the domain's clock. The ``rst_n`` synchronizer drives nine copies of
+flops assert at once and release on the domain's clock. The ``rst_n`` synchronizer drives ten copies of
 its third stage, one for each group of loads, and those copies gate ``coreN_req_ready``,
 ``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` directly, so no port takes or drives a transfer
 from the moment ``rst_n`` falls.

@@ -207,12 +207,13 @@ The modes are ``func`` and ``shift``. Uncertainty is 30 ps for setup and 10 ps f
 early and late, and the SRAMs, which have only a typical view, take 10%.
 
 Each reset enters through ``l15i_reset_sync``. Its two flops (DFFASRHQNx1, not scanned, bypassed in test mode)
-assert at once and release after two edges. For ``rst_n`` a third stage follows in nine copies, one for each
+assert at once and release after two edges. For ``rst_n`` a third stage follows in ten copies, one for each
 group of loads (each port with its bank and its core's pins, the crossbars, the read address side with the miss
-unit and block index, the read data side, the decompressor with the fill route, and control with the crossing);
+unit and block index, the read data side, the fill route, the decompressor, and control with the crossing);
 each copy is set by ``rst_n`` like stage 2, so it too asserts at once, and all release on the third edge. A
 single stage 2 that drove every register and port gate from one place left the far ports 232 ps short after
-the clock tree (run top_cts_2). The copies gate ``coreN_req_ready``, ``coreN_rsp_valid``, ``axi_arvalid`` and
+the clock tree (run top_cts_2), and the decompressor, while it shared the fill route's copy, took its ``rst_n``
+through that copy's tree 535.2 ps after its registers' mean against a budget of 420 ps (run flat_4). The copies gate ``coreN_req_ready``, ``coreN_rsp_valid``, ``axi_arvalid`` and
 ``axi_rready`` directly, so no port takes or drives a transfer from the moment ``rst_n`` is asserted. Every other flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset, and ``l15i_clock_gate`` opens its gate during reset so that gated flops see their reset.
 The AHB slave captures its address phase whatever the reset and holds HREADYOUT low only in the data phase of a
