@@ -122,3 +122,8 @@ handoff_2,2026-12-27,all,handoff,,,,,,,2f0683a,make handoff with HANDOFF_BANK_RU
 ci_2f0683a,2026-12-27,all,ci,,,,,,,2f0683a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/2f0683a.txt)
 top_eco_e7,2026-12-27,l15i_top,eco,0.0087,0,0.0020,,,,2bc9588,trial of the top's ECO with its new steps on a copy of top_final_5's routed database (variant e7; flow/lib/eco_vt.tcl as committed next): the flow's SDC read again over the routed tree puts the worst hold where sign-off found it (-0.8 ps; it read +2.7 ps on the stage's own SDC); 9 drivers to SLVT and 2 neighbours swapped leave no pin over slew (_44001_/A was 320.2 ps); 18 cells to RVT; 38 cells for the partitions' input budgets (29 inputs early by the ECO's count; cin_valid among them); 7 clock buffers below port 3's entry gates to SLVT: worst hold +2.0 ps at FF; setup +8.7 ps at SS
 flat_e7,2026-12-27,all,flat,,,,,,,2bc9588,flat timing on the top of top_eco_e7 (bank_final_3; decomp_v2_2): every budget met but one; u_decomp rst_n arrives 481.0 ps against 420 ps (535.2 in flat_4; the ECO counted 483.4 ps); cin_valid now passes (runs/flat/flat_e7_summary.txt)
+release_1_partitions,2026-12-27,all,release,,,,,,,2bc9588,first part of release run release_1 on a clean clone in /var/cache/l15i_release: make -j2 signoff-bank signoff-decomp from synthesis (00:41 to 04:31 UTC): the bank SIGNOFF PASS (28 passed; +13.1 ps SS; +6.2 ps FF) and the decompressor SIGNOFF PASS (29 passed; +24.5 ps SS; +6.1 ps FF); the same figures as bank_final_3 and decomp_final_3 to the digit (runs/release/release_1_partitions.txt)
+top_f6_1,2026-12-27,l15i_top,route,,,0.0058,0,1,,2be45b3,the top from synthesis with the decompressor's own reset copy (variant f6; routed on four threads; the make target pins eight; beside the release's decompressor for memory): global route hold -23.1 ps at FF after the slew fix (351 drivers); detailed route in 3 h 11 min leaves 1 short on M6 between u_bank1 and net17786 at (104.92; 91.66) um; clock ECO 59 swaps; top registers 42.3 ps apart; ECO: worst hold +5.8 ps at FF; 94 cells for the partitions' budgets with cin_entry[0] left 39 ps late
+top_signoff_f6,2026-12-27,l15i_top,signoff,,,,,,,f1b7e6f,signoff run with -D top=variant f6 (not recorded): slack passes (39 of 39); electrical passes (its pending row removed afterwards); routing fails on the one M6 short; the other checks as printed in build/f6_signoff.log
+flat_f6,2026-12-27,all,flat,,,,,,,f1b7e6f,flat timing on the top of top_f6_1 (bank_final_3; decomp_v2_2): rst_n now arrives within its budget; one item fails in both modes: u_decomp cin_entry[0] setup -39.2 ps (459.2 against 420; a weak SDFHx1 on a late band leaf drives 19 fF)
+top_eco_e8,2026-12-27,l15i_top,eco,,,0.0058,,,,f1b7e6f,trial of the ECO with the budget step's launch register and launch clock buffers on a copy of top_f6_1's routed database (variant e8): cin_entry[0] 428.2 ps by the launch flop to SLVT; 416.2 ps once two of its clock buffers take SLVT (each kept only while no partition input newly misses its hold budget); every budget met by the ECO's count

@@ -294,12 +294,69 @@ for {set round 1} {$round <= 10} {incr round} {
     }
 }
 puts "ECO: $slew_swaps drivers to SLVT for slew, $hold_swaps cells to RVT for hold"
+# Clock buffers between a register's clock pin and its clock gate, nearest the register first; the
+# registers below a clock buffer; the worst slack of some paths in ps
+proc eco_clock_buffers {register} {
+    set found {}
+    set iterm [$register findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend found $driver
+        set iterm [$driver findITerm A]
+    }
+    return $found
+}
+
+proc eco_clock_sinks {buffer} {
+    set sinks {}
+    set nets [list [[$buffer findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                # The timer's name: the database escapes the brackets of a flattened name
+                lappend sinks [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    return [lsort -unique $sinks]
+}
+
+proc eco_worst_ps {side scene args} {
+    set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        return 1e6
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
 # Budgets, with L15I_ECO_BUDGETS (a partition's master and its port budget table, as make
 # flat-budget-NAME_func writes it, for each partition): each input of each instance counts from the mean
 # clock arrival at the instance's registers, its clock pin's arrival at the top plus the mean that its
 # view's run saved beside the view at that corner. A path that arrives after the setup budget less
-# L15I_ECO_BUDGET_MARGIN at the slow corner takes SLVT twins; one that arrives before the hold budget
-# plus that margin at the fast corner takes RVT twins, endpoint first, while the setup margin holds.
+# L15I_ECO_BUDGET_MARGIN at the slow corner takes SLVT twins, its launch register among them, and then
+# SLVT twins on that register's own clock buffers; one that arrives before the hold budget plus that
+# margin at the fast corner takes RVT twins, endpoint first, while the setup margin holds.
 proc eco_arrival_ps {pin side scene} {
     set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
     if {![llength $ends]} {
@@ -358,8 +415,9 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             }
         }
     }
-    proc eco_budget_misses {} {
-        upvar #0 budget_pins budget_pins instance_mean instance_mean budget_margin budget_margin
+    proc eco_budget_misses {{within ""}} {
+        upvar #0 budget_pins budget_pins instance_mean instance_mean
+        set budget_margin [expr {$within eq "" ? $::budget_margin : $within}]
         set late {}
         set early {}
         dict for {name sides} $budget_pins {
@@ -388,17 +446,62 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
         set changed 0
         foreach name $late {
             set ends [find_timing_paths -path_delay max -to [get_pins $name] -scenes slow -group_path_count 1]
-            foreach pin [[[lindex $ends 0] path] pins] {
+            set pins [[[lindex $ends 0] path] pins]
+            set swapped 0
+            foreach pin $pins {
                 set inst [lindex [get_cells -quiet -of_objects $pin] 0]
                 if {$inst eq ""} {
                     continue
                 }
-                set twin [eco_twin $inst SL 0]
+                set twin [eco_twin $inst SL 1]
                 if {$twin ne ""} {
                     replace_cell $inst $twin
                     incr budget_swaps
                     incr changed
+                    incr swapped
                 }
+            }
+            if {$swapped} {
+                continue
+            }
+            # Every cell of the path is SLVT: the launch register's own clock buffers take SLVT twins,
+            # each kept while the input arrives earlier, every register below the buffer keeps the
+            # setup margin, the paths from them keep the hold margin (or what they had, if less) and no
+            # more partition inputs arrive before their hold budget
+            set launch [lindex [get_cells -quiet -of_objects [get_property [lindex $ends 0] startpoint]] 0]
+            if {$launch eq ""} {
+                continue
+            }
+            foreach buffer [eco_clock_buffers [sta::sta_to_db_inst $launch]] {
+                set cell [[$buffer getMaster] getName]
+                set tag [expr {[string match *_R $cell] ? "L" : [string match *_L $cell] ? "SL" : ""}]
+                set twin [expr {$tag eq "" ? "" : [lindex [get_lib_cells -quiet */[regsub {_(L|R)$} $cell _$tag]] 0]}]
+                if {$twin eq ""} {
+                    continue
+                }
+                set sinks [get_cells [eco_clock_sinks $buffer]]
+                set before [eco_arrival_ps [get_pins $name] max slow]
+                set from_before [eco_worst_ps min fast -from $sinks]
+                set early_before [llength [lindex [eco_budget_misses 0] 1]]
+                set inst [get_cells [string map {\\ {}} [$buffer getName]]]
+                set old [lindex [get_lib_cells -of_objects $inst] 0]
+                replace_cell $inst $twin
+                set after [eco_arrival_ps [get_pins $name] max slow]
+                set from_after [eco_worst_ps min fast -from $sinks]
+                set setup_after [eco_worst_ps max slow -to $sinks]
+                set early_after [llength [lindex [eco_budget_misses 0] 1]]
+                set keep [expr {$after < $before && $setup_after >= $margin
+                    && $from_after >= min($from_before, $hold_margin) && $early_after <= $early_before}]
+                puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup below %.1f ps,\
+                    hold from below %.1f to %.1f ps, %d to %d inputs before their budget, %s" [$buffer getName] [get_name $twin] \
+                    $name $before $after $setup_after $from_before $from_after $early_before $early_after \
+                    [expr {$keep ? "kept" : "undone"}]]
+                if {!$keep} {
+                    replace_cell $inst $old
+                    continue
+                }
+                incr budget_swaps
+                incr changed
             }
         }
         foreach name $early {
@@ -449,60 +552,6 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
 # twins on the buffers between its clock pin and its clock gate, nearest the register first, each kept
 # only while every register below that buffer keeps the setup margin at the slow corner and the paths
 # from them keep the hold margin (or what they had, if less) at the fast corner
-proc eco_clock_buffers {register} {
-    set found {}
-    set iterm [$register findITerm CLK]
-    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
-            || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        lappend found $driver
-        set iterm [$driver findITerm A]
-    }
-    return $found
-}
-
-proc eco_clock_sinks {buffer} {
-    set sinks {}
-    set nets [list [[$buffer findITerm Y] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match ICG* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[[$inst getMaster] isSequential]} {
-                # The timer's name: the database escapes the brackets of a flattened name
-                lappend sinks [string map {\\ {}} [$inst getName]]
-            }
-        }
-    }
-    return [lsort -unique $sinks]
-}
-
-proc eco_worst_ps {side scene args} {
-    set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$args]
-    if {![llength $ends]} {
-        return 1e6
-    }
-    return [get_property [lindex $ends 0] slack]
-}
-
 set clock_swaps 0
 if {[info exists ::env(L15I_ECO_CLOCK_HOLD)]} {
     for {set round 1} {$round <= 5} {incr round} {
