@@ -366,7 +366,9 @@ bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3). The top i
 (run top_signoff_6, on the routed top of top_final_5 built on both) passed 26 checks, among them DRC, LVS,
 equivalence, crossings, clocks and port skew, the drop check and setup at every corner and mode. The rest
 of this document describes the top of top_final_4 where a figure names that run; the floorplan, pins and
-clock structure are the same in top_final_5.
+clock structure are the same in top_final_5. A later top (run top_f6_1) gives the decompressor a reset copy
+of its own; on it slack and electrical pass, the final flat run passes after the ECO (run flat_e8), and one
+M6 short from its route is open. The release run's top replaces both.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +388,13 @@ clock structure are the same in top_final_5.
      - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3)
      - top_signoff_6
    * - partition budgets
-     - the final flat run on version 2 meets setup and hold inside every instance and fails 3 items at the
-       decompressor's south inputs: ``rst_n`` arrives 115.2 ps after its 420 ps budget, and ``cin_valid``
-       holds 6.7 ps short of its 60 ps at FF
-     - flat_4
+     - on top_final_5 the final flat run on version 2 meets setup and hold inside every instance and fails 3
+       items at the decompressor's south inputs: ``rst_n`` arrives 115.2 ps after its 420 ps budget, and
+       ``cin_valid`` holds 6.7 ps short of its 60 ps at FF; on top_f6_1 after the ECO every item passes
+     - flat_4, flat_e8
+   * - routing of top_f6_1
+     - 1 short on M6 between ``u_bank1`` and a signal net at (104.92, 91.66) um, from a route on four threads
+     - top_signoff_f6
    * - hand-off views
      - ``make handoff`` built them from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4;
        the top among them is not signed off

@@ -425,7 +425,11 @@ hold into, inside and out of every instance. Its 30 failures were all version 1 
 partitions' edges. Both partitions are built and signed off on version 2 (runs bank_final_3 and
 decomp_final_3). The final flat run on it (run flat_4, on the top of top_final_5) meets setup and hold inside
 every instance and fails 3 items, all at the decompressor's south inputs: ``rst_n`` arrives at 535.2 ps against
-420 ps (the path has not yet been read), and ``cin_valid`` holds 53.3 ps against 60 ps at FF. What moved from version 1:
+420 ps (it came through the fill route's reset copy and its tree), and ``cin_valid`` holds 53.3 ps against 60 ps
+at FF. With the decompressor's own reset copy and the top's ECO holding every partition input to its budget,
+the final flat run on the later top passes every item (run flat_e8, on trial top_eco_e8 of run top_f6_1;
+``cin_valid`` holds 0.2 ps over its budget in shift mode at FF, ``cin_entry[0]`` arrives about 4 ps inside it).
+What moved from version 1:
 
 .. list-table::
    :header-rows: 1

@@ -13,30 +13,40 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 The design is **not signed off**. Both partitions pass sign-off on the second budget version: the bank
 (SIGNOFF PASS, run bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3 on the build of run
-decomp_v2_2). The top is routed on both of them (run top_final_5, flow of commit 90dec38) and its full
-sign-off (run top_signoff_6, commit dadcb09) is open on: one pin 0.2 ps over the slew limit at SS, 3 hold
-endpoints at FF (worst -0.96 ps, from the input `core3_req_addr[9]`), and the lane rate at the pins
-(pending row). The final flat run on version 2 (run flat_4) meets setup and hold inside every instance and
-fails 3 budget items at the decompressor's south inputs: `rst_n` arrives 115.2 ps after its 420 ps budget and
-`cin_valid` holds 6.7 ps short of its 60 ps. The release run (one `make signoff` from a clean checkout) has
-not been made: at the present run times (decompressor route 2 h 14 min, top route 1 h 15 min on eight
-threads, sign-off about an hour in all) it needs about seven hours. runs/runs.csv gives each run's commit,
-and runs/signoff/ holds the summaries of the full sign-off runs.
+decomp_v2_2). The first part of release run release_1 (`make -j2 signoff-bank signoff-decomp` from synthesis
+on a clean clone of commit 2bc9588) built both again and passed with the same figures to the digit.
 
-What changed since the previous routed top (run top_final_4):
+The top has two routed builds:
 
-* Drivers that repair leaves over its own slew target after global route (the limit less 20%) take a
-  larger drive of their own family there (`flow/lib/slew_fix.tcl`), at every level: 32 on the
-  decompressor, among them the enable driver of eleven clock gates that had failed its sign-off at 0.333 ns
-  (run decomp_signoff_v2_1), and 332 at the top, among them bank 0's request-bus drivers. A routed-database
-  ECO of the same resizing did not serve (runs decomp_slew_1, bank_slew_2).
-* The partitions' timing views read the Liberty of all three threshold flavours and fail on a black box.
-  With the LVT views alone, the ECOs' SLVT and RVT cells linked as black boxes, and the bank's scan_out[0]
-  lost its arc (run top_signoff_5).
-* The scan stitch puts a buffer at every scan input port at a level with block chains; all 11 do on the
-  routed top.
-* The top's registers are 36.8 ps apart after the clock ECO, and every partition's register mean lies
-  within 2.8 ps of the top's.
+* top_final_5 (flow of commit 90dec38, the database in `build/` that `make` uses) with its full sign-off
+  top_signoff_6 (commit dadcb09): open on one pin 0.2 ps over the slew limit, 3 hold endpoints at FF (-0.96
+  ps from `core3_req_addr[9]`) and the lane rate; the final flat run on it (flat_4) fails 3 budget items
+  at the decompressor's south inputs (`rst_n` 115.2 ps late, `cin_valid` 6.7 ps early).
+* top_f6_1 (commit 2be45b3, variant f6, routed on four threads beside the release's decompressor): the
+  decompressor takes a reset copy of its own (an RTL change with flat_4 as its reason). Its sign-off (run
+  top_signoff_f6, not recorded) passes slack (39 of 39) and electrical, and fails routing on one M6 short
+  between `u_bank1` and a signal net that the four-thread route left. With the ECO of commit eeca706 on
+  it (trial top_eco_e8), the final flat run passes: every instance meets setup, hold and its version 2
+  budgets in both modes and corners (run flat_e8).
+
+The rest of release run release_1 (`make signoff-top own-checks` in the same build folder, from the top's
+synthesis at commit f1b7e6f, its ECO at eeca706, which changes only the ECO script and the pending list)
+was still running when this session's results were written; its record and the figures it gives go into
+runs/ and this table once it ends. A `make signoff` from a clean checkout takes about six hours end to end
+with the two partitions side by side. runs/runs.csv gives each run's commit, and runs/signoff/ holds the
+summaries of the full sign-off runs.
+
+What changed since top_final_5:
+
+* The top's ECO reads the flow's SDC again over the routed tree, as sign-off does; it had read the stage's
+  copy, whose port delays count from the register at the mean after clock tree synthesis, and so saw +2.7
+  ps of hold where sign-off found -0.96 ps. New steps at the top: a register whose hold path can slow no
+  further captures earlier through SLVT twins on its own clock buffers; a pin over slew behind an SLVT
+  driver gets SLVT drivers one stage up and a lighter load; every partition input is held to its budget as
+  the flat run counts it, from the partition's SDC and the register mean that its view's run saves.
+* The decompressor has its own reset copy; through the fill route's copy its `rst_n` arrived 535.2 ps after
+  its registers' mean against 420 ps.
+* `make signoff` builds the two partitions side by side.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,9 +58,9 @@ What changed since the previous routed top (run top_final_4):
 | coverage | 90% lines and branches | every level passes | runs top_signoff_6, decomp_final_3, bank_final_3 |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run bank_final_3 (commit ba90294), runs/signoff/l15i_bank.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run decomp_final_3 (commit 90dec38), runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | **FAIL**: 26 checks pass (DRC, LVS, equivalence, crossings, constrained, clocks and port skew, drop, setup +8.7 ps at SS among them); open are electrical (1 pin at 0.3202 ns against 0.32 ns at SS), slack (hold -0.96 ps at FF, 3 endpoints from `core3_req_addr[9]`) and the lane rate at the pins (pending) | run top_signoff_6 (commit dadcb09), runs/signoff/l15i_top.txt |
+| top sign-off | SIGNOFF PASS | top_final_5: **FAIL**: 26 checks pass (DRC, LVS, equivalence, crossings, constrained, clocks and port skew, drop, setup +8.7 ps at SS among them); open are electrical (1 pin at 0.3202 ns against 0.32 ns at SS), slack (hold -0.96 ps at FF, 3 endpoints from `core3_req_addr[9]`) and the lane rate at the pins (pending). top_f6_1: slack and electrical pass; routing **fails** on 1 M6 short | runs top_signoff_6 (commit dadcb09), runs/signoff/l15i_top.txt; top_signoff_f6 (commit f1b7e6f) |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
-| flat timing per instance | every instance meets setup, hold and its budgets | setup and hold met inside every instance on version 2; **3 budget items fail** at the decompressor's south inputs (`rst_n` setup -115.2 ps, `cin_valid` hold -6.7 ps in both modes) | run flat_4, runs/flat/flat_4_summary.txt |
+| flat timing per instance | every instance meets setup, hold and its budgets | on top_final_5: setup and hold met inside every instance, **3 budget items fail** at the decompressor's south inputs (`rst_n` setup -115.2 ps, `cin_valid` hold -6.7 ps); on top_f6_1 with the ECO of commit eeca706: **passes** in both modes and corners (`cin_valid` hold 0.2 ps over its budget) | runs flat_4 and flat_e8, runs/flat/ |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
 | SRAMs | 13 | 13 | `make targets-srams` |
@@ -65,12 +75,13 @@ because the two lanes must both expand in every cycle, and at the pins lane 1 wa
 of the window: the ports, each stopped at its oldest miss, report misses late. The plan's "Miss and fill"
 section derives the entries' turnaround (L + 21.8 cycles), which does not bound the rate.
 
-Own checks on these databases: `make targets` (utilization, channels, outline, SLVT, SRAMs and clocks,
-run targets_5; the IR split: VDD 2.09% and VSS 2.44% in all against 3%), the scan shift of the routed top (run scan_top_5), the four-state reset
-simulation and `make lint` pass. `make flat-timing` fails on the 3 version 2 budget items of run flat_4 at the
-decompressor's south inputs. The sign-off slack of the top is met at `rst_n` into the decompressor, whose view
-accepts it later; the budget is what the decompressor was built to, so either the top's reset copy for it
-moves closer or the budget is revised, which the plan allows once and which was spent on version 2.
+Own checks on top_final_5: `make targets` (utilization, channels, outline, SLVT, SRAMs and clocks, run
+targets_5; the IR split: VDD 2.09% and VSS 2.44% in all against 3%), the scan shift of the routed top (run
+scan_top_5), the four-state reset simulation and `make lint` pass; `make flat-timing` fails on the 3 budget
+items of run flat_4. On top_f6_1 only the flat timing has been run (flat_f6: `cin_entry[0]` 39.2 ps late;
+flat_e8 after the ECO trial: passes); its targets, scan shift and hand-off views wait for the release run's
+top. The top's own sign-off slack cannot see a partition's budget, since the partition's view carries only
+its own checks; the top's ECO now measures them as the flat run does.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
@@ -79,8 +90,9 @@ c3297c6 (the idle reports are registered in `u_ctrl`, from the -181.1 ps of run 
 (the miss unit's HOLD from the fill route, from the workload trace, and its queue heads in registers, from
 the -50.4 ps of run top_signoff_1), 6aaa4e9 (two line buffers a lane and the oldest-first fill arbiter, from
 the decompressor bench's 8.825 cycles a line), 3e9f66f (each lane selects between its own buffers, from
-the global-route overflow of runs decomp_v1d_1 to decomp_v1f_1) and df59d9f (an eleventh scan port, from the
-stitch's FLW-0914 in run top_m1_1).
+the global-route overflow of runs decomp_v1d_1 to decomp_v1f_1) df59d9f (an eleventh scan port, from the
+stitch's FLW-0914 in run top_m1_1) and 2be45b3 (a tenth reset copy, the decompressor's own, from the
+535.2 ps `rst_n` of run flat_4).
 
 ## Documents
 
@@ -112,9 +124,9 @@ the own target checks on their planted faults, and closes with a line `N passed,
 
 | target | what it does |
 |---|---|
-| `make signoff` | the sign-off command in full at every level, partitions first, then the own checks (`own-checks`) |
+| `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`) |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
-| `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first lines up its taps (`flow/l15i_top/clock_eco.tcl`) |
+| `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' input budgets and hold by clock buffers |
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
 | `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
 | `make handoff` | hand-off views of every level in build/handoff, with `HANDOFF_BANK_RUN`, `HANDOFF_DECOMP_RUN`, `HANDOFF_TOP_RUN` and `HANDOFF_FLAT_RUN` naming the runs in its manifest (`make handoff-fault` must pass) |
