@@ -27,11 +27,13 @@ The top has two routed builds:
   top_signoff_f6, not recorded) passes slack (39 of 39) and electrical, and fails routing on one M6 short
   between `u_bank1` and a signal net that the four-thread route left. With the ECO of commit eeca706 on
   it (trial top_eco_e8), the final flat run passes: every instance meets setup, hold and its version 2
-  budgets in both modes and corners (run flat_e8).
+  budgets in both modes and corners (run flat_e8), and sign-off slack passes at +42.8 ps SS and +3.9 ps FF
+  with electrical clean (run top_signoff_e8). Sign-off's levels check fails on both until the partitions'
+  sign-offs are run again, since their benches read the top's RTL, which changed.
 
 The rest of release run release_1 (`make signoff-top own-checks` in the same build folder, from the top's
-synthesis at commit f1b7e6f, its ECO at eeca706, which changes only the ECO script and the pending list)
-was still running when this session's results were written; its record and the figures it gives go into
+synthesis at commit f1b7e6f, its ECO at eeca706, which changes only the ECO script and the pending list,
+and the partitions' sign-offs run again at eeca706 for the levels check) was still running when this session's results were written; its record and the figures it gives go into
 runs/ and this table once it ends. A `make signoff` from a clean checkout takes about six hours end to end
 with the two partitions side by side. runs/runs.csv gives each run's commit, and runs/signoff/ holds the
 summaries of the full sign-off runs.
