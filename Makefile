@@ -46,7 +46,8 @@ ci:
 # Full sign-off: the sign-off command at every level, partitions first, then the project's own
 # checks on the final databases. Only a last line of SIGNOFF PASS from each run is signed off.
 # The two partitions are built side by side (4 and 8 routing threads, as pinned in flow/Makefile.flow),
-# so their sign-off runs take fewer jobs than the top's.
+# so their sign-off runs take fewer jobs than the top's; the top is built while they run (its views
+# come from the partitions' final databases, which their sign-off runs only read).
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARTITION_JOBS ?= 3
 
@@ -70,7 +71,8 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing flat-timing-fault
 
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-bank signoff-decomp
+	$(MAKE) --no-print-directory -j2 bank-final decomp-final
+	$(MAKE) --no-print-directory -j3 signoff-bank signoff-decomp top-final
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
