@@ -38,7 +38,7 @@ include tests/xcheck/xcheck.mk
 
 # What CI runs on every landing: three lanes side by side, one logged step each
 CI_LANES := "bench-top" "bench-bank bench-decomp targets-fault" \
-    "bank-place bank-check bank-early check-floorplan-case decomp-place decomp-check decomp-early top-early-synth"
+    "bank-place bank-check bank-early check-floorplan-case route-fix-case decomp-place decomp-check decomp-early top-early-synth"
 
 ci:
 	bash tests/ci.sh $(CI_LANES)
