@@ -130,3 +130,4 @@ top_eco_e8,2026-12-27,l15i_top,eco,,,0.0058,,,,f1b7e6f,trial of the ECO with the
 flat_e8,2026-12-27,all,flat,,,,,,,eeca706,flat timing on the top of trial top_eco_e8 (bank_final_3; decomp_v2_2; version 2 budgets): PASS; every instance meets setup; hold and its budgets in both modes and corners; the closest items: u_decomp cin_valid hold 0.2 ps over 60 ps (shift; FF) and cin_entry[0] 416.1 ps against 420 ps (runs/flat/flat_e8_summary.txt)
 ci_eeca706,2026-12-27,all,ci,,,,,,,eeca706,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/eeca706.txt)
 top_signoff_e8,2026-12-27,l15i_top,signoff,0.04283,,0.003926,,,,eeca706,signoff run with -D top=variant e8 and its own --out (not recorded): slack 39 of 39 (+42.8 ps SS; +3.9 ps FF); electrical; clocks; crossings; constrained; ir; mutants and 14 more pass; routing fails on the one M6 short; size; equiv; gatesim; drc and lvs could not run (the trial folder holds no synthesis netlist or GDS); levels fails: the partitions' sign-off reports predate the top's RTL change (their benches read rtl/l15i_top.v); goals open (lane rate)
+ci_ad7dab8,2026-12-27,all,ci,,,,,,,ad7dab8,make ci on a clean clone with an empty HOME: 13 passed and 0 failed, route-fix-case among them (runs/ci/ad7dab8.txt)
