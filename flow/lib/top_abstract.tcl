@@ -140,10 +140,55 @@ if {$tree} {
     close $lead_out
 }
 
+# Each occupied layer blocked over the partition's whole outline. write_abstract_lef blocks the box of
+# the layer's shapes, which on the bank left a strip of 1.08 um free along its west and east edges on M1
+# to M6 (its core starts 1.08 um in, where its M6 supply pins end): the top's router put wires there
+# against the pins' ends and left an M6 short between u_bank1 and a signal net at (104.92, 91.66) um
+# (top_f6_1). The pins keep their shapes inside the blockage, as the bloated view already had them.
+proc block_whole_outline {lef} {
+    set in [open $lef]
+    set lines [split [read $in] "\n"]
+    close $in
+    set size ""
+    set out {}
+    set in_obs 0
+    set layers 0
+    foreach line $lines {
+        if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+            set size [list $width $height]
+        }
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^(\s*)LAYER\s+\S+\s*;} $line -> indent]} {
+            if {$size eq ""} {
+                error "abstract: no SIZE ahead of the blockages in $lef"
+            }
+            lappend out $line [format "%s RECT  0 0 %s %s ;" $indent {*}$size]
+            incr layers
+            continue
+        } elseif {$in_obs && [regexp {^\s*RECT\s} $line]} {
+            continue
+        } elseif {$in_obs && [string trim $line] ne ""} {
+            error "abstract: unexpected line among the blockages of $lef: $line"
+        }
+        lappend out $line
+    }
+    if {!$layers} {
+        error "abstract: no blockage in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    puts "Abstract: $layers layers blocked over the whole outline ([join $size { x }] um)"
+}
+
 # The view must hold no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    block_whole_outline $out_dir/$design.lef
 }
 report_checks -path_delay max -group_path_count 1 -format end
