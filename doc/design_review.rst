@@ -336,3 +336,14 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - Open. The partitions' databases were built with it and pass sign-off with their setup margins; the
        steps added for the top read ps, and the script says so
      - found reading the clock step's log in trial top_eco_e7
+   * - The top's detailed route left one M6 short between ``u_bank1`` and a signal net at (104.92, 91.66)
+       um, 1.08 um inside the bank's west edge at its VSS supply pin's end (top_f6_1); the route on eight
+       threads followed it pass by pass. The partitions' views block each occupied layer over the box of
+       its shapes only, which on the bank starts 1.08 um inside its west edge and ends 1.08 um inside its
+       east edge on M1 to M6, so the top's router could place wires in those strips against the pins' ends
+     - medium
+     - Each occupied layer of a partition's view is blocked over the partition's whole outline. The top's
+       ECO begins with a routing repair that routes again the nets that the router's last report names,
+       and a second round with the nets beside any marker left; it fails on any violation left
+     - found reading the short's place against the bank's view; the release run's top route is the first on
+       the new views

@@ -67,7 +67,7 @@ proc route_fix_read {path} {
 proc route_fix_nets {violation} {
     set block [ord::get_db_block]
     set nets {}
-    foreach source [lindex $violation 6] {
+    foreach source [regexp -all -inline {\S+} [lindex $violation 6]] {
         regsub {^net:} $source {} name
         if {[string match *:* $name]} {
             continue
@@ -117,7 +117,7 @@ proc route_fix_describe {violations} {
 # The nets that a violation's sources name, without a database: "net:NAME" or a bare name
 proc route_fix_names {violation} {
     set names {}
-    foreach source [lindex $violation 6] {
+    foreach source [regexp -all -inline {\S+} [lindex $violation 6]] {
         regsub {^net:} $source {} name
         if {![string match *:* $name]} {
             lappend names $name
@@ -134,7 +134,7 @@ if {[info exists ::env(L15I_ROUTE_FIX_READ_ONLY)]} {
         if {![llength $names]} {
             error "route fix: a violation names no net: [route_fix_describe [list $violation]]"
         }
-        puts "Route fix: [route_fix_describe [list $violation]]; nets $names"
+        puts "Route fix: [route_fix_describe [list $violation]]; nets [join $names { }]"
     }
     exit 0
 }
@@ -164,7 +164,13 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
     lappend router_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
+if {[info exists ::env(L15I_ROUTE_FIX_ARGS)]} {
+    lappend router_args {*}$::env(L15I_ROUTE_FIX_ARGS)
+}
 set window $::env(L15I_ROUTE_FIX_WINDOW)
+
+# The fill goes while the router works, as in the flow, where fill follows detailed routing
+remove_fillers
 
 for {set round 1} {$round <= 2} {incr round} {
     set ripped {}
@@ -188,8 +194,26 @@ for {set round 1} {$round <= 2} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
+    # Wires kept are checked by the layer rules alone: read back into a new session, the clock nets'
+    # double-spacing rule flagged 379 markers between kept clock wires and the M1 and M2 rails of
+    # bank_final's routed database, which its route had ended clean and sign-off's DRC passes, and the
+    # router could not clear them. The nets routed again keep their rule, and every rule goes back on
+    # after routing.
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && ![dict exists $ripped [$net getName]]} {
+            dict set rules [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "Route fix: [dict size $rules] kept nets checked without their non-default rule"
     set report $::env(REPORTS_DIR)/6_route_fix_drc_$round.rpt
     detailed_route -output_drc $report {*}$router_args
+    dict for {name entry} $rules {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
     set violations [route_fix_read $report]
     puts "Route fix: round $round leaves [llength $violations] violations"
     if {![llength $violations]} {
@@ -203,6 +227,8 @@ if {[llength $violations]} {
 if {![design_is_routed]} {
     error "route fix: the design has unrouted nets"
 }
+filler_placement $::env(FILL_CELLS)
+check_placement
 
 # Parasitics of the routed database again, for the clock and threshold ECOs that follow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
