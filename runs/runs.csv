@@ -131,4 +131,6 @@ flat_e8,2026-12-27,all,flat,,,,,,,eeca706,flat timing on the top of trial top_ec
 ci_eeca706,2026-12-27,all,ci,,,,,,,eeca706,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/eeca706.txt)
 top_signoff_e8,2026-12-27,l15i_top,signoff,0.04283,,0.003926,,,,eeca706,signoff run with -D top=variant e8 and its own --out (not recorded): slack 39 of 39 (+42.8 ps SS; +3.9 ps FF); electrical; clocks; crossings; constrained; ir; mutants and 14 more pass; routing fails on the one M6 short; size; equiv; gatesim; drc and lvs could not run (the trial folder holds no synthesis netlist or GDS); levels fails: the partitions' sign-off reports predate the top's RTL change (their benches read rtl/l15i_top.v); goals open (lane rate)
 ci_ad7dab8,2026-12-27,all,ci,,,,,,,ad7dab8,make ci on a clean clone with an empty HOME: 13 passed and 0 failed, route-fix-case among them (runs/ci/ad7dab8.txt)
-route_fix_bank_1,2026-12-27,l15i_bank,eco,,,,,0,,a46143c+,trial of the routing repair (flow/lib/route_fix.tcl) on a copy of release_2's routed bank (6_final_route) with a planted report naming two signal nets: read back into a new session the router flagged 379 markers between kept clock wires (their double-spacing rule) and the M1 and M2 rails that it could not clear; with the rule off the kept nets during the route it rerouted the two nets in one round to 0 violations; instances; fillers (19158) and rules (253 nets) as before; the second round (nets beside a marker) was not exercised
+route_fix_bank_1,2026-12-27,l15i_bank,eco,,,,,0,,4c84f5d,trial of the routing repair (flow/lib/route_fix.tcl) on a copy of release_2's routed bank (6_final_route) with a planted report naming two signal nets: read back into a new session the router flagged 379 markers between kept clock wires (their double-spacing rule) and the M1 and M2 rails that it could not clear; with the rule off the kept nets during the route it rerouted the two nets in one round to 0 violations; instances; fillers (19158) and rules (253 nets) as before; the second round (nets beside a marker) was not exercised
+release_2_bank,2026-12-27,l15i_bank,signoff,0.013127,,0.006159,0,0,8541.6,fe4f5d6,release run release_2 (make signoff on a clean clone): the bank from synthesis at fe4f5d6; sign-off at 4c84f5d SIGNOFF PASS with the figures of bank_final_3 to the digit; signoff run --release on the same database: SIGNOFF PASS (runs/release/release_2.txt)
+release_2_decomp,2026-12-27,l15i_decomp,signoff,0.024529,,0.006112,0,0,19640,fe4f5d6,release run release_2: the decompressor from synthesis at fe4f5d6 (route 2 h 28 min on eight threads); sign-off at 4c84f5d SIGNOFF PASS with the figures of decomp_final_3 to the digit; signoff run --release: SIGNOFF PASS (runs/release/release_2.txt)
