@@ -345,5 +345,5 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - Each occupied layer of a partition's view is blocked over the partition's whole outline. The top's
        ECO begins with a routing repair that routes again the nets that the router's last report names,
        and a second round with the nets beside any marker left; it fails on any violation left
-     - found reading the short's place against the bank's view; the release run's top route is the first on
-       the new views
+     - found reading the short's place against the bank's view; the top of release run release_2, the first
+       on the new views, routed with no violation and the repair had nothing to do

@@ -134,3 +134,5 @@ ci_ad7dab8,2026-12-27,all,ci,,,,,,,ad7dab8,make ci on a clean clone with an empt
 route_fix_bank_1,2026-12-27,l15i_bank,eco,,,,,0,,4c84f5d,trial of the routing repair (flow/lib/route_fix.tcl) on a copy of release_2's routed bank (6_final_route) with a planted report naming two signal nets: read back into a new session the router flagged 379 markers between kept clock wires (their double-spacing rule) and the M1 and M2 rails that it could not clear; with the rule off the kept nets during the route it rerouted the two nets in one round to 0 violations; instances; fillers (19158) and rules (253 nets) as before; the second round (nets beside a marker) was not exercised
 release_2_bank,2026-12-27,l15i_bank,signoff,0.013127,,0.006159,0,0,8541.6,fe4f5d6,release run release_2 (make signoff on a clean clone): the bank from synthesis at fe4f5d6; sign-off at 4c84f5d SIGNOFF PASS with the figures of bank_final_3 to the digit; signoff run --release on the same database: SIGNOFF PASS (runs/release/release_2.txt)
 release_2_decomp,2026-12-27,l15i_decomp,signoff,0.024529,,0.006112,0,0,19640,fe4f5d6,release run release_2: the decompressor from synthesis at fe4f5d6 (route 2 h 28 min on eight threads); sign-off at 4c84f5d SIGNOFF PASS with the figures of decomp_final_3 to the digit; signoff run --release: SIGNOFF PASS (runs/release/release_2.txt)
+top_release_2,2026-12-27,l15i_top,signoff,0.035645,,0.005717,0,0,90035,4c84f5d,release run release_2: the top from synthesis on release_2's partition views (whole-outline blockages); detailed route 1 h 09 min on eight threads to 0 violations (the M6 short did not come back; the routing repair did nothing); sign-off in make signoff: SIGNOFF FAIL: 28 passed (slack 39 of 39; electrical; routing; drc; lvs; equiv; gatesim; clocks; ir; levels); goals open (lane rate 8.799; pending); record failed on top_signoff_6's recorded figures (runs/release/release_2.txt)
+own_release_2,2026-12-27,all,own,,,,,,,4c84f5d,make own-checks on release_2's databases by hand after make signoff stopped: scan shift at every level; four-state reset; floorplan case; utilization; channels; outline; SLVT; SRAMs; clocks pass; targets-ir failed on a missing report (the --record run had emptied the top's sign-off folder); flat timing started (runs/release/release_2.txt)

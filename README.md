@@ -11,35 +11,48 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. Both partitions pass sign-off on the second budget version: the bank
-(SIGNOFF PASS, run bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3 on the build of run
-decomp_v2_2). The first part of release run release_1 (`make -j2 signoff-bank signoff-decomp` from synthesis
-on a clean clone of commit 2bc9588) built both again and passed with the same figures to the digit.
+The design is **not signed off**. Both partitions pass sign-off on the second budget version, also under
+the release bars: release run release_2 (`make signoff` on a clean clone of commit fe4f5d6, on a machine
+whose build folders were empty) built them from synthesis, and the bank and the decompressor each gave
+SIGNOFF PASS, and SIGNOFF PASS again with `signoff run --release`, with the figures of bank_final_3 and
+decomp_final_3 to the digit (runs/release/release_2.txt).
 
-The top has two routed builds:
+The top of release_2 (top_release_2, built from synthesis at commit 4c84f5d on the partitions' views of
+the same run) routed clean: the detailed route ended with no violation (1 h 09 min on eight threads), so
+the routing repair had nothing to do, and the M6 short of top_f6_1 did not come back. Its sign-off in
+`make signoff` passed 28 checks, among them slack (39 of 39: setup +35.6 ps, hold +5.7 ps), electrical,
+routing, DRC, LVS, equivalence, gate-level simulation, clocks, the drop check and levels. Two were not met:
+the goals check is open on the lane rate at the pins (8.799 cycles a line against 8.0, in signoff/pending),
+and the record check failed, since runs/signoff.csv still held the figures of top_signoff_6 (setup +8.7 ps
+against the new +35.6 ps). `make signoff` stopped there, before the own checks, 5 h 17 min after it started (the partitions 3 h 00 min, the top's build 1 h 40 min, its sign-off 30 min).
+After it, at the same commit: the top's sign-off again with `--record` (top_release_2_record) and with
+`--release` (top_release_2_rel), and the own checks that had not run, each by hand in the same folder;
+scan shift through every chain at every level, the four-state reset simulation, utilization, channels,
+outline, SLVT, the 13 SRAMs and the clock trees passed there (runs/release/release_2.txt says which of the
+rest had ended when this was written). The hand-off views have not been rebuilt from these databases.
 
-* top_final_5 (flow of commit 90dec38, the database in `build/` that `make` uses) with its full sign-off
-  top_signoff_6 (commit dadcb09): open on one pin 0.2 ps over the slew limit, 3 hold endpoints at FF (-0.96
-  ps from `core3_req_addr[9]`) and the lane rate; the final flat run on it (flat_4) fails 3 budget items
-  at the decompressor's south inputs (`rst_n` 115.2 ps late, `cin_valid` 6.7 ps early).
-* top_f6_1 (commit 2be45b3, variant f6, routed on four threads beside the release's decompressor): the
-  decompressor takes a reset copy of its own (an RTL change with flat_4 as its reason). Its sign-off (run
-  top_signoff_f6, not recorded) passes slack (39 of 39) and electrical, and fails routing on one M6 short
-  between `u_bank1` and a signal net that the four-thread route left. With the ECO of commit eeca706 on
-  it (trial top_eco_e8), the final flat run passes: every instance meets setup, hold and its version 2
-  budgets in both modes and corners (run flat_e8), and sign-off slack passes at +42.8 ps SS and +3.9 ps FF
-  with electrical clean (run top_signoff_e8). Sign-off's levels check fails on both until the partitions'
-  sign-offs are run again, since their benches read the top's RTL, which changed.
+Earlier routed tops, whose databases were on the machine that was replaced:
 
-The rest of release run release_1 (`make signoff-top own-checks` in the same build folder, from the top's
-synthesis at commit f1b7e6f, its ECO at eeca706, which changes only the ECO script and the pending list,
-and the partitions' sign-offs run again at eeca706 for the levels check) was still running when this session's results were written; its record and the figures it gives go into
-runs/ and this table once it ends. A `make signoff` from a clean checkout takes about six hours end to end
-with the two partitions side by side. runs/runs.csv gives each run's commit, and runs/signoff/ holds the
-summaries of the full sign-off runs.
+* top_final_5 (flow of commit 90dec38) with its full sign-off top_signoff_6 (commit dadcb09): open on one
+  pin 0.2 ps over the slew limit, 3 hold endpoints at FF (-0.96 ps from `core3_req_addr[9]`) and the lane
+  rate; the final flat run on it (flat_4) fails 3 budget items at the decompressor's south inputs (`rst_n`
+  115.2 ps late, `cin_valid` 6.7 ps early).
+* top_f6_1 (commit 2be45b3, variant f6): the decompressor takes a reset copy of its own (an RTL change with
+  flat_4 as its reason). Its sign-off (run top_signoff_f6, not recorded) passes slack (39 of 39) and
+  electrical, and fails routing on one M6 short between `u_bank1` and a signal net. With the ECO of commit
+  eeca706 on it (trial top_eco_e8), the final flat run passes: every instance meets setup, hold and its
+  version 2 budgets in both modes and corners (run flat_e8), and sign-off slack passes at +42.8 ps SS and
+  +3.9 ps FF with electrical clean (run top_signoff_e8).
+
+runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the full sign-off runs.
 
 What changed since top_final_5:
 
+* The M6 short of top_f6_1 lay 1.08 um inside the bank's west edge, at its VSS supply pin's end: the
+  partitions' views blocked each layer only over the box of its shapes, which left strips of 1.08 um along
+  the bank's west and east edges free on M1 to M6. Each occupied layer of a view is now blocked over the
+  whole outline. The top's ECO begins with a routing repair (`flow/lib/route_fix.tcl`): the nets that the
+  router's last report names are routed again on their guides, and the stage fails on any violation left.
 * The top's ECO reads the flow's SDC again over the routed tree, as sign-off does; it had read the stage's
   copy, whose port delays count from the register at the mean after clock tree synthesis, and so saw +2.7
   ps of hold where sign-off found -0.96 ps. New steps at the top: a register whose hold path can slow no
@@ -48,7 +61,7 @@ What changed since top_final_5:
   the flat run counts it, from the partition's SDC and the register mean that its view's run saves.
 * The decompressor has its own reset copy; through the fill route's copy its `rst_n` arrived 535.2 ps after
   its registers' mean against 420 ps.
-* `make signoff` builds the two partitions side by side.
+* `make signoff` builds the two partitions side by side, and the top while their sign-off runs go on.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,16 +73,16 @@ What changed since top_final_5:
 | coverage | 90% lines and branches | every level passes | runs top_signoff_6, decomp_final_3, bank_final_3 |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run bank_final_3 (commit ba90294), runs/signoff/l15i_bank.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run decomp_final_3 (commit 90dec38), runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | top_final_5: **FAIL**: 26 checks pass (DRC, LVS, equivalence, crossings, constrained, clocks and port skew, drop, setup +8.7 ps at SS among them); open are electrical (1 pin at 0.3202 ns against 0.32 ns at SS), slack (hold -0.96 ps at FF, 3 endpoints from `core3_req_addr[9]`) and the lane rate at the pins (pending). top_f6_1: slack and electrical pass; routing **fails** on 1 M6 short | runs top_signoff_6 (commit dadcb09), runs/signoff/l15i_top.txt; top_signoff_f6 (commit f1b7e6f) |
+| top sign-off | SIGNOFF PASS | top_release_2: **not passed**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +5.7 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, levels); goals open on the lane rate at the pins (pending); record failed on the old top's recorded figures | release_2 in `make signoff` (commit 4c84f5d), runs/release/release_2.txt |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
 | flat timing per instance | every instance meets setup, hold and its budgets | on top_final_5: setup and hold met inside every instance, **3 budget items fail** at the decompressor's south inputs (`rst_n` setup -115.2 ps, `cin_valid` hold -6.7 ps); on top_f6_1 with the ECO of commit eeca706: **passes** in both modes and corners (`cin_valid` hold 0.2 ps over its budget) | runs flat_4 and flat_e8, runs/flat/ |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
 | SRAMs | 13 | 13 | `make targets-srams` |
-| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.2% (the ECOs' swaps) | `make targets-slvt`, run targets_5 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of the routed top shifts its pattern | `make scan-sim-top`, run scan_top_5; `make scan-sim` on the partitions, runs bank_final_3 and decomp_final_2 |
+| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt` in release_2 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top` in release_2 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs bank_final_3, decomp_final_3, top_signoff_6 |
-| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 510.8 to 547.6 ps (36.8 ps), partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run targets_5 |
+| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 516.8 ps (31.2 ps), partitions' means 500.5 to 502.1 ps against the top's 501.1 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks` in release_2's own checks (commit 4c84f5d) |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4; **the top among them is not signed off** | run handoff_2 (commit 2f0683a) |
 
 Open items, with their figures and causes, stand in signoff/pending. The lane rate at the pins misses 8.0
