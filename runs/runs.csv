@@ -136,3 +136,4 @@ release_2_bank,2026-12-27,l15i_bank,signoff,0.013127,,0.006159,0,0,8541.6,fe4f5d
 release_2_decomp,2026-12-27,l15i_decomp,signoff,0.024529,,0.006112,0,0,19640,fe4f5d6,release run release_2: the decompressor from synthesis at fe4f5d6 (route 2 h 28 min on eight threads); sign-off at 4c84f5d SIGNOFF PASS with the figures of decomp_final_3 to the digit; signoff run --release: SIGNOFF PASS (runs/release/release_2.txt)
 top_release_2,2026-12-27,l15i_top,signoff,0.035645,,0.005717,0,0,90035,4c84f5d,release run release_2: the top from synthesis on release_2's partition views (whole-outline blockages); detailed route 1 h 09 min on eight threads to 0 violations (the M6 short did not come back; the routing repair did nothing); sign-off in make signoff: SIGNOFF FAIL: 28 passed (slack 39 of 39; electrical; routing; drc; lvs; equiv; gatesim; clocks; ir; levels); goals open (lane rate 8.799; pending); record failed on top_signoff_6's recorded figures (runs/release/release_2.txt)
 own_release_2,2026-12-27,all,own,,,,,,,4c84f5d,make own-checks on release_2's databases by hand after make signoff stopped: scan shift at every level; four-state reset; floorplan case; utilization; channels; outline; SLVT; SRAMs; clocks pass; targets-ir failed on a missing report (the --record run had emptied the top's sign-off folder); flat timing started (runs/release/release_2.txt)
+flat_release_2,2026-12-27,all,flat,,,,,,,4c84f5d,final flat timing on release_2's three levels (version 2 budgets): FAIL on 3 budget items at the decompressor in both modes: job_valid setup -0.2 ps (SS); fill_free[2] and cin_data[119] hold -1.2 ps (FF); setup and hold met inside every instance (runs/release/release_2.txt)

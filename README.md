@@ -29,7 +29,8 @@ After it, at the same commit: the top's sign-off again with `--record` (top_rele
 `--release` (top_release_2_rel), and the own checks that had not run, each by hand in the same folder;
 scan shift through every chain at every level, the four-state reset simulation, utilization, channels,
 outline, SLVT, the 13 SRAMs and the clock trees passed there (runs/release/release_2.txt says which of the
-rest had ended when this was written). The hand-off views have not been rebuilt from these databases.
+rest had ended when this was written). The final flat run on them (flat_release_2) meets setup and hold inside
+every instance and fails 3 budget items by 0.2 to 1.2 ps (table below). The hand-off views have not been rebuilt from these databases.
 
 Earlier routed tops, whose databases were on the machine that was replaced:
 
@@ -75,7 +76,7 @@ What changed since top_final_5:
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run decomp_final_3 (commit 90dec38), runs/signoff/l15i_decomp.txt |
 | top sign-off | SIGNOFF PASS | top_release_2: **not passed**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +5.7 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, levels); goals open on the lane rate at the pins (pending); record failed on the old top's recorded figures | release_2 in `make signoff` (commit 4c84f5d), runs/release/release_2.txt |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
-| flat timing per instance | every instance meets setup, hold and its budgets | on top_final_5: setup and hold met inside every instance, **3 budget items fail** at the decompressor's south inputs (`rst_n` setup -115.2 ps, `cin_valid` hold -6.7 ps); on top_f6_1 with the ECO of commit eeca706: **passes** in both modes and corners (`cin_valid` hold 0.2 ps over its budget) | runs flat_4 and flat_e8, runs/flat/ |
+| flat timing per instance | every instance meets setup, hold and its budgets | release_2: setup and hold met inside every instance in both modes and corners; **3 budget items fail** at the decompressor's south inputs in both modes: `job_valid` setup -0.2 ps (420.2 against 420 ps, SS), `fill_free[2]` hold -1.2 ps (88.8 against 90 ps, FF) and `cin_data[119]` hold -1.2 ps (58.8 against 60 ps, FF) | run flat_release_2 (commit 4c84f5d), runs/release/release_2.txt |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
 | SRAMs | 13 | 13 | `make targets-srams` |
