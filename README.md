@@ -29,7 +29,8 @@ After it, at the same commit: the top's sign-off again with `--record` (top_rele
 `--release` (top_release_2_rel), and the own checks that had not run, each by hand in the same folder;
 scan shift through every chain at every level, the four-state reset simulation, utilization, channels,
 outline, SLVT, the 13 SRAMs and the clock trees passed there (runs/release/release_2.txt says which of the
-rest had ended when this was written). The final flat run on them (flat_release_2) meets setup and hold inside
+rest had ended when this was written; the --record and --release runs of the top were still in their DRC step and did
+not end, so the record check still compares with top_signoff_6's figures). The final flat run on them (flat_release_2) meets setup and hold inside
 every instance and fails 3 budget items by 0.2 to 1.2 ps (table below). The hand-off views have not been rebuilt from these databases.
 
 Earlier routed tops, whose databases were on the machine that was replaced:
