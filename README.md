@@ -134,7 +134,7 @@ and Python 3 (standard library only); ImageMagick scales the README picture. `ma
     make ci
 
 This is what `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,coverage,mutants`
-at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check and
+at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check, the routing repair's report cases and
 the own target checks on their planted faults, and closes with a line `N passed, N failed`.
 
 ## Make targets
@@ -144,6 +144,7 @@ the own target checks on their planted faults, and closes with a line `N passed,
 | `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`) |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
 | `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' input budgets and hold by clock buffers |
+| `make route-fix-case` | the top's routing repair (`flow/lib/route_fix.tcl`, the first step of `make top-eco`) reads the router's report on cases in tests/cases/route_fix, and stops on the four bad ones |
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
 | `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
 | `make handoff` | hand-off views of every level in build/handoff, with `HANDOFF_BANK_RUN`, `HANDOFF_DECOMP_RUN`, `HANDOFF_TOP_RUN` and `HANDOFF_FLAT_RUN` naming the runs in its manifest (`make handoff-fault` must pass) |
