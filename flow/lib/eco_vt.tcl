@@ -351,24 +351,88 @@ proc eco_worst_ps {side scene args} {
 }
 
 # Budgets, with L15I_ECO_BUDGETS (a partition's master and its port budget table, as make
-# flat-budget-NAME_func writes it, for each partition): each input of each instance counts from the mean
+# flat-budget-NAME_func writes it, for each partition) and L15I_ECO_STUBS (a partition's master and its
+# port stubs, as flow/lib/port_stubs.tcl writes them): each input of each instance counts from the mean
 # clock arrival at the instance's registers, its clock pin's arrival at the top plus the mean that its
-# view's run saved beside the view at that corner. A path that arrives after the setup budget less
-# L15I_ECO_BUDGET_MARGIN at the slow corner takes SLVT twins, its launch register among them, and then
-# SLVT twins on that register's own clock buffers; one that arrives before the hold budget plus that
-# margin at the fast corner takes RVT twins, endpoint first, while the setup margin holds.
+# view's run saved beside the view at that corner, and at the partition's first cells, as the final flat
+# timing counts it: the arrival at the pin plus the wire inside to those cells. A path that arrives after
+# the setup budget less L15I_ECO_BUDGET_MARGIN at the slow corner takes SLVT twins, its launch register
+# among them, and then SLVT twins on that register's own clock buffers; one that arrives before the hold
+# budget plus that margin at the fast corner takes RVT twins (from LVT or SLVT), endpoint first, while
+# the setup margin and the input's own setup budget hold, and where none is left, slower twins on the
+# launch register's own clock buffers.
 proc eco_arrival_ps {pin side scene} {
     set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
     if {![llength $ends]} {
         return ""
     }
-    return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+    set stub 0
+    if {[dict exists $::budget_stub [get_full_name $pin] $scene]} {
+        set stub [dict get $::budget_stub [get_full_name $pin] $scene]
+    }
+    return [expr {[sta::time_sta_ui [[lindex $ends 0] data_arrival_time]] + $stub}]
+}
+
+# The RVT twin of a cell from LVT or SLVT, for a path that must arrive later; "" where the cell may not
+# change (the clock tree, the SRAMs) or has none
+proc eco_slower_twin {inst} {
+    set cell [get_full_name [lindex [get_lib_cells -of_objects $inst] 0]]
+    regsub {^.*/} $cell {} cell
+    if {![regexp {_ASAP7_75t_(L|SL)$} $cell] || [regexp {^fakeram} $cell]
+        || [regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer|clock_)} [get_full_name $inst]]} {
+        return ""
+    }
+    set lib_cell [get_lib_cells -quiet */[regsub {_(L|SL)$} $cell _R]]
+    if {![llength $lib_cell]} {
+        return ""
+    }
+    return [lindex $lib_cell 0]
+}
+
+# Whether an input arrives after its setup budget less the margin at the slow corner
+proc eco_budget_late {name} {
+    upvar #0 budget_pins budget_pins instance_mean instance_mean
+    set sides [dict get $budget_pins $name]
+    if {![dict exists $sides max]} {
+        return 0
+    }
+    set arrival [eco_arrival_ps [get_pins $name] max slow]
+    set mean [dict get $instance_mean [file dirname $name]]
+    return [expr {$arrival ne "" && $arrival - [dict get $mean slow] > [dict get $sides max] - $::budget_margin}]
 }
 
 set budget_swaps 0
+set budget_stub {}
 if {[info exists ::env(L15I_ECO_BUDGETS)]} {
     if {![info exists ::env(L15I_ECO_SDC_AGAIN)]} {
         error "L15I_ECO_BUDGETS needs L15I_ECO_SDC_AGAIN (the registers' mean arrival on the routed tree)"
+    }
+    if {![info exists ::env(L15I_ECO_STUBS)]} {
+        error "L15I_ECO_BUDGETS needs L15I_ECO_STUBS (the wire inside each partition from its pins)"
+    }
+    # {master {port {slow stub fast stub}}}; a port whose stub could not be timed counts as 0 and is listed
+    set stubs_of {}
+    foreach {master table} $::env(L15I_ECO_STUBS) {
+        set stream [open $table]
+        set untimed {}
+        foreach line [split [string trim [read $stream]] "\n"] {
+            set fields [split $line "\t"]
+            if {[llength $fields] != 3} {
+                error "$table: cannot read the line '$line'"
+            }
+            lassign $fields port slow fast
+            if {$slow eq "-" || $fast eq "-"} {
+                lappend untimed $port
+            }
+            dict set stubs_of $master $port [dict create slow [expr {$slow eq "-" ? 0 : $slow}] \
+                fast [expr {$fast eq "-" ? 0 : $fast}]]
+        }
+        close $stream
+        if {![dict exists $stubs_of $master]} {
+            error "no port stubs in $table"
+        }
+        puts "ECO budget stubs: [dict size [dict get $stubs_of $master]] inputs of $master from $table,\
+            [llength $untimed] untimed and counted as 0: [lrange $untimed 0 9]"
     }
     set budget_margin $::env(L15I_ECO_BUDGET_MARGIN)
     # {instance/port {slow budget fast budget}}, and each instance's register mean at both corners
@@ -410,8 +474,15 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 dict set instance_mean $name $scene \
                     [expr {[sta::time_sta_ui [dict get $times clk $scene]] + [dict get $lead $scene]}]
             }
+            if {![dict exists $stubs_of $master]} {
+                error "no port stubs for $master in L15I_ECO_STUBS"
+            }
             dict for {port sides} $budgets {
                 dict set budget_pins $name/$port $sides
+                if {![dict exists $stubs_of $master $port]} {
+                    error "no stub for $master/$port in L15I_ECO_STUBS"
+                }
+                dict set budget_stub $name/$port [dict get $stubs_of $master $port]
             }
         }
     }
@@ -506,23 +577,67 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
         }
         foreach name $early {
             set ends [find_timing_paths -path_delay min -to [get_pins $name] -scenes fast -group_path_count 1]
+            set launch [lindex [get_cells -quiet -of_objects [get_property [lindex $ends 0] startpoint]] 0]
             set outputs {}
             foreach pin [[[lindex $ends 0] path] pins] {
                 if {[get_property $pin direction] eq "output"} {
                     lappend outputs [get_full_name $pin]
                 }
             }
+            set swapped 0
             foreach output $outputs {
                 set pin [get_pins $output]
                 set inst [lindex [get_cells -quiet -of_objects $pin] 0]
-                set twin [expr {$inst eq "" ? "" : [eco_twin $inst R 1]}]
+                set twin [expr {$inst eq "" ? "" : [eco_slower_twin $inst]}]
                 if {$twin eq ""} {
                     continue
                 }
                 set cell [lindex [get_lib_cells -of_objects $inst] 0]
                 replace_cell $inst $twin
-                if {[eco_setup_slack_ps_of $pin] < $margin} {
+                if {[eco_setup_slack_ps_of $pin] < $margin || [eco_budget_late $name]} {
                     replace_cell $inst $cell
+                    continue
+                }
+                incr budget_swaps
+                incr changed
+                incr swapped
+                break
+            }
+            if {$swapped || $launch eq ""} {
+                continue
+            }
+            # Every cell of the path is RVT or may not slow: the launch register's own clock buffers take
+            # slower twins (SLVT to LVT, LVT to RVT), nearest the register first, each kept while the input
+            # arrives later, the paths from the registers below the buffer keep the setup margin (or what
+            # they had, if less), the paths into them keep the hold margin (or what they had, if less)
+            # and no more partition inputs arrive after their setup budget
+            foreach buffer [eco_clock_buffers [sta::sta_to_db_inst $launch]] {
+                set cell [[$buffer getMaster] getName]
+                set tag [expr {[string match *_SL $cell] ? "L" : [string match *_L $cell] ? "R" : ""}]
+                set twin [expr {$tag eq "" ? "" : [lindex [get_lib_cells -quiet */[regsub {_(L|SL)$} $cell _$tag]] 0]}]
+                if {$twin eq ""} {
+                    continue
+                }
+                set sinks [get_cells [eco_clock_sinks $buffer]]
+                set before [eco_arrival_ps [get_pins $name] min fast]
+                set setup_before [eco_worst_ps max slow -from $sinks]
+                set hold_before [eco_worst_ps min fast -to $sinks]
+                set late_before [llength [lindex [eco_budget_misses 0] 0]]
+                set inst [get_cells [string map {\\ {}} [$buffer getName]]]
+                set old [lindex [get_lib_cells -of_objects $inst] 0]
+                replace_cell $inst $twin
+                set after [eco_arrival_ps [get_pins $name] min fast]
+                set setup_after [eco_worst_ps max slow -from $sinks]
+                set hold_after [eco_worst_ps min fast -to $sinks]
+                set late_after [llength [lindex [eco_budget_misses 0] 0]]
+                set keep [expr {$after > $before && $setup_after >= min($setup_before, $margin)
+                    && $hold_after >= min($hold_before, $hold_margin) && $late_after <= $late_before}]
+                puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup from below %.1f to %.1f ps,\
+                    hold into below %.1f to %.1f ps, %d to %d inputs after their budget, %s" [$buffer getName] \
+                    [get_name $twin] $name $before $after $setup_before $setup_after $hold_before $hold_after \
+                    $late_before $late_after [expr {$keep ? "kept" : "undone"}]]
+                if {!$keep} {
+                    replace_cell $inst $old
                     continue
                 }
                 incr budget_swaps
