@@ -36,17 +36,17 @@ if {[lsort [sta::scenes]] ne {fast slow}} {
     error "port stubs need the scenes slow and fast, found: [sta::scenes]"
 }
 
-# Latest (max) or earliest (min) data arrival at a pin or port over both edges at one scene; empty
-# when no clocked data reaches it
-proc stub_arrival {pin side scene} {
+# Latest (max) or earliest (min) data arrival at a pin over both edges, or empty where none reaches it.
+# The pin's property is the worst over the scenes: the latest is the slow corner's, the earliest the
+# fast one's.
+proc stub_arrival {pin side} {
     set found {}
-    set pick [expr {$side eq "max" ? "max" : "min"}]
     foreach edge {rise fall} {
-        set time [get_property $pin ${edge}_arrival_${side}_$scene]
-        if {$time eq "" || abs($time) > 1e3} {
+        set time [get_property $pin arrival_${side}_$edge]
+        if {$time eq "" || abs($time) > 1e6} {
             continue
         }
-        set found [expr {$found eq "" ? $time : [tcl::mathfunc::$pick $found $time]}]
+        set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
     }
     return $found
 }
@@ -61,7 +61,11 @@ foreach port [all_inputs -no_clocks] {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         continue
     }
+    # The timer's patterns take brackets literally and only * and ? as wildcards
     set net [get_nets -quiet [string map {\\ {}} [[$bterm getNet] getName]]]
+    if {[llength $net] > 1} {
+        error "$name: the net [[$bterm getNet] getName] matches [llength $net] nets in the timer"
+    }
     if {$net eq ""} {
         error "$name: no net [[$bterm getNet] getName] in the timer"
     }
@@ -70,11 +74,11 @@ foreach port [all_inputs -no_clocks] {
         continue
     }
     set stubs {}
-    foreach {scene side} {slow max fast min} {
-        set at_port [stub_arrival $port_pin $side $scene]
+    foreach side {max min} {
+        set at_port [stub_arrival $port_pin $side]
         set at_load {}
         foreach load $loads {
-            set time [stub_arrival $load $side $scene]
+            set time [stub_arrival $load $side]
             if {$time ne ""} {
                 set at_load [expr {$at_load eq "" ? $time : ($side eq "max" ? max($at_load, $time) : min($at_load, $time))}]
             }
