@@ -360,7 +360,8 @@ proc eco_worst_ps {side scene args} {
 # among them, and then SLVT twins on that register's own clock buffers; one that arrives before the hold
 # budget plus that margin at the fast corner takes RVT twins (from LVT or SLVT), endpoint first, while
 # the setup margin and the input's own setup budget hold, and where none is left, slower twins on the
-# launch register's own clock buffers.
+# launch register's own clock buffers. A clock buffer above a register that captures a partition's
+# output keeps its cell in both steps.
 proc eco_arrival_ps {pin side scene} {
     set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
     if {![llength $ends]} {
@@ -389,6 +390,18 @@ proc eco_slower_twin {inst} {
     return [lindex $lib_cell 0]
 }
 
+# Whether a register below a clock buffer captures a partition's output. Such a buffer keeps its cell:
+# the output's budgets count from the capturing register's clock, which the final flat timing holds at
+# both corners and the top's view does not see (a slower twin at the channel's clock root put
+# u_decomp/fill_data[107] 1.0 ps over its hold budget at SS in trial top_eco2).
+proc eco_captures_partition_output {sinks} {
+    if {![llength $::partition_outputs] || ![llength $sinks]} {
+        return 0
+    }
+    return [llength [find_timing_paths -path_delay min_max -through $::partition_outputs -to $sinks \
+        -group_path_count 1]]
+}
+
 # Whether an input arrives after its setup budget less the margin at the slow corner
 proc eco_budget_late {name} {
     upvar #0 budget_pins budget_pins instance_mean instance_mean
@@ -403,6 +416,7 @@ proc eco_budget_late {name} {
 
 set budget_swaps 0
 set budget_stub {}
+set partition_outputs {}
 if {[info exists ::env(L15I_ECO_BUDGETS)]} {
     if {![info exists ::env(L15I_ECO_SDC_AGAIN)]} {
         error "L15I_ECO_BUDGETS needs L15I_ECO_SDC_AGAIN (the registers' mean arrival on the routed tree)"
@@ -476,6 +490,11 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             }
             if {![dict exists $stubs_of $master]} {
                 error "no port stubs for $master in L15I_ECO_STUBS"
+            }
+            foreach pin [get_pins $name/*] {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend partition_outputs $pin
+                }
             }
             dict for {port sides} $budgets {
                 dict set budget_pins $name/$port $sides
@@ -551,6 +570,10 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                     continue
                 }
                 set sinks [get_cells [eco_clock_sinks $buffer]]
+                if {[eco_captures_partition_output $sinks]} {
+                    puts "ECO budget clock: [$buffer getName] for $name kept: a register below it captures a partition's output"
+                    continue
+                }
                 set before [eco_arrival_ps [get_pins $name] max slow]
                 set from_before [eco_worst_ps min fast -from $sinks]
                 set early_before [llength [lindex [eco_budget_misses 0] 1]]
@@ -619,6 +642,10 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                     continue
                 }
                 set sinks [get_cells [eco_clock_sinks $buffer]]
+                if {[eco_captures_partition_output $sinks]} {
+                    puts "ECO budget clock: [$buffer getName] for $name kept: a register below it captures a partition's output"
+                    continue
+                }
                 set before [eco_arrival_ps [get_pins $name] min fast]
                 set setup_before [eco_worst_ps max slow -from $sinks]
                 set hold_before [eco_worst_ps min fast -to $sinks]
