@@ -360,8 +360,8 @@ proc eco_worst_ps {side scene args} {
 # among them, and then SLVT twins on that register's own clock buffers; one that arrives before the hold
 # budget plus that margin at the fast corner takes RVT twins (from LVT or SLVT), endpoint first, while
 # the setup margin and the input's own setup budget hold, and where none is left, slower twins on the
-# launch register's own clock buffers. A clock buffer above a register that captures a partition's
-# output keeps its cell in both steps.
+# launch register's own clock buffers. A clock buffer swap in either step is kept only while no more
+# partition outputs come within the margin of their budgets (eco_output_misses).
 proc eco_arrival_ps {pin side scene} {
     set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
     if {![llength $ends]} {
@@ -390,16 +390,82 @@ proc eco_slower_twin {inst} {
     return [lindex $lib_cell 0]
 }
 
-# Whether a register below a clock buffer captures a partition's output. Such a buffer keeps its cell:
-# the output's budgets count from the capturing register's clock, which the final flat timing holds at
-# both corners and the top's view does not see (a slower twin at the channel's clock root put
-# u_decomp/fill_data[107] 1.0 ps over its hold budget at SS in trial top_eco2).
-proc eco_captures_partition_output {sinks} {
-    if {![llength $::partition_outputs] || ![llength $sinks]} {
-        return 0
+# Outputs of the partitions, held to their budgets as the final flat timing counts them: the top's
+# required time at the output pin at each corner, from the partition's register mean, with the clock
+# uncertainty of the partition's budget added (setup) or taken off (hold), must leave by the budget's
+# latest time and hold past its earliest. A slower clock at the registers that capture an output makes
+# it hold longer: a slower twin at the channel's clock root put u_decomp/fill_data[107] 1.0 ps past its
+# hold budget at SS in trial top_eco2, which the top's own hold check did not show. The output's wire
+# inside the partition is left out, which counts the hold side a little early and setup a little late.
+
+# The top's tightest required time (ps) of clk-launched data at a pin at one scene: the earliest on
+# setup paths (max), the latest on hold paths (min); empty where none is timed
+proc eco_required_ps {pin side scene} {
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag [$path tag]
+                if {[lindex $tag 1] ne $scene || [lindex $tag 3] ne "clk" || [string match "*(clock*" $tag]} {
+                    continue
+                }
+                set time [$path required]
+                if {abs($time) > 1e-3} {
+                    continue
+                }
+                set time [sta::time_sta_ui $time]
+                set found [expr {$found eq "" ? $time : ($side eq "max" ? min($found, $time) : max($found, $time))}]
+            }
+            $paths finish
+        }
     }
-    return [llength [find_timing_paths -path_delay min_max -through $::partition_outputs -to $sinks \
-        -group_path_count 1]]
+    return $found
+}
+
+# Names of the partition outputs whose required times miss their budgets by less than the margin
+proc eco_output_misses {{within ""} {report 0}} {
+    upvar #0 output_budgets output_budgets instance_mean instance_mean
+    set budget_margin [expr {$within eq "" ? $::output_margin : $within}]
+    sta::find_requireds
+    set misses {}
+    dict for {name limits} $output_budgets {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set mean [dict get $instance_mean [file dirname $name]]
+        foreach scene {slow fast} {
+            if {[dict exists $limits max]} {
+                set required [eco_required_ps $pin max $scene]
+                if {$required ne "" && $required - [dict get $mean $scene] + [dict get $limits setup_uncertainty]
+                    < [dict get $limits max] + $budget_margin} {
+                    if {$report} {
+                        puts [format "ECO budget output: %s leaves by %.1f ps at %s (budget %.1f)" $name \
+                            [expr {$required - [dict get $mean $scene] + [dict get $limits setup_uncertainty]}] \
+                            $scene [dict get $limits max]]
+                    }
+                    lappend misses $name
+                    break
+                }
+            }
+            if {[dict exists $limits min]} {
+                set required [eco_required_ps $pin min $scene]
+                if {$required ne "" && $required - [dict get $mean $scene] - [dict get $limits hold_uncertainty]
+                    > [dict get $limits min] - $budget_margin} {
+                    if {$report} {
+                        puts [format "ECO budget output: %s holds until %.1f ps at %s (budget %.1f)" $name \
+                            [expr {$required - [dict get $mean $scene] - [dict get $limits hold_uncertainty]}] \
+                            $scene [dict get $limits min]]
+                    }
+                    lappend misses $name
+                    break
+                }
+            }
+        }
+    }
+    return $misses
 }
 
 # Whether an input arrives after its setup budget less the margin at the slow corner
@@ -416,7 +482,7 @@ proc eco_budget_late {name} {
 
 set budget_swaps 0
 set budget_stub {}
-set partition_outputs {}
+set output_budgets {}
 if {[info exists ::env(L15I_ECO_BUDGETS)]} {
     if {![info exists ::env(L15I_ECO_SDC_AGAIN)]} {
         error "L15I_ECO_BUDGETS needs L15I_ECO_SDC_AGAIN (the registers' mean arrival on the routed tree)"
@@ -449,23 +515,47 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             [llength $untimed] untimed and counted as 0: [lrange $untimed 0 9]"
     }
     set budget_margin $::env(L15I_ECO_BUDGET_MARGIN)
+    set output_margin $::env(L15I_ECO_OUTPUT_MARGIN)
     # {instance/port {slow budget fast budget}}, and each instance's register mean at both corners
     set budget_pins {}
     set instance_mean {}
     foreach {master table} $::env(L15I_ECO_BUDGETS) {
         set budgets {}
+        set outputs {}
+        set period ""
+        set uncertainty {}
         set stream [open $table]
         foreach line [split [read $stream] "\n"] {
             set fields [split $line "\t"]
-            # Test inputs are timed in shift mode; the functional session leaves them free
-            if {[lindex $fields 0] eq "delay" && [lindex $fields 1] eq "set_input_delay"
-                && ![string match test* [lindex $fields 4]]} {
-                dict set budgets [lindex $fields 5] [lindex $fields 2] [lindex $fields 3]
+            # Test pins are timed in shift mode; the functional session leaves them free
+            if {[lindex $fields 0] eq "delay" && ![string match test* [lindex $fields 4]]} {
+                if {[lindex $fields 1] eq "set_input_delay"} {
+                    dict set budgets [lindex $fields 5] [lindex $fields 2] [lindex $fields 3]
+                } else {
+                    dict set outputs [lindex $fields 5] [lindex $fields 2] [lindex $fields 3]
+                }
+            } elseif {[lindex $fields 0] eq "clock"} {
+                set period [lindex $fields 1]
+            } elseif {[lindex $fields 0] eq "uncertainty"} {
+                dict set uncertainty [lindex $fields 1] [lindex $fields 2]
             }
         }
         close $stream
-        if {![dict size $budgets]} {
-            error "no input budgets in $table"
+        if {![dict size $budgets] || ![dict size $outputs] || $period eq ""
+            || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
+            error "no complete budget in $table"
+        }
+        # An output leaves by the period less its maximum output delay and holds until minus its minimum
+        dict for {port delays} $outputs {
+            set limits [dict create setup_uncertainty [dict get $uncertainty setup] \
+                hold_uncertainty [dict get $uncertainty hold]]
+            if {[dict exists $delays max]} {
+                dict set limits max [expr {$period - [dict get $delays max]}]
+            }
+            if {[dict exists $delays min]} {
+                dict set limits min [expr {0.0 - [dict get $delays min]}]
+            }
+            dict set outputs $port $limits
         }
         set lead {}
         foreach scene {slow fast} {
@@ -491,10 +581,8 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             if {![dict exists $stubs_of $master]} {
                 error "no port stubs for $master in L15I_ECO_STUBS"
             }
-            foreach pin [get_pins $name/*] {
-                if {[get_property $pin direction] eq "output"} {
-                    lappend partition_outputs $pin
-                }
+            dict for {port limits} $outputs {
+                dict set output_budgets $name/$port $limits
             }
             dict for {port sides} $budgets {
                 dict set budget_pins $name/$port $sides
@@ -531,6 +619,8 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
         }
         return [list $late $early]
     }
+    puts "ECO budget outputs within $output_margin ps of their budgets before the swaps:\
+        [llength [eco_output_misses $output_margin 1]]"
     for {set round 1} {$round <= 10} {incr round} {
         lassign [eco_budget_misses] late early
         set changed 0
@@ -570,13 +660,10 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                     continue
                 }
                 set sinks [get_cells [eco_clock_sinks $buffer]]
-                if {[eco_captures_partition_output $sinks]} {
-                    puts "ECO budget clock: [$buffer getName] for $name kept: a register below it captures a partition's output"
-                    continue
-                }
                 set before [eco_arrival_ps [get_pins $name] max slow]
                 set from_before [eco_worst_ps min fast -from $sinks]
                 set early_before [llength [lindex [eco_budget_misses 0] 1]]
+                set outputs_before [llength [eco_output_misses]]
                 set inst [get_cells [string map {\\ {}} [$buffer getName]]]
                 set old [lindex [get_lib_cells -of_objects $inst] 0]
                 replace_cell $inst $twin
@@ -584,12 +671,15 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set from_after [eco_worst_ps min fast -from $sinks]
                 set setup_after [eco_worst_ps max slow -to $sinks]
                 set early_after [llength [lindex [eco_budget_misses 0] 1]]
+                set outputs_after [llength [eco_output_misses]]
                 set keep [expr {$after < $before && $setup_after >= $margin
-                    && $from_after >= min($from_before, $hold_margin) && $early_after <= $early_before}]
+                    && $from_after >= min($from_before, $hold_margin) && $early_after <= $early_before
+                    && $outputs_after <= $outputs_before}]
                 puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup below %.1f ps,\
-                    hold from below %.1f to %.1f ps, %d to %d inputs before their budget, %s" [$buffer getName] [get_name $twin] \
+                    hold from below %.1f to %.1f ps, %d to %d inputs before their budget, %d to %d outputs\
+                    within the margin of theirs, %s" [$buffer getName] [get_name $twin] \
                     $name $before $after $setup_after $from_before $from_after $early_before $early_after \
-                    [expr {$keep ? "kept" : "undone"}]]
+                    $outputs_before $outputs_after [expr {$keep ? "kept" : "undone"}]]
                 if {!$keep} {
                     replace_cell $inst $old
                     continue
@@ -642,14 +732,11 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                     continue
                 }
                 set sinks [get_cells [eco_clock_sinks $buffer]]
-                if {[eco_captures_partition_output $sinks]} {
-                    puts "ECO budget clock: [$buffer getName] for $name kept: a register below it captures a partition's output"
-                    continue
-                }
                 set before [eco_arrival_ps [get_pins $name] min fast]
                 set setup_before [eco_worst_ps max slow -from $sinks]
                 set hold_before [eco_worst_ps min fast -to $sinks]
                 set late_before [llength [lindex [eco_budget_misses 0] 0]]
+                set outputs_before [llength [eco_output_misses]]
                 set inst [get_cells [string map {\\ {}} [$buffer getName]]]
                 set old [lindex [get_lib_cells -of_objects $inst] 0]
                 replace_cell $inst $twin
@@ -657,12 +744,15 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set setup_after [eco_worst_ps max slow -from $sinks]
                 set hold_after [eco_worst_ps min fast -to $sinks]
                 set late_after [llength [lindex [eco_budget_misses 0] 0]]
+                set outputs_after [llength [eco_output_misses]]
                 set keep [expr {$after > $before && $setup_after >= min($setup_before, $margin)
-                    && $hold_after >= min($hold_before, $hold_margin) && $late_after <= $late_before}]
+                    && $hold_after >= min($hold_before, $hold_margin) && $late_after <= $late_before
+                    && $outputs_after <= $outputs_before}]
                 puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup from below %.1f to %.1f ps,\
-                    hold into below %.1f to %.1f ps, %d to %d inputs after their budget, %s" [$buffer getName] \
+                    hold into below %.1f to %.1f ps, %d to %d inputs after their budget, %d to %d outputs within\
+                    the margin of theirs, %s" [$buffer getName] \
                     [get_name $twin] $name $before $after $setup_before $setup_after $hold_before $hold_after \
-                    $late_before $late_after [expr {$keep ? "kept" : "undone"}]]
+                    $late_before $late_after $outputs_before $outputs_after [expr {$keep ? "kept" : "undone"}]]
                 if {!$keep} {
                     replace_cell $inst $old
                     continue
@@ -677,6 +767,8 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             break
         }
     }
+    puts "ECO budget outputs within $output_margin ps of their budgets after the swaps:\
+        [llength [eco_output_misses $output_margin 1]]"
     lassign [eco_budget_misses] late early
     dict for {name sides} $budget_pins {
         if {$name in $late || $name in $early} {
