@@ -360,8 +360,8 @@ proc eco_worst_ps {side scene args} {
 # among them, and then SLVT twins on that register's own clock buffers; one that arrives before the hold
 # budget plus that margin at the fast corner takes RVT twins (from LVT or SLVT), endpoint first, while
 # the setup margin and the input's own setup budget hold, and where none is left, slower twins on the
-# launch register's own clock buffers. A clock buffer swap in either step is kept only while no more
-# partition outputs come within the margin of their budgets (eco_output_misses).
+# launch register's own clock buffers. A clock buffer swap in either step is kept only while it pushes no
+# partition output past L15I_ECO_OUTPUT_MARGIN of its budgets, or further past it than it was.
 proc eco_arrival_ps {pin side scene} {
     set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1]
     if {![llength $ends]} {
@@ -424,48 +424,66 @@ proc eco_required_ps {pin side scene} {
     return $found
 }
 
-# Names of the partition outputs whose required times miss their budgets by less than the margin
-proc eco_output_misses {{within ""} {report 0}} {
+# Each partition output's excess over its budgets (ps, the worst of both sides at both corners; above 0
+# it misses), with the outputs that come within the margin listed when asked
+proc eco_output_excess {{report 0}} {
     upvar #0 output_budgets output_budgets instance_mean instance_mean
-    set budget_margin [expr {$within eq "" ? $::output_margin : $within}]
     sta::find_requireds
-    set misses {}
+    set excess {}
     dict for {name limits} $output_budgets {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             continue
         }
         set mean [dict get $instance_mean [file dirname $name]]
+        set worst ""
+        set words ""
         foreach scene {slow fast} {
             if {[dict exists $limits max]} {
                 set required [eco_required_ps $pin max $scene]
-                if {$required ne "" && $required - [dict get $mean $scene] + [dict get $limits setup_uncertainty]
-                    < [dict get $limits max] + $budget_margin} {
-                    if {$report} {
-                        puts [format "ECO budget output: %s leaves by %.1f ps at %s (budget %.1f)" $name \
-                            [expr {$required - [dict get $mean $scene] + [dict get $limits setup_uncertainty]}] \
-                            $scene [dict get $limits max]]
+                if {$required ne ""} {
+                    set given [expr {$required - [dict get $mean $scene] + [dict get $limits setup_uncertainty]}]
+                    set over [expr {[dict get $limits max] - $given}]
+                    if {$worst eq "" || $over > $worst} {
+                        set worst $over
+                        set words [format "leaves by %.1f ps at %s (budget %.1f)" $given $scene [dict get $limits max]]
                     }
-                    lappend misses $name
-                    break
                 }
             }
             if {[dict exists $limits min]} {
                 set required [eco_required_ps $pin min $scene]
-                if {$required ne "" && $required - [dict get $mean $scene] - [dict get $limits hold_uncertainty]
-                    > [dict get $limits min] - $budget_margin} {
-                    if {$report} {
-                        puts [format "ECO budget output: %s holds until %.1f ps at %s (budget %.1f)" $name \
-                            [expr {$required - [dict get $mean $scene] - [dict get $limits hold_uncertainty]}] \
-                            $scene [dict get $limits min]]
+                if {$required ne ""} {
+                    set given [expr {$required - [dict get $mean $scene] - [dict get $limits hold_uncertainty]}]
+                    set over [expr {$given - [dict get $limits min]}]
+                    if {$worst eq "" || $over > $worst} {
+                        set worst $over
+                        set words [format "holds until %.1f ps at %s (budget %.1f)" $given $scene [dict get $limits min]]
                     }
-                    lappend misses $name
-                    break
                 }
             }
         }
+        if {$worst eq ""} {
+            continue
+        }
+        dict set excess $name $worst
+        if {$report && $worst > -$::output_margin} {
+            puts "ECO budget output: $name $words"
+        }
     }
-    return $misses
+    return $excess
+}
+
+# The outputs that a swap pushed further over the margin than they were (before and after from
+# eco_output_excess)
+proc eco_outputs_pushed {before after} {
+    set pushed {}
+    dict for {name over} $after {
+        set was [expr {[dict exists $before $name] ? [dict get $before $name] : -1e6}]
+        if {$over > max($was, -$::output_margin) + 0.05} {
+            lappend pushed $name
+        }
+    }
+    return $pushed
 }
 
 # Whether an input arrives after its setup budget less the margin at the slow corner
@@ -619,8 +637,9 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
         }
         return [list $late $early]
     }
-    puts "ECO budget outputs within $output_margin ps of their budgets before the swaps:\
-        [llength [eco_output_misses $output_margin 1]]"
+    puts "ECO budget outputs: [dict size $output_budgets] held to their budgets; within $output_margin ps before\
+        the swaps:"
+    eco_output_excess 1
     for {set round 1} {$round <= 10} {incr round} {
         lassign [eco_budget_misses] late early
         set changed 0
@@ -663,7 +682,7 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set before [eco_arrival_ps [get_pins $name] max slow]
                 set from_before [eco_worst_ps min fast -from $sinks]
                 set early_before [llength [lindex [eco_budget_misses 0] 1]]
-                set outputs_before [llength [eco_output_misses]]
+                set outputs_before [eco_output_excess]
                 set inst [get_cells [string map {\\ {}} [$buffer getName]]]
                 set old [lindex [get_lib_cells -of_objects $inst] 0]
                 replace_cell $inst $twin
@@ -671,15 +690,15 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set from_after [eco_worst_ps min fast -from $sinks]
                 set setup_after [eco_worst_ps max slow -to $sinks]
                 set early_after [llength [lindex [eco_budget_misses 0] 1]]
-                set outputs_after [llength [eco_output_misses]]
+                set pushed [eco_outputs_pushed $outputs_before [eco_output_excess]]
                 set keep [expr {$after < $before && $setup_after >= $margin
                     && $from_after >= min($from_before, $hold_margin) && $early_after <= $early_before
-                    && $outputs_after <= $outputs_before}]
+                    && ![llength $pushed]}]
                 puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup below %.1f ps,\
-                    hold from below %.1f to %.1f ps, %d to %d inputs before their budget, %d to %d outputs\
-                    within the margin of theirs, %s" [$buffer getName] [get_name $twin] \
+                    hold from below %.1f to %.1f ps, %d to %d inputs before their budget, %d outputs pushed\
+                    past their margin (%s), %s" [$buffer getName] [get_name $twin] \
                     $name $before $after $setup_after $from_before $from_after $early_before $early_after \
-                    $outputs_before $outputs_after [expr {$keep ? "kept" : "undone"}]]
+                    [llength $pushed] [lrange $pushed 0 2] [expr {$keep ? "kept" : "undone"}]]
                 if {!$keep} {
                     replace_cell $inst $old
                     continue
@@ -736,7 +755,7 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set setup_before [eco_worst_ps max slow -from $sinks]
                 set hold_before [eco_worst_ps min fast -to $sinks]
                 set late_before [llength [lindex [eco_budget_misses 0] 0]]
-                set outputs_before [llength [eco_output_misses]]
+                set outputs_before [eco_output_excess]
                 set inst [get_cells [string map {\\ {}} [$buffer getName]]]
                 set old [lindex [get_lib_cells -of_objects $inst] 0]
                 replace_cell $inst $twin
@@ -744,15 +763,15 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
                 set setup_after [eco_worst_ps max slow -from $sinks]
                 set hold_after [eco_worst_ps min fast -to $sinks]
                 set late_after [llength [lindex [eco_budget_misses 0] 0]]
-                set outputs_after [llength [eco_output_misses]]
+                set pushed [eco_outputs_pushed $outputs_before [eco_output_excess]]
                 set keep [expr {$after > $before && $setup_after >= min($setup_before, $margin)
                     && $hold_after >= min($hold_before, $hold_margin) && $late_after <= $late_before
-                    && $outputs_after <= $outputs_before}]
+                    && ![llength $pushed]}]
                 puts [format "ECO budget clock: %s to %s for %s: %.1f to %.1f ps, setup from below %.1f to %.1f ps,\
-                    hold into below %.1f to %.1f ps, %d to %d inputs after their budget, %d to %d outputs within\
-                    the margin of theirs, %s" [$buffer getName] \
+                    hold into below %.1f to %.1f ps, %d to %d inputs after their budget, %d outputs pushed past\
+                    their margin (%s), %s" [$buffer getName] \
                     [get_name $twin] $name $before $after $setup_before $setup_after $hold_before $hold_after \
-                    $late_before $late_after $outputs_before $outputs_after [expr {$keep ? "kept" : "undone"}]]
+                    $late_before $late_after [llength $pushed] [lrange $pushed 0 2] [expr {$keep ? "kept" : "undone"}]]
                 if {!$keep} {
                     replace_cell $inst $old
                     continue
@@ -767,8 +786,8 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
             break
         }
     }
-    puts "ECO budget outputs within $output_margin ps of their budgets after the swaps:\
-        [llength [eco_output_misses $output_margin 1]]"
+    puts "ECO budget outputs within $output_margin ps after the swaps:"
+    eco_output_excess 1
     lassign [eco_budget_misses] late early
     dict for {name sides} $budget_pins {
         if {$name in $late || $name in $early} {
