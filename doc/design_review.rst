@@ -347,3 +347,18 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        and a second round with the nets beside any marker left; it fails on any violation left
      - found reading the short's place against the bank's view; the top of release run release_2, the first
        on the new views, routed with no violation and the repair had nothing to do
+   * - The top's ECO measured a partition's input at the partition's pin, and the final flat timing at its
+       first cells inside, past the partition's own wire (18.0 ps at SS on the decompressor's ``job_valid``):
+       release_2's top passed ``job_valid`` that the flat run found 0.2 ps late. The ECO could also put only
+       LVT cells on an early path to RVT, so an SLVT cell on ``fill_free[2]``'s path stayed, and where every
+       cell was RVT (``cin_data[119]``) it had nothing left
+     - medium
+     - Each partition's wire from its input pins to its first cells is timed on its routed database at both
+       corners (``flow/lib/port_stubs.tcl``) and added by the ECO. An early input's path takes RVT twins
+       from SLVT too, and where none is left its launch register's clock buffers take slower twins, each kept
+       only while setup from and hold into the registers below keep their margins, no input arrives after its
+       budget, and no partition output is pushed past 15 ps of its budgets, which the ECO now counts as the
+       flat run does
+     - flat_release_2 found them; trial top_eco2 (a slower clock root at the fill channel put
+       ``fill_data[107]`` 1.0 ps past its hold budget at SS, which the ECO did not then count), top_eco3 and
+       top_eco4; the final top of release_2 (top_release_2_eco) passes the flat run

@@ -25,7 +25,7 @@ ci_bank_place,2026-12-25,l15i_bank,place,0.0585,0.000,,,,,dd91a7d,CI on a clean 
 ci_decomp_place,2026-12-25,l15i_decomp,place,0.0332,0.000,,,,,dd91a7d,CI on a clean checkout; SRAMs on the M4 grid; utilization 54.1%
 decomp_cts_3,2026-12-25,l15i_decomp,cts,-0.0120,-0.0507,0.0097,,,,a638b91,clock gates split into copies of at most 24 registers (53 gates into 409); before repair -361.1 ps (window-gate enables); 9510 hold buffers; hold met at both corners
 decomp_grt_3,2026-12-25,l15i_decomp,grt,-0.0056,-0.0145,0.0064,0,,,a638b91,no overflow (M2 45.8% used); setup -5.6 ps on the aligner's window-gate enables
-bank_final_1,2026-12-25,l15i_bank,final,0.0081,0.000,0.0065,0,0,4767,a638b91,base flow with the SRAMs on the M4 grid; detailed routing 3131 335 166 4 0 markers; the same figures as the trial variant grid; SIGNOFF PASS (setup +13.1 ps SS, hold +6.5 ps FF)
+bank_final_1,2026-12-25,l15i_bank,final,0.0081,0.000,0.0065,0,0,4767,a638b91,"base flow with the SRAMs on the M4 grid; detailed routing 3131 335 166 4 0 markers; the same figures as the trial variant grid; SIGNOFF PASS (setup +13.1 ps SS, hold +6.5 ps FF)"
 top_place_1,2026-12-25,l15i_top,place,0.0051,0.000,,,,,e7a154d,ten scan chains (2800 x 9 and 164 on hclk); bank views from its routed database and the decompressor's from its global route; ideal clocks
 top_cts_trial,2026-12-25,l15i_top,cts,-0.0564,-8.625,0.0097,,,,d45969b,trial with the decompressor's view from its global route (ideal clocks inside): 36 clock gates into 108 copies; 7493 hold buffers; -56.4 ps only from scan_en to hclk scan enables under the flow's clk-to-hclk bound (flow SDC fixed); next worst -7.9 ps u_miss to u_axi_rd
 decomp_route_3,2026-12-25,l15i_decomp,route,,,,0,20099,,a638b91,detailed routing on four threads: first pass 49 minutes and 20099 markers (M2 eolKeepOut 5523); second pass half done at 15129 after 34 minutes; stopped
@@ -48,7 +48,7 @@ top_grt_6,2026-12-25,l15i_top,grt,-0.0580,-0.491,-0.0228,0,,,4e135a8,top_r4 data
 top_final_1,2026-12-25,l15i_top,final,-0.0504,-0.313,-0.0179,0,0,56969,4e135a8,top_r4 databases routed from top_grt_6 on eight threads: detailed routing 16940 3409 2795 113 3 0 markers in about 55 minutes; GDS with both partitions merged; setup -50.4 ps SS; hold -15.3 ps SS and -17.9 ps FF; no repair after global route
 flat_1,2026-12-25,l15i_top,flat,,,-0.0426,,,,4e135a8,make flat-timing on the final netlists of all three levels (four sessions of about 2 minutes): setup met into inside and out of every instance; 32 hold items failed (bank 0 fill_data port budget -42.6 ps FF); v2 budgets proposed
 handoff_top_1,2026-12-25,l15i_top,handoff,,,,,,,85130a7,make handoff-top from run top_final_1: GDS LEF netlist SPEF SDC and Liberty at slow typical and fast (one corner a session) with both budget versions; 36 files in build/handoff with its manifest
-top_signoff_1,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,85130a7,full signoff run on top_final_1 in 33 minutes: 21 groups pass (drc on 205 of 1025 windows, lvs, routing, grid, crossings, gatesim, mutants); equiv rtl ir slack clocks electrical levels record fail and are listed in signoff/pending; setup -50.4 ps func SS and -221 ps in shift (rst_n to axi_arvalid); drop 3.16%
+top_signoff_1,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,85130a7,"full signoff run on top_final_1 in 33 minutes: 21 groups pass (drc on 205 of 1025 windows, lvs, routing, grid, crossings, gatesim, mutants); equiv rtl ir slack clocks electrical levels record fail and are listed in signoff/pending; setup -50.4 ps func SS and -221 ps in shift (rst_n to axi_arvalid); drop 3.16%"
 top_signoff_2,2026-12-25,l15i_top,signoff,-0.2212,,-0.0179,0,0,56969,14e2e1e,full signoff run with --record after the partitions were signed off again: levels and record pass (their pending rows then removed); equiv rtl ir slack clocks electrical and goals open on their pending rows; 21 groups pass
 top_equiv_1,2026-12-26,l15i_top,signoff,,,,,,,9c162fe,signoff --only equiv rtl crossings slack sdc constrained exceptions on top_final_1 with the partitions' scan inputs held at the RTL's tie and the resets held released in shift: 1940 of 1940 macro inputs and 4737 of 4737 registers proved; shift-mode output setup +8.48 ns SS (was -221 ps)
 decomp_bench_1,2026-12-26,l15i_decomp,bench,,,,,,,6bcf196,signoff --only design bench coverage mutants gatesim power goals with the decompressor's own bench: mutants 27/30 and 17/20; coverage 100% lines and branches; gatesim 20/20; power 35.79 mW; lane rate 8.825 against 8.0 (goals fail; same-bank lines back to back wait a bus cycle)
@@ -72,7 +72,7 @@ decomp_equiv_1,2026-12-26,l15i_decomp,equiv,,,,,,,3e9f66f,Yosys equiv_make equiv
 top_t2g_1,2026-12-26,l15i_top,grt,0.0025,,0.0100,0,,,,top_t2f_1 with the north region fed up the three bank channels: skew 42.0 ps at global route; partitions 14 to 31 ps early (the decompressor's pin still under it in the earlier views); 1285 + 330 hold buffers (609 in the band); global route and repair clean
 ci_d5e8691,2026-12-26,all,ci,,,,,,,d5e8691,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
 ci_e4b7620,2026-12-26,all,ci,,,,,,,e4b7620,make ci on a clean clone with an empty HOME: 12 passed and 0 failed in about 20 minutes
-decomp_v1b_1,2026-12-26,l15i_decomp,signoff,-0.00625,,0.00027,0,0,,e97ff36,302.562 x 56.16 um outline on the RTL before the second line buffer (snapshot) with the new chain order and balance: 2006 hold buffers in the routed database (9949 before); tree skew 74.9 ps routed (14 leaf nets round the middle SRAM pair, hence the gate split at macros); setup -6.25 ps SS on cin_valid into the intake gates; clock slew 199 ps on 112 pins; utilization 59.1%; superseded by the 323.298 um outline
+decomp_v1b_1,2026-12-26,l15i_decomp,signoff,-0.00625,,0.00027,0,0,,e97ff36,"302.562 x 56.16 um outline on the RTL before the second line buffer (snapshot) with the new chain order and balance: 2006 hold buffers in the routed database (9949 before); tree skew 74.9 ps routed (14 leaf nets round the middle SRAM pair, hence the gate split at macros); setup -6.25 ps SS on cin_valid into the intake gates; clock slew 199 ps on 112 pins; utilization 59.1%; superseded by the 323.298 um outline"
 decomp_final_2,2026-12-26,l15i_decomp,signoff,0.01017,0,0.003164,0,0,7962,ee271b4,the routed database of run decomp_v1g_1 (RTL of 3e9f66f; flow and outline as committed in e97ff36 and 3b2f558) taken as the base build; its first full sign-off failed only on slew (72 clock-gate enables at 0.362 ns against 0.32 ns) and hold (17 endpoints at FF; -9.6 ps loader to dictionary SRAM); the ECO then swapped 82 cells to SLVT for setup; 12 slew drivers to SLVT and 76 hold-path cells to RVT; SIGNOFF PASS with --record (runs/signoff/l15i_decomp.txt); lane 8.000 cycles a line; tree skew 43.5 ps; mean register arrival 281.9 ps
 top_m1_1,2026-12-26,l15i_top,place,,,,,,,64664c7,first placement (RTL before df59d9f) with the decompressor 11 um from the core's east edge; the stitch stopped with FLW-0914 (chain 0 of 3046 flops): the clk flops of all levels come to 27418 and nine chains hold 27000
 top_m2_1,2026-12-26,l15i_top,place,,,,,,,64664c7,as top_m1 with a placement region for the miss unit's registers and their input cones (10513 cells in the south-west column); global placement ignored the region (it read regions only through groups); identical placement to top_m1_2; the region was dropped
@@ -111,12 +111,12 @@ ci_90dec38,2026-12-26,all,ci,,,,,,,90dec38,make ci on a clean clone with an empt
 decomp_v2_2,2026-12-26,l15i_decomp,route,0.0245,0,0.0061,0,0,,90dec38,decomp_v2_1's placement and tree (build kept as variant v2a) routed again from global route with the slew fix: 35 drivers over 256 ps after repair; 32 resized; 4 left (two SDFHx1 barred by the dont-use list; OA211x2 and BUFx24 with no larger size; all under the 320 ps limit); global route -2.2 ps SS; detailed route clean in 2 h 14 min on eight threads beside the top's; routed -29.9 ps SS; ECO at 5 ps of margin (36 cells to SLVT): +24.5 ps SS and +6.1 ps FF in the flow's report; mean register arrival 281.2 ps (the top's lead of 282 ps stands)
 decomp_final_3,2026-12-26,l15i_decomp,signoff,0.024529,0,0.006112,0,0,7843,90dec38,SIGNOFF PASS with --record of decomp_v2_2 on version 2: 28 checks pass; +24.5 ps SS; +6.1 ps FF; no pin over slew; mutants 2 of 2 items; utilization 56.9%; power 40.3 mW (runs/signoff/l15i_decomp.txt)
 top_final_5,2026-12-26,l15i_top,route,0.0087,0,0.0027,0,0,,90dec38,top_f5_1's placement and tree (variant f5; promoted to base; top_final_4 kept as f4) routed again from global route with the slew fix and the partitions' views of bank_final_3 and decomp_v2_1: rebalance 27 buffers; 355 drivers over 256 ps; 332 resized (the request-bus AO221x1 among them); 235 hold buffers; global route +10.4 ps SS and -8.1 ps FF; detailed route clean in 1 h 15 min on eight threads; routed +22.8 ps SS and -5.2 ps FF; clock ECO (60 swaps): registers 50.6 to 36.8 ps apart; timing ECO (9 slew drivers to SLVT; 7 hold cells to RVT): +8.7 ps SS and +2.7 ps FF in the flow's report; the GDS merged once decomp_v2_2 was routed
-top_signoff_5,2026-12-26,l15i_top,signoff,,,,,,,90dec38,full sign-off of top_final_5 on views of bank_final_3 and decomp_v2_2; stopped by hand after 11 minutes once the cause of its crossings and constrained failures was found: the views had read the LVT Liberty alone, so the bank's SLVT and RVT ECO cells linked as black boxes and scan_out[0] (chain 0 ends on an RVT flop) lost its arc; it had shown crossings (2 unlisted: bank 0 and bank 2 scan_out[0] to their own scan_in); constrained (4 endpoints); slack (hold -0.96 ps at FF; 3 endpoints from core3_req_addr); electrical (1 pin at 0.3202 ns against 0.32)
+top_signoff_5,2026-12-26,l15i_top,signoff,,,,,,,90dec38,"full sign-off of top_final_5 on views of bank_final_3 and decomp_v2_2; stopped by hand after 11 minutes once the cause of its crossings and constrained failures was found: the views had read the LVT Liberty alone, so the bank's SLVT and RVT ECO cells linked as black boxes and scan_out[0] (chain 0 ends on an RVT flop) lost its arc; it had shown crossings (2 unlisted: bank 0 and bank 2 scan_out[0] to their own scan_in); constrained (4 endpoints); slack (hold -0.96 ps at FF; 3 endpoints from core3_req_addr); electrical (1 pin at 0.3202 ns against 0.32)"
 abstract_fault_1,2026-12-26,l15i_bank,abstract,,,,,,,,top_abstract.tcl's new black-box check on the bank of bank_final_3 with the LVT Liberty alone (the old way): fails as it should (23 masters; 73 SLVT and 2 RVT cells); with all three flavours the views are written and the bank's scan_out[0] has its arc again
 flat_4,2026-12-26,all,flat,,,,,,,90dec38,flat timing on top_final_5 (after its ECOs); bank_final_3; decomp_v2_2; version 2 budgets: setup and hold met inside every instance; 3 items fail; all at the decompressor's south inputs: rst_n arrives 535.2 ps against the 420 ps budget (-115.2 ps); cin_valid holds 53.3 ps against 60 ps at FF in both modes (runs/flat/flat_4_summary.txt)
 targets_5,2026-12-26,all,targets,,,,,,,90dec38,make targets-utilization; channels; outline; slvt; srams; clocks on top_final_5; bank_final_3; decomp_v2_2: all pass; top registers 510.8 to 547.6 ps (36.8 ps); partitions' means 529.2 to 531.4 ps against the top's 528.6 ps; decompressor 56.9%; SLVT bank 0.7%; decompressor 0.1%; top 0.2%
 scan_top_5,2026-12-26,l15i_top,scan,,,,,,,dadcb09,make scan-sim-top on the routed top of top_final_5: 11 chains shift their patterns (3014 shift cycles after 2958 flush cycles); balance rule passes; every scan input port drives a buffer
-top_eco_e6,2026-12-26,l15i_top,eco,0.0087,0,0.0027,,,,dadcb09,trial of the top's ECO on a copy of top_final_5's routed database (variant e6) with 8 ps of hold and 3% of slew in hand: 266 drivers to SLVT; 95 cells to RVT; the worst hold at FF stays +2.7 ps in the flow's view, since the path from core3_req_addr[9] that sign-off reads at -0.96 ps has only RVT cells left (input buffer and AND2x2); a delay cell there needs routing; not promoted and the settings not kept
+top_eco_e6,2026-12-26,l15i_top,eco,0.0087,0,0.0027,,,,dadcb09,"trial of the top's ECO on a copy of top_final_5's routed database (variant e6) with 8 ps of hold and 3% of slew in hand: 266 drivers to SLVT; 95 cells to RVT; the worst hold at FF stays +2.7 ps in the flow's view, since the path from core3_req_addr[9] that sign-off reads at -0.96 ps has only RVT cells left (input buffer and AND2x2); a delay cell there needs routing; not promoted and the settings not kept"
 top_signoff_6,2026-12-26,l15i_top,signoff,0.008673,0,-0.000961,0,0,4751,dadcb09,full sign-off with --record of top_final_5 on views of all three flavours: 26 checks pass (DRC; LVS; equiv; rtl; crossings; constrained; clocks; ir 1.69% VDD and 1.71% VSS; mutants 28 and 18; coverage); slack fails on hold at FF (-0.96 ps; 3 endpoints from core3_req_addr[9] into u_port3's entry 0; setup +8.7 ps SS); open: electrical (1 pin: _44001_/A 0.3202 ns against 0.32 at SS; no scan input without a buffer) and goals (lane 8.799 at the pins); the IR split passes on its report (VDD 2.088%; VSS 2.443%)
 handoff_2,2026-12-27,all,handoff,,,,,,,2f0683a,make handoff with HANDOFF_BANK_RUN=bank_final_3 HANDOFF_DECOMP_RUN=decomp_final_3 HANDOFF_TOP_RUN=top_final_5 HANDOFF_FLAT_RUN=flat_4: 66 files in build/handoff with the manifest and its checksums (views of all three flavours; one session a corner); built from the best routed databases; the top among them is not signed off
 ci_2f0683a,2026-12-27,all,ci,,,,,,,2f0683a,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/2f0683a.txt)
@@ -130,10 +130,16 @@ top_eco_e8,2026-12-27,l15i_top,eco,,,0.0058,,,,f1b7e6f,trial of the ECO with the
 flat_e8,2026-12-27,all,flat,,,,,,,eeca706,flat timing on the top of trial top_eco_e8 (bank_final_3; decomp_v2_2; version 2 budgets): PASS; every instance meets setup; hold and its budgets in both modes and corners; the closest items: u_decomp cin_valid hold 0.2 ps over 60 ps (shift; FF) and cin_entry[0] 416.1 ps against 420 ps (runs/flat/flat_e8_summary.txt)
 ci_eeca706,2026-12-27,all,ci,,,,,,,eeca706,make ci on a clean clone with an empty HOME: 12 passed and 0 failed (runs/ci/eeca706.txt)
 top_signoff_e8,2026-12-27,l15i_top,signoff,0.04283,,0.003926,,,,eeca706,signoff run with -D top=variant e8 and its own --out (not recorded): slack 39 of 39 (+42.8 ps SS; +3.9 ps FF); electrical; clocks; crossings; constrained; ir; mutants and 14 more pass; routing fails on the one M6 short; size; equiv; gatesim; drc and lvs could not run (the trial folder holds no synthesis netlist or GDS); levels fails: the partitions' sign-off reports predate the top's RTL change (their benches read rtl/l15i_top.v); goals open (lane rate)
-ci_ad7dab8,2026-12-27,all,ci,,,,,,,ad7dab8,make ci on a clean clone with an empty HOME: 13 passed and 0 failed, route-fix-case among them (runs/ci/ad7dab8.txt)
+ci_ad7dab8,2026-12-27,all,ci,,,,,,,ad7dab8,"make ci on a clean clone with an empty HOME: 13 passed and 0 failed, route-fix-case among them (runs/ci/ad7dab8.txt)"
 route_fix_bank_1,2026-12-27,l15i_bank,eco,,,,,0,,4c84f5d,trial of the routing repair (flow/lib/route_fix.tcl) on a copy of release_2's routed bank (6_final_route) with a planted report naming two signal nets: read back into a new session the router flagged 379 markers between kept clock wires (their double-spacing rule) and the M1 and M2 rails that it could not clear; with the rule off the kept nets during the route it rerouted the two nets in one round to 0 violations; instances; fillers (19158) and rules (253 nets) as before; the second round (nets beside a marker) was not exercised
 release_2_bank,2026-12-27,l15i_bank,signoff,0.013127,,0.006159,0,0,8541.6,fe4f5d6,release run release_2 (make signoff on a clean clone): the bank from synthesis at fe4f5d6; sign-off at 4c84f5d SIGNOFF PASS with the figures of bank_final_3 to the digit; signoff run --release on the same database: SIGNOFF PASS (runs/release/release_2.txt)
 release_2_decomp,2026-12-27,l15i_decomp,signoff,0.024529,,0.006112,0,0,19640,fe4f5d6,release run release_2: the decompressor from synthesis at fe4f5d6 (route 2 h 28 min on eight threads); sign-off at 4c84f5d SIGNOFF PASS with the figures of decomp_final_3 to the digit; signoff run --release: SIGNOFF PASS (runs/release/release_2.txt)
 top_release_2,2026-12-27,l15i_top,signoff,0.035645,,0.005717,0,0,90035,4c84f5d,release run release_2: the top from synthesis on release_2's partition views (whole-outline blockages); detailed route 1 h 09 min on eight threads to 0 violations (the M6 short did not come back; the routing repair did nothing); sign-off in make signoff: SIGNOFF FAIL: 28 passed (slack 39 of 39; electrical; routing; drc; lvs; equiv; gatesim; clocks; ir; levels); goals open (lane rate 8.799; pending); record failed on top_signoff_6's recorded figures (runs/release/release_2.txt)
 own_release_2,2026-12-27,all,own,,,,,,,4c84f5d,make own-checks on release_2's databases by hand after make signoff stopped: scan shift at every level; four-state reset; floorplan case; utilization; channels; outline; SLVT; SRAMs; clocks pass; targets-ir failed on a missing report (the --record run had emptied the top's sign-off folder); flat timing started (runs/release/release_2.txt)
 flat_release_2,2026-12-27,all,flat,,,,,,,4c84f5d,final flat timing on release_2's three levels (version 2 budgets): FAIL on 3 budget items at the decompressor in both modes: job_valid setup -0.2 ps (SS); fill_free[2] and cin_data[119] hold -1.2 ps (FF); setup and hold met inside every instance (runs/release/release_2.txt)
+top_release_2_record,2026-12-27,l15i_top,signoff,0.035645,,0.005717,0,0,90035,4c84f5d,signoff run signoff/l15i_top.toml --record -j 10 on release_2's top as make signoff left it: SIGNOFF OPEN: 28 passed; open: goals (lane rate 8.799; pending); record wrote its 17 figures (setup +35.6 ps; hold +5.7 ps; power 120.06 mW); superseded by top_release_2_eco
+top_eco2,2026-12-27,l15i_top,eco,0.0356,,0.0047,,,,bfdda4e,trial: the ECO's swaps again on a copy of release_2's repaired route (variant eco2) with the partitions' input stubs (flow/lib/port_stubs.tcl; decompressor job_valid 18.0 ps at SS); RVT twins from SLVT on early paths; slower launch clock buffers where none is left; 208 budget swaps; flat timing FAIL on 2 items: u_decomp fill_data[107] hold at SS 41.0 against 40.0 ps in both modes (a slower clock root at the fill channel; outputs not yet counted)
+top_eco3,2026-12-27,l15i_top,eco,0.0356,,0.0047,,,,20a54d6,trial: as top_eco2 with every clock buffer above a register that captures a partition output kept; 205 budget swaps; 11 inputs left early by the ECO's count; flat timing FAIL on 2 items: u_decomp cin_data[119] hold at FF 58.7 against 60.0 ps in both modes
+top_eco4,2026-12-27,l15i_top,eco,0.0356,,0.0047,,,,dbb89aa,trial: outputs counted as the flat run counts them (the top's required time at the pin from the partition's register mean); a clock buffer swap kept while no more outputs come within 15 ps of their budgets; 206 budget swaps; 0 inputs left early or late by the ECO's count; flat timing PASS in both modes and corners
+top_release_2_eco,2026-12-27,l15i_top,eco,0.0356,,0.0047,0,0,90035,500cd08,make top-eco-again in release_2's folder: the ECO's swaps again from release_2's repaired route (6_final_route) with the partitions' input stubs and output budgets (flow/lib/eco_vt.tcl); 206 budget swaps and 4 launch clock buffers to slower twins (band_west leaves 15 19 13 and its root); the ECO's own count: 0 inputs early or late; SS setup +35.6 ps; FF hold +4.7 ps
+flat_release_2_eco,2026-12-27,all,flat,,,,,,,500cd08,final flat timing on release_2's partitions and top_release_2_eco (version 2 budgets; both modes and corners; extracted parasitics of every level): PASS; setup and hold met inside every instance; the closest budget items: setup 16.9 ps (u_bank0 scan_in[0] at SS) and hold 5.0 ps (u_decomp cin_data[119] at FF)
