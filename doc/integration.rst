@@ -232,9 +232,17 @@ bank_final_2 and decomp_final_2) met setup and hold into, inside and out of ever
 and in both modes. It failed 30 items, all of them version 1 hold budgets at the partitions' edges (the
 worst is bank 1's ``scan_out``, which must hold 55.4 ps past its own edge). The second version was derived
 from that run, with 50 ps of setup and 10 ps of hold margin, and stands beside version 1 in
-``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. The
-bank is built and signed off on it (run bank_final_3); the decompressor and the top of this guide still
-carry version 1.
+``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. Both
+partitions are built and signed off on it (release run release_2, figures as runs bank_final_3 and
+decomp_final_3).
+
+The final flat run (flat_release_2_eco: release_2's three levels, the top after its ECO, extracted
+parasitics of every level, both corners and both modes) meets setup, hold and every version 2 budget in
+every instance. The closest items are a setup budget 16.9 ps inside at SS (bank 0's ``scan_in[0]``) and a
+hold budget 5.0 ps inside at FF (the decompressor's ``cin_data[119]``). The top's ECO holds each partition
+input to its budget as this run counts it, at the partition's first cells past its own wire from the pin
+(18.0 ps on the decompressor's ``job_valid`` at SS), and lets no clock buffer swap push a partition output
+towards its budgets.
 
 Power
 -----

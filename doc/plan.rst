@@ -429,6 +429,12 @@ every instance and fails 3 items, all at the decompressor's south inputs: ``rst_
 at FF. With the decompressor's own reset copy and the top's ECO holding every partition input to its budget,
 the final flat run on the later top passes every item (run flat_e8, on trial top_eco_e8 of run top_f6_1;
 ``cin_valid`` holds 0.2 ps over its budget in shift mode at FF, ``cin_entry[0]`` arrives about 4 ps inside it).
+On release run release_2 the flat run (flat_release_2) failed 3 items by 0.2 to 1.2 ps at the
+decompressor: ``job_valid`` arrived 0.2 ps late at SS, since the ECO counted it at the pin and the flat run
+at the first cells past 18.0 ps of the partition's own wire, and ``fill_free[2]`` and ``cin_data[119]`` held
+1.2 ps short at FF, with paths that the ECO could slow no further. With the wire counted, RVT twins from
+SLVT, and the launch registers' clock buffers where a path was all RVT, the final flat run passes every item
+(run flat_release_2_eco; closest a setup budget 16.9 ps inside and a hold budget 5.0 ps inside).
 What moved from version 1:
 
 .. list-table::

@@ -33,16 +33,16 @@ l15i_top,bench_cycles,13441
 l15i_top,bench_hit_latency_max,5
 l15i_top,bench_hits_per_cycle,4
 l15i_top,bench_lane_cycles_per_line,8.799
-l15i_top,cell_area_um2,4751.45
+l15i_top,cell_area_um2,4752.5
 l15i_top,core_area_um2,88591
 l15i_top,die_area_um2,90034.8
-l15i_top,excepted_endpoints,440
+l15i_top,excepted_endpoints,442
 l15i_top,exceptions,17
-l15i_top,hold_slack_ns,-0.000961
+l15i_top,hold_slack_ns,0.004888
 l15i_top,max_delays_ns,3.611
 l15i_top,period_ns,1.111
-l15i_top,power_mw,120.032
-l15i_top,setup_slack_ns,0.008673
-l15i_top,synth_cells,28084
-l15i_top,timed_endpoints,25207
-l15i_top,wire_length_um,717070
+l15i_top,power_mw,120.06
+l15i_top,setup_slack_ns,0.035645
+l15i_top,synth_cells,28155
+l15i_top,timed_endpoints,25210
+l15i_top,wire_length_um,713479
