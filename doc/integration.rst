@@ -369,14 +369,13 @@ black boxes with their LEF pins.
 What is not signed off
 ----------------------
 
-Both partitions are signed off on the second version of their port budgets: the bank (SIGNOFF PASS, run
-bank_final_3) and the decompressor (SIGNOFF PASS, run decomp_final_3). The top is not. Its full sign-off
-(run top_signoff_6, on the routed top of top_final_5 built on both) passed 26 checks, among them DRC, LVS,
-equivalence, crossings, clocks and port skew, the drop check and setup at every corner and mode. The rest
-of this document describes the top of top_final_4 where a figure names that run; the floorplan, pins and
-clock structure are the same in top_final_5. A later top (run top_f6_1) gives the decompressor a reset copy
-of its own; on it slack and electrical pass, the final flat run passes after the ECO (run flat_e8), and one
-M6 short from its route is open. The release run's top replaces both.
+Both partitions are signed off on the second version of their port budgets: in release run release_2 the
+bank (run release_2_bank) and the decompressor (run release_2_decomp) each gave SIGNOFF PASS, also under the
+release bars. The top is not signed off. On the top of that run after its ECO (run top_release_2_eco), its
+sign-off (run top_release_2_eco_record) passes 28 checks, among them slack at every corner and mode (setup
++35.6 ps at SS, hold +4.9 ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level
+simulation, crossings, clocks and port skew and the drop check, and leaves one goal open. The final flat run
+on it (run flat_release_2_eco) passes every item.
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +384,17 @@ M6 short from its route is open. The release run's top replaces both.
    * - Item
      - Figure
      - Run
-   * - hold
-     - -0.96 ps at FF on 3 endpoints from ``core3_req_addr[9]`` into port 3's entry 0 (both cells on the path
-       are RVT already)
-     - top_signoff_6
-   * - electrical
-     - 1 pin 0.2 ps over the 0.32 ns slew limit at SS (``_44001_/A``)
-     - top_signoff_6
    * - lane rate at the pins
-     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3)
-     - top_signoff_6
-   * - partition budgets
-     - on top_final_5 the final flat run on version 2 meets setup and hold inside every instance and fails 3
-       items at the decompressor's south inputs: ``rst_n`` arrives 115.2 ps after its 420 ps budget, and
-       ``cin_valid`` holds 6.7 ps short of its 60 ps at FF; on top_f6_1 after the ECO every item passes
-     - flat_4, flat_e8
-   * - routing of top_f6_1
-     - 1 short on M6 between ``u_bank1`` and a signal net at (104.92, 91.66) um, from a route on four threads
-     - top_signoff_f6
-   * - hand-off views
-     - ``make handoff`` built them from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4;
-       the top among them is not signed off
-     - handoff_2
+     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3); the
+       design plan (Miss and fill) gives the cause: the ports, each stopped at its oldest miss, report
+       misses late, and lane 1 then waits for beats or a job in 15% of the window
+     - top_release_2_eco_record
 
-The DRC deck of run top_signoff_6 ran on 189 of the die's 943 windows and found no violation in the rules
-that it judges, and the layout-versus-schematic check traced the partitions only to their pins.
+The build itself is not one uninterrupted run: the partitions and the top's route come from ``make signoff``
+on a clean checkout (release run release_2), and the top's ECO was then run again on the same routed
+database at a later commit (``make top-eco-again``), with its sign-off, the flat run and these views after it.
+
+The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
+the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does
+not judge. The layout-versus-schematic check traced the GDS's metal and vias to the cells' pins (the kit has
+no LVS deck) and the partitions only to their pins.

@@ -144,3 +144,5 @@ top_eco4,2026-12-27,l15i_top,eco,0.0356,,0.0047,,,,dbb89aa,trial: outputs counte
 top_release_2_eco,2026-12-27,l15i_top,eco,0.0356,,0.0047,0,0,90035,500cd08,make top-eco-again in release_2's folder: the ECO's swaps again from release_2's repaired route (6_final_route) with the partitions' input stubs and output budgets (flow/lib/eco_vt.tcl); 206 budget swaps and 4 launch clock buffers to slower twins (band_west leaves 15 19 13 and its root); the ECO's own count: 0 inputs early or late; SS setup +35.6 ps; FF hold +4.7 ps
 flat_release_2_eco,2026-12-27,all,flat,,,,,,,500cd08,final flat timing on release_2's partitions and top_release_2_eco (version 2 budgets; both modes and corners; extracted parasitics of every level): PASS; setup and hold met inside every instance; the closest budget items: setup 16.9 ps (u_bank0 scan_in[0] at SS) and hold 5.0 ps (u_decomp cin_data[119] at FF)
 top_release_2_eco_record,2026-12-27,l15i_top,signoff,0.035645,,0.004888,0,0,90035,500cd08,"signoff run signoff/l15i_top.toml --record -j 10 on top_release_2_eco: SIGNOFF OPEN: 28 passed (slack 39 of 39: setup +35.6 ps SS, hold +4.9 ps FF; electrical; routing; drc; lvs; equiv; gatesim; clocks; ir; levels; mutants; coverage); open: goals (lane rate at the pins 8.799; pending); record wrote its 17 figures to runs/signoff.csv (29 min 33 s)"
+handoff_3,2026-12-27,all,handoff,,,,,,,824537c,"make handoff in release_2's folder with HANDOFF_BANK_RUN=release_2_bank HANDOFF_DECOMP_RUN=release_2_decomp HANDOFF_TOP_RUN=top_release_2_eco HANDOFF_FLAT_RUN=flat_release_2_eco on a checkout with no uncommitted changes: 66 files in build/handoff with MANIFEST.csv (file, bytes, sha256, run, commit, source) and MANIFEST.sha256, which checks; GDS, LEF, netlist, SPEF and Liberty at slow, typical and fast (one corner a session), SDC of both modes, both budget versions and the flat report (about 16 min)"
+ci_824537c,2026-12-27,all,ci,,,,,,,824537c,"make ci on a clean clone with an empty HOME: 13 passed and 0 failed in 18 min 36 s (runs/ci/824537c.txt)"

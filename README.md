@@ -7,83 +7,54 @@ decompressor and fills the bank. An AHB-Lite slave on the 400 MHz fabric clock l
 invalidates the cache and reports status. The design is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C, as
 three levels: the bank partition (placed four times), the decompressor partition and the top.
 
-![Routed top (run top_final_5): the port logic in the north region, the bank row, the fill channel, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
+![Routed top of release run release_2 (run top_release_2_eco): the port logic in the north region, the bank row, the fill channel, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
 
 ## Status
 
-The design is **not signed off**. Both partitions pass sign-off on the second budget version, also under
-the release bars: release run release_2 (`make signoff` on a clean clone of commit fe4f5d6, on a machine
-whose build folders were empty) built them from synthesis, and the bank and the decompressor each gave
-SIGNOFF PASS, and SIGNOFF PASS again with `signoff run --release`, with the figures of bank_final_3 and
-decomp_final_3 to the digit (runs/release/release_2.txt).
+The design is **not signed off**: one goal stays open, the lane rate at the top's pins (8.799 cycles a line
+against 8.0, in signoff/pending with its cause and derivation). Every other sign-off check passes at every
+level, and the final flat run passes. The figures come from release run release_2 (runs/release/release_2.txt):
 
-The top of release_2 (top_release_2, built from synthesis at commit 4c84f5d on the partitions' views of
-the same run) routed clean: the detailed route ended with no violation (1 h 09 min on eight threads), so
-the routing repair had nothing to do, and the M6 short of top_f6_1 did not come back. Its sign-off in
-`make signoff` passed 28 checks, among them slack (39 of 39: setup +35.6 ps, hold +5.7 ps), electrical,
-routing, DRC, LVS, equivalence, gate-level simulation, clocks, the drop check and levels. Two were not met:
-the goals check is open on the lane rate at the pins (8.799 cycles a line against 8.0, in signoff/pending),
-and the record check failed, since runs/signoff.csv still held the figures of top_signoff_6 (setup +8.7 ps
-against the new +35.6 ps). `make signoff` stopped there, before the own checks, 5 h 17 min after it started (the partitions 3 h 00 min, the top's build 1 h 40 min, its sign-off 30 min).
-After it, at the same commit: the top's sign-off again with `--record` (top_release_2_record) and with
-`--release` (top_release_2_rel), and the own checks that had not run, each by hand in the same folder;
-scan shift through every chain at every level, the four-state reset simulation, utilization, channels,
-outline, SLVT, the 13 SRAMs and the clock trees passed there (runs/release/release_2.txt says which of the
-rest had ended when this was written; the --record and --release runs of the top were still in their DRC step and did
-not end, so the record check still compares with top_signoff_6's figures). The final flat run on them (flat_release_2) meets setup and hold inside
-every instance and fails 3 budget items by 0.2 to 1.2 ps (table below). The hand-off views have not been rebuilt from these databases.
+* `make signoff` on a clean clone of commit fe4f5d6, on a machine whose build folders were empty, built both
+  partitions from synthesis; the bank and the decompressor each gave **SIGNOFF PASS**, and SIGNOFF PASS again
+  with `signoff run --release`. The top was built from synthesis at commit 4c84f5d on the partitions' views of
+  the same run and routed with no violation.
+* The first flat run on that top (flat_release_2) failed 3 budget items by 0.2 to 1.2 ps at the
+  decompressor's south inputs. The top's ECO was then corrected at the cause (it counted a partition input at
+  the pin, the flat run at the partition's first cells; and it could not slow an early path that was SLVT or
+  all RVT) and run again on the same routed database with `make top-eco-again` at commit 500cd08
+  (top_release_2_eco).
+* On that top: the top's sign-off with `--record` (top_release_2_eco_record) gives **SIGNOFF OPEN**: 28
+  checks pass, among them slack (39 of 39: setup +35.6 ps SS, hold +4.9 ps FF), electrical, routing, DRC,
+  LVS, equivalence, gate-level simulation, clocks, the drop check, mutants, coverage and levels; only the
+  goals check is open, on the lane rate. The final flat run (flat_release_2_eco) meets setup, hold and every
+  version 2 budget in every instance, in both modes and at both corners.
+* The own checks and the hand-off views on these databases: see the table and runs/release/release_2.txt.
 
-Earlier routed tops, whose databases were on the machine that was replaced:
-
-* top_final_5 (flow of commit 90dec38) with its full sign-off top_signoff_6 (commit dadcb09): open on one
-  pin 0.2 ps over the slew limit, 3 hold endpoints at FF (-0.96 ps from `core3_req_addr[9]`) and the lane
-  rate; the final flat run on it (flat_4) fails 3 budget items at the decompressor's south inputs (`rst_n`
-  115.2 ps late, `cin_valid` 6.7 ps early).
-* top_f6_1 (commit 2be45b3, variant f6): the decompressor takes a reset copy of its own (an RTL change with
-  flat_4 as its reason). Its sign-off (run top_signoff_f6, not recorded) passes slack (39 of 39) and
-  electrical, and fails routing on one M6 short between `u_bank1` and a signal net. With the ECO of commit
-  eeca706 on it (trial top_eco_e8), the final flat run passes: every instance meets setup, hold and its
-  version 2 budgets in both modes and corners (run flat_e8), and sign-off slack passes at +42.8 ps SS and
-  +3.9 ps FF with electrical clean (run top_signoff_e8).
-
-runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the full sign-off runs.
-
-What changed since top_final_5:
-
-* The M6 short of top_f6_1 lay 1.08 um inside the bank's west edge, at its VSS supply pin's end: the
-  partitions' views blocked each layer only over the box of its shapes, which left strips of 1.08 um along
-  the bank's west and east edges free on M1 to M6. Each occupied layer of a view is now blocked over the
-  whole outline. The top's ECO begins with a routing repair (`flow/lib/route_fix.tcl`): the nets that the
-  router's last report names are routed again on their guides, and the stage fails on any violation left.
-* The top's ECO reads the flow's SDC again over the routed tree, as sign-off does; it had read the stage's
-  copy, whose port delays count from the register at the mean after clock tree synthesis, and so saw +2.7
-  ps of hold where sign-off found -0.96 ps. New steps at the top: a register whose hold path can slow no
-  further captures earlier through SLVT twins on its own clock buffers; a pin over slew behind an SLVT
-  driver gets SLVT drivers one stage up and a lighter load; every partition input is held to its budget as
-  the flat run counts it, from the partition's SDC and the register mean that its view's run saves.
-* The decompressor has its own reset copy; through the fill route's copy its `rst_n` arrived 535.2 ps after
-  its registers' mean against 420 ps.
-* `make signoff` builds the two partitions side by side, and the top while their sign-off runs go on.
+So this is not one uninterrupted `make signoff` from a clean checkout: the partitions and the top's build
+are, and the top's ECO, its sign-off, the own checks and the hand-off views were run again by make at a later
+commit in the same folder. runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the
+full sign-off runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_signoff_6 |
-| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_signoff_6 |
+| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
+| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run decomp_final_3 |
-| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_signoff_6 |
-| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_signoff_6, decomp_final_3, bank_final_3 |
-| coverage | 90% lines and branches | every level passes | runs top_signoff_6, decomp_final_3, bank_final_3 |
-| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run bank_final_3 (commit ba90294), runs/signoff/l15i_bank.txt |
-| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run decomp_final_3 (commit 90dec38), runs/signoff/l15i_decomp.txt |
-| top sign-off | SIGNOFF PASS | top_release_2: **not passed**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +5.7 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, levels); goals open on the lane rate at the pins (pending); record failed on the old top's recorded figures | release_2 in `make signoff` (commit 4c84f5d), runs/release/release_2.txt |
+| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_release_2_eco_record (commit 500cd08) |
+| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
+| coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
+| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run release_2_bank (built at fe4f5d6, signed off at 4c84f5d; the figures of bank_final_3 to the digit), runs/release/release_2.txt |
+| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run release_2_decomp (built at fe4f5d6, signed off at 4c84f5d; the figures of decomp_final_3 to the digit), runs/release/release_2.txt |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels); goals open on the lane rate at the pins (pending) | run top_release_2_eco_record (commit 500cd08), runs/release/release_2.txt |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
-| flat timing per instance | every instance meets setup, hold and its budgets | release_2: setup and hold met inside every instance in both modes and corners; **3 budget items fail** at the decompressor's south inputs in both modes: `job_valid` setup -0.2 ps (420.2 against 420 ps, SS), `fill_free[2]` hold -1.2 ps (88.8 against 90 ps, FF) and `cin_data[119]` hold -1.2 ps (58.8 against 60 ps, FF) | run flat_release_2 (commit 4c84f5d), runs/release/release_2.txt |
+| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_2_eco (commit 500cd08), runs/release/release_2.txt |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
 | SRAMs | 13 | 13 | `make targets-srams` |
 | SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt` in release_2 |
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top` in release_2 |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs bank_final_3, decomp_final_3, top_signoff_6 |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs release_2_bank, release_2_decomp, top_release_2_eco_record (commit 500cd08) |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 516.8 ps (31.2 ps), partitions' means 500.5 to 502.1 ps against the top's 501.1 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks` in release_2's own checks (commit 4c84f5d) |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4; **the top among them is not signed off** | run handoff_2 (commit 2f0683a) |
 
