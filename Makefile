@@ -70,11 +70,15 @@ own-checks:
 	$(MAKE) --no-print-directory check-floorplan-case targets targets-fault
 	$(MAKE) --no-print-directory flat-timing flat-timing-fault
 
+# The own checks run after the top's sign-off whatever its verdict, so that one run records them all;
+# the target fails if either fails
 signoff:
 	$(MAKE) --no-print-directory -j2 bank-final decomp-final
 	$(MAKE) --no-print-directory -j3 signoff-bank signoff-decomp top-final
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top || { echo "signoff: the top is not signed off"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || { echo "signoff: the own checks failed"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -112,7 +112,7 @@ the own target checks on their planted faults, and closes with a line `N passed,
 
 | target | what it does |
 |---|---|
-| `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`) |
+| `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
 | `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' input budgets and hold by clock buffers |
 | `make route-fix-case` | the top's routing repair (`flow/lib/route_fix.tcl`, the first step of `make top-eco`) reads the router's report on cases in tests/cases/route_fix, and stops on the four bad ones |
