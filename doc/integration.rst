@@ -113,13 +113,14 @@ need not keep any phase relation between the two clocks.
 
 ``clk`` enters on the west edge so that its wire to the root buffer runs along the fill channel and crosses
 no partition. From the root a designed trunk feeds a tap in every region and a buffer beside each
-partition's clock pin, hung ahead of the top's registers by that partition's mean register arrival (192 ps
-for a bank from run bank_final_2, 282 ps for the decompressor from run decomp_final_2). The taps are lined
-up once more on a trial global route and again on the routed database by threshold swaps of their own
-buffers. By the project's clock check on the routed top (run top_final_4, SS, extracted, no derates) the
-top's registers are clocked at 491.4 to 532.1 ps with a mean of 510.9 ps, and the partitions' register means
-lie within 1.0 ps of it. The port budgets below count from that mean, so for chip-level timing the block's
-insertion delay from the ``clk`` pin is 510.9 ps at SS.
+partition's clock pin, hung ahead of the top's registers by that partition's mean register arrival, which
+the partition's view carries (by the project's clock check, 189.2 ps for a bank and 281.2 ps for the
+decompressor, run own_release_2_eco). The taps are lined up once more on a trial global route and again on
+the routed database by threshold swaps of their own buffers. By the project's clock check on the routed top
+(run own_release_2_eco on top_release_2_eco, SS, extracted, no derates) the top's registers are clocked at
+485.6 to 524.6 ps with a mean of 502.3 ps, and the partitions' register means lie at 500.5 to 502.1 ps. The
+port budgets below count from that mean, so for chip-level timing the block's insertion delay from the
+``clk`` pin is 502.3 ps at SS.
 
 Resets
 ------
@@ -270,7 +271,7 @@ VSS bump 12.5 um north of it, both on the M9 straps that run north and south thr
 bumps alternates VDD and VSS every 25 um. A bump feeds the M9 strap of its rail that is nearest to it, at
 three points 6 um apart along the strap. The table is generated from the floorplan into the top's sign-off
 configuration by ``make top-bumps``, and ``make top-bumps-check`` fails when the two differ. The sign-off
-run top_signoff_4 used this table.
+runs top_signoff_4 and top_release_2_eco_record used this table.
 
 .. table:: Bump sites
 
@@ -291,9 +292,9 @@ current in at the partition's centre.
    =============  ================  =====  ====================================  =====  ==============
    Level          Power             VDD    VSS                                   Limit  Run
    =============  ================  =====  ====================================  =====  ==============
-   bank (each)    15.39 mW          0.40%  0.37%                                 1.0%   bank_final_2
-   decompressor   41.07 mW          0.44%  0.83%                                 1.0%   decomp_final_2
-   top            120.98 mW in all  1.72%  1.75% (12.2 mV at (228.8, 41.0))      2.0%   top_signoff_4
+   bank (each)    15.34 mW          0.40%  0.38%                                 1.0%   release_2_bank
+   decompressor   40.30 mW          0.40%  0.73%                                 1.0%   release_2_decomp
+   top            120.06 mW in all  1.69%  1.71% (12.0 mV at (228.8, 41.0))      2.0%   top_release_2_eco_record
    =============  ================  =====  ====================================  =====  ==============
 
 With the VSS bumps 25 um off the decompressor's centre in both directions, VSS had dropped 2.31% (run

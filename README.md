@@ -47,29 +47,28 @@ full sign-off runs.
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run release_2_bank (built at fe4f5d6, signed off at 4c84f5d; the figures of bank_final_3 to the digit), runs/release/release_2.txt |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run release_2_decomp (built at fe4f5d6, signed off at 4c84f5d; the figures of decomp_final_3 to the digit), runs/release/release_2.txt |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels); goals open on the lane rate at the pins (pending) | run top_release_2_eco_record (commit 500cd08), runs/release/release_2.txt |
-| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run targets_5 |
+| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_2_eco (`make own-checks`, commit 824537c) |
 | flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_2_eco (commit 500cd08), runs/release/release_2.txt |
-| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run targets_5 |
-| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run targets_5 |
-| SRAMs | 13 | 13 | `make targets-srams` |
-| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt` in release_2 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top` in release_2 |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71% | sign-off `ir`, runs release_2_bank, release_2_decomp, top_release_2_eco_record (commit 500cd08) |
-| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 516.8 ps (31.2 ps), partitions' means 500.5 to 502.1 ps against the top's 501.1 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks` in release_2's own checks (commit 4c84f5d) |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of bank_final_3, decomp_final_3, top_final_5 and flat_4; **the top among them is not signed off** | run handoff_2 (commit 2f0683a) |
+| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| SRAMs | 13 | 13 | `make targets-srams`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_2_bank, release_2_decomp, top_release_2_eco_record; the split by `make targets-ir`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_2_eco (`make own-checks`, commit 824537c) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of release_2_bank, release_2_decomp, top_release_2_eco and the flat run flat_release_2_eco; **the top among them is not signed off** (the lane rate) | run handoff_3 (commit 824537c, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The lane rate at the pins misses 8.0
 because the two lanes must both expand in every cycle, and at the pins lane 1 waits for beats or a job in 15%
 of the window: the ports, each stopped at its oldest miss, report misses late. The plan's "Miss and fill"
 section derives the entries' turnaround (L + 21.8 cycles), which does not bound the rate.
 
-Own checks on top_final_5: `make targets` (utilization, channels, outline, SLVT, SRAMs and clocks, run
-targets_5; the IR split: VDD 2.09% and VSS 2.44% in all against 3%), the scan shift of the routed top (run
-scan_top_5), the four-state reset simulation and `make lint` pass; `make flat-timing` fails on the 3 budget
-items of run flat_4. On top_f6_1 only the flat timing has been run (flat_f6: `cin_entry[0]` 39.2 ps late;
-flat_e8 after the ECO trial: passes); its targets, scan shift and hand-off views wait for the release run's
-top. The top's own sign-off slack cannot see a partition's budget, since the partition's view carries only
-its own checks; the top's ECO now measures them as the flat run does.
+Own checks on release_2's databases after the top's ECO (run own_release_2_eco): the scan shift through
+every chain at every level, the four-state reset simulation, the floorplan case, `make targets`
+(utilization, channels, outline, SLVT, SRAMs, clocks and the IR split) with every planted fault caught, and
+the final flat run with its planted faults all pass; `make lint` passes. The top's own sign-off cannot see
+a partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as
+the flat run does, each input at the partition's first cells and each output from the top's required time.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
@@ -114,7 +113,8 @@ the own target checks on their planted faults, and closes with a line `N passed,
 |---|---|
 | `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
-| `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' input budgets and hold by clock buffers |
+| `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first repairs the route's last violations (`flow/lib/route_fix.tcl`), lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' budgets as the flat run counts them (each input past the partition's own wire, timed by `flow/lib/port_stubs.tcl`) and hold by clock buffers |
+| `make top-eco-again` | the top's swaps again from its repaired route (6_final_route), after a change to the ECO |
 | `make route-fix-case` | the top's routing repair (`flow/lib/route_fix.tcl`, the first step of `make top-eco`) reads the router's report on cases in tests/cases/route_fix, and stops on the four bad ones |
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
 | `make flat-timing` | flat timing across the levels in sta, per instance and port (`make flat-timing-fault`) |
