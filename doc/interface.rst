@@ -18,7 +18,7 @@ Clocks and resets
    * - Port
      - Use
    * - ``clk``
-     - shader clock, 1.111 ns (900 MHz); every port but AHB-Lite
+     - shader clock, 1.111 ns (900 MHz), all ports but AHB-Lite
    * - ``rst_n``
      - active-low reset of the ``clk`` domain; also ARESETn of the AXI4 master
    * - ``hclk``
@@ -28,14 +28,14 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - held at 0 in functional operation
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
-     - scan chains, chain 9 on ``hclk`` and the others on ``clk``; ``scan_in`` is ignored and ``scan_out``
-       has no defined value in functional operation
+     - scan chains (chain 9 on ``hclk``, the others on ``clk``). In functional operation ``scan_in`` is
+       ignored and ``scan_out`` has no defined value
 
-Both resets may be asserted asynchronously. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-``hresetn`` for at least 4 ``hclk`` cycles. The ``rst_n`` length covers the three-edge reset synchronizer, the
-synchronous reset of every pipeline register and, with margin, the three ``hclk`` edges that the ``hclk``
-side needs to see a ``clk``-domain reset. ``hresetn`` must be released synchronously to ``hclk``, as AMBA
-requires. The two resets may overlap in any way.
+Both resets may be asserted asynchronously. ``rst_n`` must be low for at least 16 ``clk`` cycles and ``hresetn``
+for at least 4 ``hclk`` cycles. The ``rst_n`` length covers the three-edge reset synchronizer, the synchronous
+reset of all pipeline registers and, with margin, the three ``hclk`` edges that the ``hclk`` side needs to see a
+``clk``-domain reset. ``hresetn`` must be released synchronously to ``hclk``, as AMBA requires. The two resets
+may overlap in any way.
 
 Fetch ports
 -----------
@@ -60,11 +60,11 @@ There are four ports, N = 0 to 3, each connected to one core.
    * - ``coreN_req_addr``
      - in
      - 32
-     - byte address; bits [4:0] are ignored
+     - byte address (bits [4:0] are ignored)
    * - ``coreN_rsp_valid``
      - out
      - 1
-     - a response, for exactly one cycle
+     - response, high for one cycle
    * - ``coreN_rsp_data``
      - out
      - 256
@@ -72,30 +72,29 @@ There are four ports, N = 0 to 3, each connected to one core.
    * - ``coreN_rsp_error``
      - out
      - 1
-     - with ``rsp_valid``: the line could not be supplied; data is 0
+     - with ``rsp_valid``, the line could not be supplied (data is 0)
 
-A request is accepted at a rising edge where ``req_valid`` and ``req_ready`` are both 1. The core may change
-its request freely while ``req_ready`` is 0. The response has no ready: the core must take every response.
-Each accepted request gets exactly one response, and a port answers its requests in the order in which it
-accepted them. The ports are independent: a miss at one port never delays the responses of another.
+A request is accepted at a rising edge where ``req_valid`` and ``req_ready`` are both 1. The core may change its
+request freely while ``req_ready`` is 0. Because the response has no ready, the core must take each response.
+Each accepted request gets exactly one response, and a port answers its requests in the order in which it accepted them.
+The ports are independent, and a miss at one port does not delay the responses of another.
 
-A hit that meets no bank conflict takes 5 cycles: a request accepted at edge 0 is answered with
-``rsp_valid`` high at edge 5. Requests of different ports that fall in different banks (address bits
-[8:7]) are served in the same cycle, so the four ports together sustain four hits per cycle. Two ports
-that address one bank in one cycle are served in round-robin order, one per cycle; the one that waits is
-answered one cycle later for each request served ahead of it. A fill of a bank takes four bank cycles in a
-row, ahead of new requests. A miss is answered once the line has been read, expanded and installed (typically
-the L2 latency plus about 30 cycles).
+A hit without a bank conflict takes 5 cycles. A request accepted at edge 0 is answered with ``rsp_valid`` high
+at edge 5. Requests of different ports that fall in different banks (address bits [8:7]) are served in the same
+cycle, which lets the four ports together sustain four hits per cycle. Two ports that address one bank in one
+cycle are served in round-robin order, one per cycle, and the one that waits is answered one cycle later for
+each request served ahead of it. A fill of a bank takes four bank cycles in a row, ahead of new requests. A miss
+is answered once the line has been read, expanded and installed (typically the L2 latency plus about 30 cycles).
 
-Misses are expanded by two lanes. Each lane expands one line in 8 cycles once the line's compressed beats
-have arrived, and takes the next line's beats while it works, so with the L2 answering at once and misses
-always outstanding the block installs one line every 4 cycles. Eight lines can be in flight, and the lane rate
-holds only while the L2 latency is short enough for eight lines to cover it (about 8 / (L + 29) lines a cycle
-for an L2 latency of L cycles).
+Misses are expanded by two lanes. Each lane expands one line in 8 cycles once the line's compressed beats have
+arrived, and accepts the next line's beats while it works. With an L2 that answers at once and misses always
+outstanding, the block installs one line every 4 cycles. Eight lines can be in flight, and the lane rate holds
+only while the L2 latency is short enough for eight lines to cover it (about 8 / (L + 29) lines a cycle for an
+L2 latency of L cycles).
 
-``req_ready`` is 0 while the port is closed: from the moment ``rst_n`` is asserted until the configuration
-has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a change of
-configuration is in progress. A closed port still answers the requests it has already accepted.
+``req_ready`` is 0 while the port is closed. A port is closed from the moment ``rst_n`` is asserted until the
+configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a
+change of configuration is in progress. A closed port still answers the requests it has already accepted.
 ``req_ready`` is also 0 while the port holds eight requests that are not yet answered.
 
 Memory image
@@ -123,17 +122,17 @@ splits as follows.
 Each set of a bank holds four lines, in ways 0 to 3. A line is installed into the way that already holds it, if
 one does, else into the lowest-numbered way that is invalid or whose tag has a parity error, else into the way
 that a tree pseudo-LRU names. The tree has three bits for each set. One names the pair of ways (0 and 1, or 2
-and 3) that holds the victim, and one in each pair names the victim within it. Every hit and every install
-sets the pair bit and the bit of its own pair to point away from the way it used. A hit counts when the bank
-looks the request up. That includes the lookup of a younger request whose answer its port drops after an older
-miss and asks for again later. For example, after four installs into an empty set (ways 0, 1, 2 and 3 in turn) the victim is
-way 0, and a hit on way 1 then makes it way 2. The tree needs no reset value, because the four installs that
+and 3) that holds the victim, and one in each pair names the victim within it. Each hit or install points the
+pair bit, and the bit of the pair it used, away from the way it used. A hit counts when the bank looks the
+request up, including the lookup of a younger request whose answer the port drops after an older miss and
+requests again later. For example, after four installs into an empty set (ways 0, 1, 2 and 3 in turn) the victim
+is way 0, and a hit on way 1 then makes it way 2. The tree needs no reset value, because the four installs that
 fill a set after ``rst_n`` or INVALIDATE write all three bits.
 
-The index table is 256 entries of 64 bits at ``INDEX_BASE``; entry b is at ``INDEX_BASE + 8b`` and describes
-every block whose index is b. Its fields are: bits [48:20] the compressed base in 8-byte units (byte address
-divided by 8), and bits [5k+4:5k] the compressed size of line k in 8-byte units, for k = 0 to 3. Bits [63:49]
-are ignored. Line k starts at byte address (base + size of lines 0 to k-1) times 8. A legal size is 1 to 17.
+The index table holds 256 entries of 64 bits at ``INDEX_BASE``. Entry b is at ``INDEX_BASE + 8b`` and describes
+all blocks whose index is b. Bits [48:20] hold the compressed base in 8-byte units (byte address divided by 8),
+and bits [5k+4:5k] hold the compressed size of line k in 8-byte units, for k = 0 to 3. Bits [63:49] are ignored.
+Line k starts at byte address (base + size of lines 0 to k-1) times 8. A legal size is 1 to 17.
 
 A compressed line is 16 tokens packed LSB first from its start address. Each token starts with a 2-bit tag
 and expands to one instruction, in order.
@@ -174,9 +173,9 @@ A line is an error line when any of these holds:
 * no dictionary has been loaded cleanly since the last ``rst_n`` or the last DICT_LOAD command started
   (STATUS.DICT_LOADED = 0) when the line is expanded.
 
-An error line is never installed. Every request of that line that a port holds when the error is found is
+An error line is not installed. Each request for that line that a port holds when the error is found is
 answered, in its turn, with ``rsp_error`` = 1 and ``rsp_data`` = 0, and the port goes on with its next request.
-This holds also for a younger request whose line fails while the port still waits for an older miss: the older
+This also holds for a younger request whose line fails while the port still waits for an older miss. The older
 request gets its instructions and the younger one the error. A fetch of the line accepted after that reads it
 again.
 
@@ -217,17 +216,17 @@ AXI4 read master
      - in
      - 1
 
-ARSIZE is always the bus width (32 bytes) and ARBURST always INCR. These are the AXI4 defaults for absent
-signals, so the block has no such ports. Every address is 32-byte aligned and no burst crosses a 4 KB
-boundary: a line whose beats would cross one is read as two bursts with the same ID. IDs 0 to 7 are line
-reads (one ID for each of the eight miss entries), ID 8 is an index entry read (one beat) and ID 9 a
-dictionary read (one beat). Beats of different IDs may come back in any order and interleaved, and
-``axi_rready`` is 1 whenever the block is out of reset, because every read is issued only once a sink has
-room for all its beats. ``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``rst_n`` is asserted.
+ARSIZE is always the bus width (32 bytes) and ARBURST is always INCR. Because these are the AXI4 defaults for
+absent signals, the block has no such ports. All addresses are 32-byte aligned and no burst crosses a 4 KB
+boundary. A line whose beats would cross one is read as two bursts with the same ID. IDs 0 to 7 are line reads
+(one ID for each of the eight miss entries), ID 8 is an index entry read (one beat) and ID 9 a dictionary read
+(one beat). Beats of different IDs may come back in any order and interleaved, and ``axi_rready`` is 1 whenever
+the block is out of reset, because every read is issued only once a sink has room for all its beats.
+``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``rst_n`` is asserted.
 
 Each line is read once while it is being filled, however many ports miss on it (eight lines can be in flight).
-Index entries are kept in a 256-entry direct-mapped block index, so a fetch reads the index table only on a
-block index miss. Misses on lines of one block that meet while its entry is being read wait for that read, so
+Because index entries are kept in a 256-entry direct-mapped block index, a fetch reads the index table only on a
+block index miss. Misses on lines of one block that arrive while its entry is being read wait for that read, and
 the entry is read once.
 
 AHB-Lite slave and registers
@@ -235,8 +234,8 @@ AHB-Lite slave and registers
 
 The slave has ``ahb_hsel``, ``ahb_haddr[7:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
 ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp``, all on
-``hclk``. Every register is a 32-bit word. A transfer whose HSIZE is not a word, or whose HADDR[1:0] is not
-0, gets an ERROR response and has no effect. Addresses not listed read 0 and ignore writes.
+``hclk``. All registers are 32-bit words. A transfer whose HSIZE is not a word, or whose HADDR[1:0] is not 0,
+gets an ERROR response and has no effect. Addresses not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -285,54 +284,54 @@ The slave has ``ahb_hsel``, ``ahb_haddr[7:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrit
 Control
 -------
 
-CONTROL, INDEX_BASE and DICT_BASE are held on ``hclk``. The ``clk`` domain works from its own copy, which is
-delivered by a transfer across the clock boundary. Every write to one of these three registers requests such a
-transfer, and so do the end of ``hresetn`` and the end of a ``rst_n`` that the ``hclk`` side has seen
-(STATUS.CLK_RESET). A transfer closes the ports, waits until every accepted request has been answered and no
-miss or fill is in flight, applies the new values and then reopens the ports if ENABLE is 1. Accepted requests
-are therefore always served under the values that were in force when they were accepted. Changing
-INDEX_BASE or DICT_BASE does not invalidate what is cached: software issues INVALIDATE, and DICT_LOAD, for that.
+CONTROL, INDEX_BASE and DICT_BASE are held on ``hclk``. The ``clk`` domain works from a copy, which is delivered
+by a transfer across the clock boundary. A write to any of these three registers requests such a transfer, as do
+the end of ``hresetn`` and the end of a ``rst_n`` that the ``hclk`` side has seen (STATUS.CLK_RESET). A transfer
+closes the ports, waits until all accepted requests have been answered and no miss or fill is in flight, applies
+the new values and then reopens the ports if ENABLE is 1. Accepted requests are therefore always served under
+the values that were in force when they were accepted. Changing INDEX_BASE or DICT_BASE does not invalidate what
+is cached. Software issues INVALIDATE, and DICT_LOAD, for that.
 
 A write of 1 to COMMAND.INVALIDATE or COMMAND.DICT_LOAD posts a command. A command travels with the next
 transfer, together with the current register values, and STATUS.INV_BUSY or DICT_BUSY stays 1 until it has
-completed. Commands and register writes may be posted while a transfer is open; they are gathered into the next
+completed. Commands and register writes may be posted while a transfer is open, and are gathered into the next
 transfer.
 
-* INVALIDATE closes the ports, waits as above, clears every cache line and every block index entry, and
-  reopens the ports.
-* DICT_LOAD stops new line reads and waits until no line read is outstanding and the expansion is idle. It
-  then reads the 2 KB dictionary at DICT_BASE and writes it. Hits go on during the load; misses wait. A load in
-  which any beat returned an error sets DICT_FAILED and leaves DICT_LOADED at 0; a clean load sets DICT_LOADED
+* INVALIDATE closes the ports, waits as above, clears all cache lines and block index entries, and reopens the
+  ports.
+* DICT_LOAD stops new line reads and waits until no line read is outstanding and the expansion is idle. It then
+  reads the 2 KB dictionary at DICT_BASE and writes it. Hits go on during the load while misses wait. A load in
+  which any beat returned an error sets DICT_FAILED and leaves DICT_LOADED at 0. A clean load sets DICT_LOADED
   and clears DICT_FAILED. DICT_LOADED is 0 from the start of a load until it ends cleanly.
-* PARITY_INJECT, when a transfer delivers it as 1, arms each bank once: the next tag that the bank writes gets
-  wrong parity. A fetch of that line then misses, counts in PARITY_COUNT and refills the line, which then hits.
-  Software clears the bit when it is done.
+* When a transfer delivers PARITY_INJECT as 1, each bank is armed once, and the next tag that the bank writes
+  gets wrong parity. A fetch of that line then misses, counts in PARITY_COUNT and refills the line, which then
+  hits. Software clears the bit when it is done.
 
-When both are posted together the invalidate is done first. STATUS.BUSY is 1 while any transfer is posted or
-open. STATUS.PORTS_OPEN, DICT_LOADED, DICT_FAILED and the three counters are copied from the ``clk`` domain
-continuously, so they lag the ``clk`` domain by a few ``hclk`` cycles.
+When both commands are posted together, the invalidate is done first. STATUS.BUSY is 1 while any transfer is
+posted or open. STATUS.PORTS_OPEN, DICT_LOADED, DICT_FAILED and the three counters are copied continuously from
+the ``clk`` domain and lag it by a few ``hclk`` cycles.
 
-AHB-Lite timing. HREADYOUT is 1 when the slave is idle and from the first ``hclk`` edge in reset onwards. A
-transfer takes no wait state, except that a transfer whose address phase falls in the first cycles after
-``hresetn`` has been released is captured and held with HREADYOUT = 0 until the slave's internal reset has
-released (at most two ``hclk`` cycles). An ERROR response takes two cycles, as AHB-Lite requires.
+On AHB-Lite, HREADYOUT is 1 when the slave is idle and from the first ``hclk`` edge in reset onwards. A transfer
+takes no wait state, except that a transfer whose address phase falls in the first cycles after ``hresetn`` has
+been released is captured and held with HREADYOUT = 0 until the slave's internal reset has released (at most two
+``hclk`` cycles). An ERROR response takes two cycles, as AHB-Lite requires.
 
 Resets
 ------
 
 ``rst_n`` alone clears the ``clk`` domain: all cache lines, block index entries, miss entries, expansion state,
-DICT_LOADED and the counters. The ports close at once: from the moment ``rst_n`` is asserted, ``req_ready``,
+DICT_LOADED and the counters. The ports close at once. From the moment ``rst_n`` is asserted, ``req_ready``,
 ``rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and requests accepted before it are dropped without a
-response. The AXI4 slave resets with ARESETn, so reads under way are forgotten on both sides. STATUS.CLK_RESET
-reads 1 while the ``hclk`` side sees the reset, and a COMMAND write in that time gets an ERROR response. After the
-reset the ``hclk`` side transfers the configuration again by itself; with ENABLE = 1 the ports reopen, but every
-line is an error line until software loads the dictionary again. A command that was open when ``rst_n`` came is
-lost, and its busy bit clears.
+response. Because the AXI4 slave resets with ARESETn, reads under way are forgotten on both sides.
+STATUS.CLK_RESET reads 1 while the ``hclk`` side sees the reset, and a COMMAND write in that time gets an ERROR
+response. After the reset the ``hclk`` side transfers the configuration again by itself. With ENABLE = 1 the
+ports reopen, but all lines are error lines until software loads the dictionary again. A command that was open
+when ``rst_n`` came is lost, and its busy bit clears.
 
-``hresetn`` alone clears the ``hclk`` domain: CONTROL, INDEX_BASE and DICT_BASE return to 0, posted commands are
-dropped, and a transfer is requested again, which closes the ports (ENABLE = 0) after every accepted request has
-been answered under the old values. Cache contents and the dictionary are kept. A command that the ``clk`` domain
-had already taken completes with the values it took.
+``hresetn`` alone clears the ``hclk`` domain. CONTROL, INDEX_BASE and DICT_BASE return to 0, posted commands are
+dropped, and a new transfer is requested. It closes the ports (ENABLE = 0) once all accepted requests have been
+answered under the old values. Cache contents and the dictionary are kept. A command that the ``clk`` domain had
+already taken completes with the values it took.
 
 Where requests meet
 -------------------
@@ -343,16 +342,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or more ports fetch the same line while it misses
-     - One read; every port is answered with the line once it is installed. The order of their answers
+     - One read, and each port is answered with the line once it is installed. The order of the answers
        across ports is free.
    * - A port fetches a line that is being filled
      - Merged with the fill; answered after the install.
    * - A hit on a line of the set that the fill will replace
      - Before the fill's first write the old line is returned whole; from then on the old line misses.
    * - Two ports in one bank in one cycle
-     - Round robin; both answered, the loser one cycle later.
+     - Round robin. Both are answered, the loser one cycle later.
    * - A fill against requests
-     - The fill takes four bank cycles first; requests wait.
+     - The fill takes four bank cycles first while requests wait.
    * - Several misses of one port
      - Answered in request order. A line's error is reported only for the requests of that line, and for each
        of those that the port held when the error was found, whatever their order.
@@ -363,4 +362,4 @@ Where requests meet
    * - A COMMAND write during ``rst_n``
      - ERROR response, no effect.
    * - Eight lines in flight and a ninth miss
-     - The ninth waits and is retried; it is answered once an entry frees.
+     - The ninth waits, is retried and is answered once an entry frees.

@@ -5,8 +5,8 @@ L15I is the instruction L1.5 of one GPU shader cluster, built in ASAP7 for 900 M
 0.63 V, 100 C). Four shader cores fetch 32 bytes at a time from four banks of expanded instructions. A miss looks
 the line up in a block index, reads the compressed line from the GPU L2 over AXI4, expands it in the
 decompressor and fills the bank. An AHB-Lite slave on the fabric clock loads the dictionary, invalidates the
-cache and reports status. What is seen at the pins and registers is specified in the interface specification
-(doc/interface.rst). This page explains how the block is built and why its sizes and margins are what they are.
+cache and reports status. What is seen at the pins and registers is specified in the L15I interface
+specification. This page explains how the block is built and why its sizes and margins are what they are.
 
 Levels
 ------
@@ -36,7 +36,7 @@ The block has three levels. Each bank and the decompressor are hardened once and
 That is 13 SRAMs. The number of decode lanes is the parameter ``LANES`` of ``l15i_decomp`` (1 to 3). It is set
 to 2 inside the module, since a hardened block takes no override from its parent. Every SRAM, clock gate and
 synchronizer sits behind a wrapper (``l15i_sram_256x128``, ``l15i_sram_256x64``, ``l15i_clock_gate``,
-``l15i_sync``, ``l15i_reset_sync``), so that the RTL never names a kit cell outside them.
+``l15i_sync``, ``l15i_reset_sync``), and the RTL names kit cells only inside them.
 
 Units
 -----
@@ -52,13 +52,13 @@ once on its way to the banks. The AHB-Lite slave and register file (``l15i_ahb``
 (``l15i_cdc``) carries commands and configuration to the ``clk`` domain and status back, and ``l15i_ctrl``
 carries out each transfer on the ``clk`` side.
 
-Bank. An input register, the tag array (16 sets of 4 ways, 19-bit tags with valid and parity, in flops), the
-4-way compare, a tree pseudo-LRU, the two data SRAMs, a one-line fill buffer with its writer, the response
-register and the miss report register.
+Bank. It contains an input register, the tag array (16 sets of 4 ways, 19-bit tags with valid and parity, in
+flops), the 4-way compare, a tree pseudo-LRU, the two data SRAMs, a one-line fill buffer with its writer, the
+response register and the miss report register.
 
-Decompressor. Job intake, and for each lane an eight-slot beat buffer, the token aligner, the two dictionary
-copies, the expand stage and two line buffers that the lane fills in turn. A fill arbiter drives the
-single 256-bit fill bus, and the dictionary loader writes every copy.
+Decompressor. It contains job intake and, per lane, an eight-slot beat buffer, the token aligner, the two
+dictionary copies, the expand stage and two line buffers that the lane fills in turn. A fill arbiter drives the
+single 256-bit fill bus, and the dictionary loader writes all copies.
 
 Hit pipeline
 ------------
@@ -91,48 +91,47 @@ A hit that meets no bank conflict takes five cycles, against a limit of eight.
      - the core samples the response (output budget 500 ps)
 
 The cycle is 1,111 ps. Less 30 ps of setup uncertainty and 5% of on-chip variation, a register-to-register
-path has about 1,025 ps. Every bank cycle belongs to the request crossbar. A fill wins over new requests and
-takes four slots back to back, and its grant reaches the bank as a fill-write command on ``req_*``, so the bank
-never arbitrates and every arbiter agrees with what the bank does.
+path has about 1,025 ps. The request crossbar owns all bank cycles. A fill wins over new requests and takes
+four slots back to back. Because its grant reaches the bank as a fill-write command on ``req_*``, the bank does
+not arbitrate, and each arbiter agrees with what its bank does.
 
-A granted request answers after a fixed number of cycles, so each port knows which bank to listen to in every
-cycle. On a miss the port drops the answers of its younger requests already under way, goes back to the missed
+Because a granted request answers after a fixed number of cycles, each port knows which bank to listen to in
+each cycle. On a miss the port drops the answers of its younger requests already under way, goes back to the missed
 request and waits for a wake. The wake carries the line address, and a port acts only on the wake of its oldest
-missed line (or on a retry), so a younger line's error is never charged to an older request.
+missed line (or on a retry), so that a younger line's error is not charged to an older request.
 
 Miss and fill
 -------------
 
 A bank reports a miss on its south edge with the line and the port. The miss unit merges reports to one line,
 so each line is read and filled once, and wakes each waiting port after the line is installed. An entry is kept
-for four cycles after the install so that a report already in the pipeline still merges; when no entry is free,
+for four cycles after the install so that a report already in the pipeline still merges. When no entry is free,
 an entry in that window is reused before a port is told to retry.
 
 Each entry looks its block up in the block index. On an index miss it reads the entry from the index table in
 L2 (one beat), installs it and uses it at once. The line's start and size come from the entry. A size of 0 or
 above 17 makes the line an error line without any read. Before a line read is issued, the decompressor must
 have room for all its beats (``job_room``). The job goes to the decompressor first and the read follows, split
-into two bursts at a 4 KB boundary. So every read has a sink for all its beats, RREADY never waits, and
+into two bursts at a 4 KB boundary. Every read thus has a sink for all its beats, RREADY never waits, and
 interleaved or reordered IDs cannot block the read channel.
 
 A lane starts on a line once all its beats are in, expands two tokens a cycle and finishes in eight cycles. It
 holds up to four jobs and takes their beats while it works, and starts on the next one in the next cycle. So
-eight short reads can be outstanding across the two lanes, one for each miss entry. The token pointer update is a
-one-cycle loop by architecture: the first tag selects its own length, the second token is picked from four
-fixed offsets, and the offset register moves by the sum. The decoded tokens address the two dictionary copies
-(one for each token of a cycle), and a repeat in the second token forwards the first token's result. A lane
-expands into its two line buffers in turn, so it goes on with the next line while a finished one waits for the
-bus. The fill arbiter grants the oldest finished line whose bank's fill buffer is free, four beats in four
-cycles, so the lines of one bank leave in the order they were finished and a line that waits for its bank
-lets a line of another bank go first. When the first beat reaches
-the bank the top sets the bank's fill-pending flag, the crossbar grants four write slots back to back, each one
-cycle after its beat is in the fill buffer, and the bank clears the victim's valid bit with the first write and
-sets the new tag with the last one. (The first plan waited for the whole line in the buffer, which cost three
-cycles of every miss.)
+eight short reads can be outstanding across the two lanes, one for each miss entry. By architecture, the token
+pointer update is a one-cycle loop. The first tag selects its length, the second token is picked from four fixed
+offsets, and the offset register moves by the sum. The decoded tokens address the two dictionary copies (one for
+each token of a cycle), and a repeat in the second token forwards the first token's result. A lane expands into
+its two line buffers in turn, so it goes on with the next line while a finished one waits for the bus. The fill
+arbiter grants the oldest finished line whose bank's fill buffer is free, four beats in four cycles. Lines of one
+bank leave in the order they were finished, and a line that waits for its bank lets a line of another bank go
+first. When the first beat reaches the bank, the top sets the bank's fill-pending flag and the crossbar grants
+four write slots back to back, each one cycle after its beat is in the fill buffer. The bank clears the victim's
+valid bit with the first write and sets the new tag with the last one. (The first plan waited for the whole line
+in the buffer, which cost three cycles of every miss.)
 
-Two lanes make one line every four cycles, which is exactly the 256-bit fill bus (four beats a line), so a third
-lane would be held back by the bus. The lane rate is measured with the L2 answering at once, at the pins and at
-the decompressor's own ports.
+Two lanes make one line every four cycles, which matches the 256-bit fill bus (four beats a line). A third lane
+would therefore be held back by the bus. The lane rate is measured with the L2 answering at once, at the
+pins and at the decompressor's ports.
 
 An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 21.8
 cycles for an L2 latency of L: two cycles to the block index and the setup register, one to the job and the
@@ -140,47 +139,47 @@ read, one to the AR handshake, 0.8 for the beats after the first, three register
 cycles of expansion, one to the fill grant, four beats, and one from HOLD to the wake. The eight entries bound
 the rate at 8 / (L + 21.8) lines a cycle, so with L = 1 they allow a line every 2.85 cycles, more than the
 lanes' one line every four. The entries are therefore not what holds the lane rate above 8.0 cycles a line.
-What does is that 8.0 is the lanes' peak: both lanes must expand in every cycle. With one line buffer a lane,
+Rather, 8.0 is the lanes' peak, reached only when both lanes expand in every cycle. With one line buffer a lane,
 a lane stalled when it finished while the bus carried the other lane's line, and when two lines in a row went
 to one bank, whose credit comes back five cycles after a grant while the bus needs four. At the decompressor's
-own ports that gave 8.825 cycles a line (run decomp_bench_1), and two line buffers a lane with the oldest-first
+ports that gave 8.825 cycles a line (run decomp_bench_1), and two line buffers a lane with the oldest-first
 arbiter give 8.000 (run decomp_lane_2). At the pins the figure went from 9.584 to 9.083 when the miss unit
 stopped holding each entry five cycles after its last fill beat for the bank's ``fill_done`` (run top_lane_1),
-and to 8.799 with the second line buffer (run top_lane_2). What is left there is lane idle time: lane 1 waits
+and to 8.799 with the second line buffer (run top_lane_2). At the pins the rest is lane idle time. Lane 1 waits
 for beats or a job in 15% of the window, because the ports, each stopped at its oldest miss, report misses
 late.
 
 Miss protocol rules
 -------------------
 
-These rules were settled while the message and bank pipeline models were checked (model/murphi/README.rst),
-and the RTL follows them.
+These rules were settled while the message and bank pipeline models were checked (see Protocol models), and
+the RTL follows them.
 
 1. Wake and retry outputs of the miss unit are registered. A wake or retry caused by a report reaches the port
-   no earlier than the edge after the port has recorded its own miss.
+   no earlier than the edge after the port has recorded its miss.
 2. A port replays on a retry, or on a clean wake that carries its oldest missed line. Other clean wakes are
    ignored. A retry replays from the oldest missed request, whichever of the port's reports was refused.
-3. An error wake goes to every port. Each port marks every request that it holds for that line (a request
+3. An error wake goes to all ports. Each port marks each request that it holds for that line (a request
    accepted at that very edge is newer than the error and is not marked), and a marked request is answered with
    the error in its turn: in the slot of its bank answer if it is in flight, at once if it missed, and without
-   being issued if it reaches the head. So an older request always gets its own line's data.
+   being issued if it reaches the head. An older request thus always gets the data of its line.
 4. A report merges with an entry of its line in any busy state. An error entry stays five cycles after its wake
    and absorbs late reports of its line, which covers the last request a port can issue before its marks are
    set. An installed entry in its hold window that has woken all its waiters is reused before a port is told
    to retry.
 5. Misses of requests that the port later drops still merge or allocate entries. They act as prefetches.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
-   victim choice, so a late refill rewrites the line in place and never puts it in two ways.
+   victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
 7. The bank's fill slots start as the line's first beat reaches the fill buffer, one slot a cycle, each one
    cycle after its beat, so the four slots stay back to back. The bank returns its one credit as the second beat
    arrives. The decompressor's fixed path from credit to bus puts the next line's first beat at the bank five
    cycles after the previous one at the earliest, which is the first cycle in which the last slot of the previous
    line has read its beat. The miss unit takes a filling entry into HOLD three cycles after the line's first beat
-   left the fill route (registered from its second beat), since the slots run at a fixed time after it: the
-   line's tag is set by then, and the line's last miss report arrives in the first HOLD cycle, where it merges
+   left the fill route (registered from its second beat), since the slots run at a fixed time after it. By
+   then the line's tag is set, and the line's last miss report arrives in the first HOLD cycle, where it merges
    or is retried. The banks' ``fill_done`` outputs are not read.
 
-The models also showed that the hold window is never needed for merging with these timings: the latest miss
+The models also showed that, with these timings, merging does not need the hold window. The latest miss
 reads the tags in the cycle before the first fill slot, and its report is taken before the install. The window
 is kept because it costs nothing (a held entry is reused at once when the table is full).
 
@@ -207,59 +206,60 @@ The modes are ``func`` and ``shift``. Uncertainty is 30 ps for setup and 10 ps f
 early and late, and the SRAMs, which have only a typical view, take 10%.
 
 Each reset enters through ``l15i_reset_sync``. Its two flops (DFFASRHQNx1, not scanned, bypassed in test mode)
-assert at once and release after two edges. For ``rst_n`` a third stage follows in ten copies, one for each
-group of loads (each port with its bank and its core's pins, the crossbars, the read address side with the miss
-unit and block index, the read data side, the fill route, the decompressor, and control with the crossing);
-each copy is set by ``rst_n`` like stage 2, so it too asserts at once, and all release on the third edge. A
-single stage 2 that drove every register and port gate from one place left the far ports 232 ps short after
-the clock tree (run top_cts_2), and the decompressor, while it shared the fill route's copy, took its ``rst_n``
-through that copy's tree 535.2 ps after its registers' mean against a budget of 420 ps (run flat_4). The copies gate ``coreN_req_ready``, ``coreN_rsp_valid``, ``axi_arvalid`` and
-``axi_rready`` directly, so no port takes or drives a transfer from the moment ``rst_n`` is asserted. Every other flop resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset, and ``l15i_clock_gate`` opens its gate during reset so that gated flops see their reset.
+assert at once and release after two edges. For ``rst_n`` a third stage follows in ten copies, one for each group
+of loads (each port with its bank and its core's pins, the crossbars, the read address side with the miss unit
+and block index, the read data side, the fill route, the decompressor, and control with the crossing). Each copy
+is set by ``rst_n`` like stage 2 and also asserts at once, and all copies release on the third edge. A single
+stage 2 that drove every register and port gate from one place left the far ports 232 ps short after the clock
+tree (run top_cts_2), and the decompressor, while it shared the fill route's copy, took its ``rst_n`` through
+that copy's tree 535.2 ps after its registers' mean against a budget of 420 ps (run flat_4). The copies gate
+``coreN_req_ready``, ``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` directly, so that no port takes or
+drives a transfer once ``rst_n`` is asserted. All other flops reset synchronously, because no ASAP7 scan flop has
+an asynchronous reset, and ``l15i_clock_gate`` opens its gate during reset so that gated flops see their reset.
 The AHB slave captures its address phase whatever the reset and holds HREADYOUT low only in the data phase of a
 transfer that it captured before its reset released. HREADYOUT is high in reset.
 
 The configuration (CONTROL, INDEX_BASE, DICT_BASE) lives on ``hclk``. A transfer to the ``clk`` domain is a
 four-phase handshake. The ``hclk`` side loads a holding register, which no reset clears, only when it raises a
 new request with the acknowledge low, and the ``clk`` side copies it when it first sees the request. The ``clk``
-side raises the acknowledge at once and holds it until the work is done and the request has fallen, so the
-``hclk`` side can never mistake an old acknowledge for a new one. A transfer first drains the block (ports
-closed, every accepted request answered, no miss or fill in flight), then applies the values. So requests
-accepted under the old INDEX_BASE are always served with it, also when ``hresetn`` alone reset the registers.
+side raises the acknowledge at once and holds it until the work is done and the request has fallen, so that
+the ``hclk`` side cannot mistake an old acknowledge for a new one. A transfer first drains the block (ports
+closed, every accepted request answered, no miss or fill in flight), then applies the values. Requests
+accepted under the old INDEX_BASE are thus always served with it, even when ``hresetn`` alone reset the registers.
 After a reset of either domain the ``hclk`` side sends the configuration again, and the ports open only when that
 transfer has closed with ENABLE set. The dictionary-loaded flag lives in the ``clk`` domain and is cleared by
-``rst_n`` and at the start of every load, so a load cut short by ``rst_n`` can never leave a half-written
+``rst_n`` and at the start of each load. A load cut short by ``rst_n`` therefore cannot leave a half-written
 dictionary in use.
 
 Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn``. The ``hclk``
 side learns of a ``clk``-domain reset through a two-flop synchronizer, which needs the reset to cover three
-``hclk`` edges (7.5 ns, 7 ``clk`` cycles) to be seen for certain; 16 cycles leave twice that. Within the ``clk``
-domain the synchronizer releases three edges after ``rst_n`` and one more edge clears every pipeline register
-of the top and the banks. The decompressor registers its reset once more, because its reset net reaches 9,700
-flops and the clock gate enables from a 0.70 ns input budget, so it is cleared one edge later. The
+``hclk`` edges (7.5 ns, 7 ``clk`` cycles) to be seen for certain, and 16 cycles leave twice that. Within the
+``clk`` domain the synchronizer releases three edges after ``rst_n`` and one more edge clears all pipeline
+registers of the top and the banks. The decompressor registers its reset once more and is therefore cleared one
+edge later, because its reset net reaches 9,700 flops and the clock gate enables from a 0.70 ns input budget. The
 ``hclk`` domain needs two edges for its synchronizer and one to clear its registers, so 4 cycles.
 
 Clock trees. Each level builds its ``clk`` tree of BUFx12f, estimated and routed on M5, with the SRAMs taken
-off the tree before it is built. Each SRAM then gets a buffer of its own beside its clock pin, hung on the tree
-net that clocks it 50 ps ahead of the registers' mean arrival, which shortens the SRAMs' 50 ps hold on every
+off the tree before it is built. Each SRAM then gets a dedicated buffer beside its clock pin, hung on the tree
+net that clocks it 50 ps ahead of the registers' mean arrival, which shortens the SRAMs' 50 ps hold on each
 input. A clock gate that drives more than 24 registers is split by location into copies of at most 24 before
 the tree is built. Left whole, a ring slot's or an aligner window's gate drove 256 to 512 registers through a
-tree of its own, the tree builder clocked the gate about 250 ps ahead of its registers, and every enable lost
+separate tree. The tree builder clocked the gate about 250 ps ahead of its registers, and each enable lost
 that much of its cycle (the aligner's window gate missed by 147 ps). At the top a partition's clock pin is
-hung the same way, ahead of the top's registers by the partition's own mean register arrival, so that the
+hung the same way, ahead of the top's registers by the partition's mean register arrival, so that the
 registers of both levels line up.
 
-The top's tree is a placed trunk from the ``clk`` pin on the west edge to a tap in every region and a buffer at
+The top's tree is a placed trunk from the ``clk`` pin on the west edge to a tap in each region and a buffer at
 each macro's clock pin, with leaf trees below the taps. It is lined up three times: after the tree on placement
-estimates, at the start of global route on a trial route, and on the routed database, where each tap's own
-buffers (its pad chain, trunk buffer and leaf root) take RVT or SLVT twins until its registers stand within
-3 ps of the top's mean or it has no buffer left to swap. Estimates moved too much between the stages for the first two to hold on their own:
-the routed top of run top_final_4 was 75.4 ps apart before that last step and 40.7 ps after it, with every
-partition's register mean within 1.0 ps of the top's (targets 50 and 20 ps).
+estimates, at the start of global route on a trial route, and on the routed database, where the buffers of each
+tap (its pad chain, trunk buffer and leaf root) take RVT or SLVT twins until its registers stand within 3 ps of
+the top's mean or it has no buffer left to swap. Estimates moved too much between the stages for the first two to
+hold alone. The routed top of run top_final_4 was 75.4 ps apart before that last step and 40.7 ps after it, with
+every partition's register mean within 1.0 ps of the top's (targets 50 and 20 ps).
 
 Full scan covers both domains. The top has ``scan_in[10:0]`` and ``scan_out[10:0]`` and each partition
-``[3:0]``. A chain holds at most 3,000 flops, never mixes clocks and never ends on the first stage of a
-synchronizer. Each partition stitches its own four chains, and the top takes each of them whole into one of its
+``[3:0]``. A chain holds at most 3,000 flops of one clock and does not end on the first stage of a
+synchronizer. Each partition stitches its four chains, and the top takes each of them whole into one of its
 chains. Chain 9 holds the ``hclk`` flops alone, and the other ten share the ``clk`` flops of all levels. The
 ``clk`` flops of all levels come to 27,418 (the decompressor's 11,797 among them, since its second line buffer
 added about 2,100), more than nine chains of 3,000 can hold, so the top needs ten ``clk`` chains and one for the
@@ -320,22 +320,22 @@ SRAM heights (84 um in the banks, 42 um in the decompressor) leave out of reach.
 The north region, the bank row, the fill channel and the margins take 151.47 um, which leaves 72.09 um for the
 decompressor and the band under it. The decompressor with two line buffers a lane placed at 9,962 um2 with its
 SRAMs (run decomp_v1d_1), and its tree, hold buffers and repair add about 900 um2, so at 58% it needs a core of
-about 18,800 um2. At 60.75 um tall (a core of 58.59 um) it is 323.298 um wide, which leaves 78.1 um of the
-core's width beside it. Centred, that gave each south column 38.4 um. The block index SRAM with its halos takes
-20.7 x 46.0 um of the west column, and the miss unit, the block index logic and the read address side (1,134 um2
-of cells after the tree in run top_r4) would have filled about half of the rest. Area was not the whole story:
-with a 302.562 um decompressor centred, the placer spread the miss unit out of the column into the band and the
-bank channels, because it reads the banks' reports, wakes the ports and feeds the read address channel and the
-decompressor. Its merge compare (the report's line against every entry's line) then missed setup by about
-300 ps after the tree (runs top_t2c_1 and top_t2h_1), where it had met with 189 ps to spare in the earlier
-79.8 um column. So the decompressor now sits 11 um from the core's east edge, the widest gap that still counts
-as a channel, and the south-west column is 63.9 um wide. The miss unit then stays in it: its registers lie
-within x 18 to 66 um, its report registers along the column's top by the fill channel, and the merge compare
-meets with 111 ps to spare at placement (run top_m1_2). The AHB slave and the crossing moved to the band's east
-end. The band keeps the R channel registers, 290 flops, under the read data pins.
+about 18,800 um2. At 60.75 um tall (a core of 58.59 um) it is 323.298 um wide, which leaves 78.1 um of the core's
+width beside it. Centred, that gave each south column 38.4 um. The block index SRAM with its halos takes 20.7 x
+46.0 um of the west column, and the miss unit, the block index logic and the read address side (1,134 um2 of
+cells after the tree in run top_r4) would have filled about half of the rest. Area was not the whole story. With
+a 302.562 um decompressor centred, the placer spread the miss unit out of the column into the band and the bank
+channels, because it reads the banks' reports, wakes the ports and feeds the read address channel and the
+decompressor. Its merge compare (the report's line against every entry's line) then missed setup by about 300 ps
+after the tree (runs top_t2c_1 and top_t2h_1), where it had met with 189 ps to spare in the earlier 79.8 um
+column. Hence the decompressor now sits 11 um from the core's east edge, the widest gap that still counts as a
+channel, and the south-west column is 63.9 um wide. The miss unit then stays there. Its registers lie within x 18
+to 66 um, with its report registers along the column's top by the fill channel, and the merge compare meets with
+111 ps to spare at placement (run top_m1_2). The AHB slave and the crossing moved to the band's east end. The
+band keeps the R channel registers, 290 flops, under the read data pins.
 
 No signal crosses a partition. The partitions fill M1 to M6, and the global router then takes M7 over them
-as blocked too, since M8 lies above the top's routing range. So the fill channel above the decompressor
+as blocked too, since M8 lies above the top's routing range. The fill channel above the decompressor thus
 holds no cells (a soft placement blockage), and a net between the south channel and the bank row runs round
 the decompressor through the south-west or south-east region. In the first routed top the miss unit lay
 half in each channel and global route overflowed in 54,000 gcells. The clock nets that must cross a
@@ -396,7 +396,7 @@ floorplan.
 The first synthesis gives 97,000 cells in all (four banks, the decompressor and the top's own), against the
 planned 106,000. The bank is half its planned count, because its tags and fill buffer map to flops with one
 gate each, and the decompressor is two thirds over, because each lane holds its window in registers to keep
-the pointer loop short. ``LANES`` stays at 2: one lane would give 21,300 cells in the decompressor and three
+the pointer loop short. ``LANES`` stays at 2. One lane would give 21,300 cells in the decompressor and three
 58,400, and either moves the total further from the plan than two (three would also be held back by the fill
 bus). The planned sizes above are corrected to these counts. The bank keeps the plan's height of about 92 um,
 so its width follows from the area (92.5 um instead of 104 um). The decompressor keeps the south band's height
@@ -408,7 +408,7 @@ fill inputs, 27 miss outputs, ``fill_done`` and two control inputs (312 pins). O
 (0.048 um pitch) at four tracks a pin, 312 pins take 60 um, which fits the bank width.
 
 Return crossbar. Each bank's 256-bit answer runs across the full width of the north region, and each port taps
-all four. So every vertical cut is crossed by 1,024 answer bits and about 120 request bits, some 1,150 wires.
+all four. Every vertical cut is then crossed by 1,024 answer bits and about 120 request bits, some 1,150 wires.
 The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um) give 937 + 703 = 1,640 tracks in 45 um, so the
 north region is about 45 um tall at 70% track use.
 
@@ -417,25 +417,24 @@ and the table below). They are revised once, from flat timing with extracted par
 (``make flat-timing`` writes the proposal), and both versions stand in ``flow/budgets`` and in each partition's
 constraints, where ``L15I_BUDGETS`` selects one (version 2 by default).
 
-Version 2 (``v2.csv``) comes from run flat_3: the final netlists and extracted parasitics of every level (the
-top of run top_final_4 after its ECOs, whose registers lie within 40.7 ps of each other and every partition's
-register mean within 1.0 ps of the top's; the partitions of runs bank_final_2 and decomp_final_2), both corners
-and both modes, with 50 ps of setup margin and 10 ps of hold margin on what the run showed. flat_3 met setup and
-hold into, inside and out of every instance. Its 30 failures were all version 1 hold budgets at the
-partitions' edges. Both partitions are built and signed off on version 2 (runs bank_final_3 and
-decomp_final_3). The final flat run on it (run flat_4, on the top of top_final_5) meets setup and hold inside
-every instance and fails 3 items, all at the decompressor's south inputs: ``rst_n`` arrives at 535.2 ps against
-420 ps (it came through the fill route's reset copy and its tree), and ``cin_valid`` holds 53.3 ps against 60 ps
-at FF. With the decompressor's own reset copy and the top's ECO holding every partition input to its budget,
-the final flat run on the later top passes every item (run flat_e8, on trial top_eco_e8 of run top_f6_1;
-``cin_valid`` holds 0.2 ps over its budget in shift mode at FF, ``cin_entry[0]`` arrives about 4 ps inside it).
-On release run release_2 the flat run (flat_release_2) failed 3 items by 0.2 to 1.2 ps at the
-decompressor: ``job_valid`` arrived 0.2 ps late at SS, since the ECO counted it at the pin and the flat run
-at the first cells past 18.0 ps of the partition's own wire, and ``fill_free[2]`` and ``cin_data[119]`` held
-1.2 ps short at FF, with paths that the ECO could slow no further. With the wire counted, RVT twins from
-SLVT, and the launch registers' clock buffers where a path was all RVT, the final flat run passes every item
-(run flat_release_2_eco; closest a setup budget 16.9 ps inside and a hold budget 5.0 ps inside).
-What moved from version 1:
+Version 2 (``v2.csv``) comes from run flat_3 on the final netlists and extracted parasitics of all levels, in
+both corners and both modes. It used the top of run top_final_4 after its ECOs, with registers within 40.7 ps of
+each other and each partition's register mean within 1.0 ps of the top's, and the partitions of runs bank_final_2
+and decomp_final_2. The budgets add 50 ps of setup margin and 10 ps of hold margin to what the run showed. flat_3
+met setup and hold into, inside and out of every instance. Its 30 failures were all version 1 hold budgets at the
+partitions' edges. Both partitions are built and signed off on version 2 (runs bank_final_3 and decomp_final_3).
+The final flat run on it (run flat_4, on the top of top_final_5) meets setup and hold inside every instance and
+fails 3 items, all at the decompressor's south inputs: ``rst_n`` arrives at 535.2 ps against 420 ps (it came
+through the fill route's reset copy and its tree), and ``cin_valid`` holds 53.3 ps against 60 ps at FF. With the
+decompressor's own reset copy and the top's ECO holding each partition input to its budget, the final flat run on
+the later top passes all items (run flat_e8, on trial top_eco_e8 of run top_f6_1). There ``cin_valid`` holds 0.2
+ps over its budget in shift mode at FF and ``cin_entry[0]`` arrives about 4 ps inside it. For release run
+release_2 the flat run (flat_release_2) failed 3 items at the decompressor by 0.2 to 1.2 ps. ``job_valid``
+arrived 0.2 ps late at SS, because the ECO counted it at the pin and the flat run at the first cells past 18.0 ps
+of wire inside the partition. ``fill_free[2]`` and ``cin_data[119]`` held 1.2 ps short at FF on paths that the
+ECO could slow no further. With the wire counted, RVT twins from SLVT, and the launch registers' clock buffers
+where a path was all RVT, the final flat run passes all items (run flat_release_2_eco). The closest are a setup
+budget 16.9 ps inside and a hold budget 5.0 ps inside. What moved from version 1:
 
 .. list-table::
    :header-rows: 1
@@ -494,15 +493,15 @@ What moved from version 1:
      - -30, 640 ps
 
 Outputs may leave later than version 1 allowed, because the top's paths from the partitions' edges are short
-next to its own. Several outputs must now hold past their own edge (a bank's ``scan_out`` 70 ps, its miss
+next to its own. Several outputs must now hold past the edge (a bank's ``scan_out`` 70 ps, its miss
 outputs 50 ps), because the top's capturing registers are clocked a little after the partitions' means and
-their paths are short; version 1 had assumed 0. Inputs that the top delivers early (the decompressor's south
+their paths are short. Version 1 had assumed 0. Inputs that the top delivers early (the decompressor's south
 inputs by 362 ps) give the partitions back time inside. Earlier flat runs (flat_1 on the first top, flat_2 on
-top_final_3) also proposed versions, but from tops whose registers were 143 and 78 ps apart; flat_2 also
-linked the ECOs' SLVT and RVT cells as black boxes, since it read only the LVT views, so paths through them went
-untimed there. The flat check now reads every flavour and fails on any black box with pins.
+top_final_3) also proposed versions, but from tops whose registers were 143 and 78 ps apart. flat_2 also
+linked the ECOs' SLVT and RVT cells as black boxes because it read only the LVT views, and paths through them
+went untimed. The flat check now reads all flavours and fails on any black box with pins.
 
-The budgets of version 1 were derived so:
+Version 1 was derived as follows:
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +534,7 @@ The budgets of version 1 were derived so:
      - 1.0 ns on ``hclk``
      - (requirement)
 
-The SRAM inputs need about 50 ps of hold at every corner, so each SRAM input pin has room for a hold buffer
+Because the SRAM inputs need about 50 ps of hold at every corner, each SRAM input pin has room for a hold buffer
 in the logic column beside it.
 
 Power. Static IR drop is limited to 3% of the supply per rail, shared as 1.0% in each partition and 2.0% at the
@@ -543,5 +542,5 @@ top, since the drops add. The SRAMs count 4 mW per 256x128 and 2.5 mW per 256x64
 the cells at each level.
 
 Scan. A bank has 2,765 flops in four chains (691 or 692 each) and the decompressor 11,797 in four (2,949 or
-2,950 each). The top has 4,561 ``clk`` flops of its own and 164 on ``hclk``, so 27,582 in all. Its ten ``clk``
+2,950 each). The top adds 4,561 ``clk`` flops and 164 on ``hclk``, for 27,582 in all. Its ten ``clk``
 chains hold 2,603 to 2,950 flops each, partition chains included, and chain 9 holds the 164 ``hclk`` flops.
