@@ -147,3 +147,4 @@ top_release_2_eco_record,2026-12-27,l15i_top,signoff,0.035645,,0.004888,0,0,9003
 handoff_3,2026-12-27,all,handoff,,,,,,,824537c,"make handoff in release_2's folder with HANDOFF_BANK_RUN=release_2_bank HANDOFF_DECOMP_RUN=release_2_decomp HANDOFF_TOP_RUN=top_release_2_eco HANDOFF_FLAT_RUN=flat_release_2_eco on a checkout with no uncommitted changes: 66 files in build/handoff with MANIFEST.csv (file, bytes, sha256, run, commit, source) and MANIFEST.sha256, which checks; GDS, LEF, netlist, SPEF and Liberty at slow, typical and fast (one corner a session), SDC of both modes, both budget versions and the flat report (about 16 min)"
 ci_824537c,2026-12-27,all,ci,,,,,,,824537c,"make ci on a clean clone with an empty HOME: 13 passed and 0 failed in 18 min 36 s (runs/ci/824537c.txt)"
 own_release_2_eco,2026-12-27,all,own,,,,,,,824537c,"make own-checks in release_2's folder on top_release_2_eco and release_2's partitions: PASS; scan shift through every chain at every level (bank 4; decompressor 4; top 11 with chain 9 on hclk) and its two planted faults found; four-state reset simulation (7722 checks; the faulty copy fails as it must); floorplan case; targets: utilization 56.9% and 56.9%; channels 8 of 8; outline 1.801; SLVT 0.7% 0.1% 0.3%; 13 SRAMs; clocks (top registers 485.6 to 524.6 ps; skew 39.0 ps; mean 502.3 ps; partitions' means 500.5 to 502.1 ps); IR split VDD 2.086% and VSS 2.441% against 3%; targets-fault; flat timing PASS and flat-timing-fault"
+top_release_2_eco_rel,2026-12-27,l15i_top,signoff,0.035645,,0.004888,0,0,90035,824537c,"signoff run signoff/l15i_top.toml --release -j 5 --out build/signoff/l15i_top.release on top_release_2_eco: SIGNOFF FAIL: 29 passed (record 19 of 19 against the figures of top_release_2_eco_record; slack; electrical; routing; drc; lvs; equiv; gatesim; mutants; coverage; levels and the rest); failed: goals (the lane rate at the pins 8.799 against 8.0; under the release bars a pending goal fails) (52 min)"

@@ -27,8 +27,10 @@ level, and the final flat run passes. The figures come from release run release_
 * On that top: the top's sign-off with `--record` (top_release_2_eco_record) gives **SIGNOFF OPEN**: 28
   checks pass, among them slack (39 of 39: setup +35.6 ps SS, hold +4.9 ps FF), electrical, routing, DRC,
   LVS, equivalence, gate-level simulation, clocks, the drop check, mutants, coverage and levels; only the
-  goals check is open, on the lane rate. The final flat run (flat_release_2_eco) meets setup, hold and every
-  version 2 budget in every instance, in both modes and at both corners.
+  goals check is open, on the lane rate. Under the release bars (`signoff run --release`, run
+  top_release_2_eco_rel) the same top gives SIGNOFF FAIL on that goal alone: 29 checks pass, the record check
+  among them. The final flat run (flat_release_2_eco) meets setup, hold and every version 2 budget in every
+  instance, in both modes and at both corners.
 * The own checks and the hand-off views on these databases: see the table and runs/release/release_2.txt.
 
 So this is not one uninterrupted `make signoff` from a clean checkout: the partitions and the top's build
