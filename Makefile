@@ -53,12 +53,19 @@ SIGNOFF_PARTITION_JOBS ?= 3
 
 .PHONY: signoff-bank signoff-decomp signoff-top own-checks
 
+# Only SIGNOFF PASS is signed off: a run that ends OPEN (all that failed is pending) exits 0, so the
+# target reads the verdict that the run wrote and fails on anything else
+signoff_verdict = python3 -c "import json, sys; verdict = json.load(open('build/signoff/$(1)/report.json'))['verdict']; \
+    print('$(1): SIGNOFF', verdict); sys.exit(verdict != 'PASS')"
+
 signoff-bank signoff-decomp: signoff-%: %-final
 	signoff run signoff/l15i_$*.toml -j $(SIGNOFF_PARTITION_JOBS)
+	$(call signoff_verdict,l15i_$*)
 
 signoff-top: top-final
 	$(MAKE) --no-print-directory top-bumps-check
 	signoff run signoff/l15i_top.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_verdict,l15i_top)
 
 # The fault targets pass only when their check rejects a planted fault, except xcheck-fault,
 # which is the check itself on a faulty copy and must fail
