@@ -31,11 +31,16 @@ level, and the final flat run passes. The figures come from release run release_
   top_release_2_eco_rel) the same top gives SIGNOFF FAIL on that goal alone: 29 checks pass, the record check
   among them. The final flat run (flat_release_2_eco) meets setup, hold and every version 2 budget in every
   instance, in both modes and at both corners.
-* The own checks and the hand-off views on these databases: see the table and runs/release/release_2.txt.
+* `make signoff` once more at commit dce5fb8 in the same folder (release_2_final) found every stage built and
+  ran the three sign-off runs and the own checks: bank and decompressor SIGNOFF PASS, top SIGNOFF OPEN (29
+  checks pass, the record check among them), and every own check passes: scan shift through every chain at
+  every level, the four-state reset simulation, the targets with the IR split and the final flat run. The
+  hand-off views come from these databases (handoff_3).
 
 So this is not one uninterrupted `make signoff` from a clean checkout: the partitions and the top's build
-are, and the top's ECO, its sign-off, the own checks and the hand-off views were run again by make at a later
-commit in the same folder. runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the
+are, and the top's ECO, its sign-off, the own checks and the hand-off views were run again by make at later
+commits in the same folder. signoff exits 0 on SIGNOFF OPEN, so until commit 24ede95 `make signoff` took an
+OPEN top as passed; its sign-off targets now fail unless the verdict is SIGNOFF PASS. runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the
 full sign-off runs.
 
 | Target | Limit | Measured | Source |
