@@ -40,14 +40,18 @@ level, and the final flat run passes. The figures come from release run release_
 So this is not one uninterrupted `make signoff` from a clean checkout: the partitions and the top's build
 are, and the top's ECO, its sign-off, the own checks and the hand-off views were run again by make at later
 commits in the same folder. signoff exits 0 on SIGNOFF OPEN, so until commit 24ede95 `make signoff` took an
-OPEN top as passed; its sign-off targets now fail unless the verdict is SIGNOFF PASS. runs/runs.csv gives each run's commit, and runs/signoff/ holds the summaries of the
-full sign-off runs.
+OPEN top as passed; its sign-off targets now fail unless the verdict is SIGNOFF PASS. runs/runs.csv gives
+each run's commit, and runs/signoff/ holds the summaries of the full sign-off runs.
+
+Release 1.0 has not been made: while the top is open no commit is released. The release run is release_2,
+whose databases come from commits fe4f5d6 (partitions) and 4c84f5d (the top's build) and 500cd08 (the top's
+ECO), with its last `make signoff` at dce5fb8; each figure below names its run and commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
 | hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
-| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run decomp_final_3 |
+| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run release_2_decomp (built at fe4f5d6, signed off at 4c84f5d) |
 | lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_release_2_eco_record (commit 500cd08) |
 | mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
 | coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
