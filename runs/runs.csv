@@ -149,3 +149,4 @@ ci_824537c,2026-12-27,all,ci,,,,,,,824537c,"make ci on a clean clone with an emp
 own_release_2_eco,2026-12-27,all,own,,,,,,,824537c,"make own-checks in release_2's folder on top_release_2_eco and release_2's partitions: PASS; scan shift through every chain at every level (bank 4; decompressor 4; top 11 with chain 9 on hclk) and its two planted faults found; four-state reset simulation (7722 checks; the faulty copy fails as it must); floorplan case; targets: utilization 56.9% and 56.9%; channels 8 of 8; outline 1.801; SLVT 0.7% 0.1% 0.3%; 13 SRAMs; clocks (top registers 485.6 to 524.6 ps; skew 39.0 ps; mean 502.3 ps; partitions' means 500.5 to 502.1 ps); IR split VDD 2.086% and VSS 2.441% against 3%; targets-fault; flat timing PASS and flat-timing-fault"
 top_release_2_eco_rel,2026-12-27,l15i_top,signoff,0.035645,,0.004888,0,0,90035,824537c,"signoff run signoff/l15i_top.toml --release -j 5 --out build/signoff/l15i_top.release on top_release_2_eco: SIGNOFF FAIL: 29 passed (record 19 of 19 against the figures of top_release_2_eco_record; slack; electrical; routing; drc; lvs; equiv; gatesim; mutants; coverage; levels and the rest); failed: goals (the lane rate at the pins 8.799 against 8.0; under the release bars a pending goal fails) (52 min)"
 release_2_final,2026-12-27,all,signoff,,,,,,,dce5fb8,"make signoff in release_2's folder at dce5fb8 on the databases built there (make found every stage up to date and rebuilt nothing) in 1 h 19 min: l15i_bank SIGNOFF PASS (28); l15i_decomp SIGNOFF PASS (29); l15i_top SIGNOFF OPEN (29 passed with record 19 of 19; open: goals on the pending lane rate); own checks all pass (scan shift at every level and its faults; four-state reset and its faulty copy; floorplan case; targets with the IR split; targets-fault; flat timing PASS; flat-timing-fault). The exit status was not captured and no target failed in the log: signoff exits 0 on OPEN, so this Makefile took the top as passed; from 24ede95 make signoff fails unless every verdict is SIGNOFF PASS"
+ci_8cef1d5,2026-12-27,all,ci,,,,,,,8cef1d5,"make ci on a clean clone with an empty HOME: 13 passed and 0 failed in 17 min 58 s (runs/ci/8cef1d5.txt); the commits after it change only runs/ and the closing records"
