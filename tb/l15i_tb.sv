@@ -2038,6 +2038,78 @@ module l15i_tb;
       set_l2(10, 30, 5, 15, 100, 100, 1);
     end
 
+    // Probes of a waiting port. With port 0's oldest miss held in L2, the lines of its seven younger requests
+    // must all be read before the oldest is answered. Port 1 then fills the set of the first younger line
+    // with seven other lines, which evicts it whatever the tree held, so the replay reads it again.
+    begin
+      bit [31:0] probe_addr [8];
+      int probe_beat [8];
+      longint probe_reads [8];
+      int oldest_tag;
+      int found = 0;
+      int evictors = 0;
+      int victim_block;
+
+      for (int block = 96; block < 112 && found < 8; block++) begin
+        bit [31:0] addr = make_addr('h5A5A, block, found % 4, found % 4);
+        int beat = line_start_beat(CFG_A, int'(addr[16:7]));
+        bit fresh = !line_bad(CFG_A, int'(addr[16:7])) && beat != NONE;
+        for (int i = 0; i < found; i++)
+          if (probe_beat[i] == beat)
+            fresh = 0;
+        if (fresh) begin
+          probe_addr[found] = addr;
+          probe_beat[found] = beat;
+          found++;
+        end
+      end
+      if (found < 8)
+        fail($sformatf("only %0d good lines for the probe case", found));
+      victim_block = int'(probe_addr[1][16:9]);
+
+      for (int i = 0; i < 8; i++)
+        probe_reads[i] = line_reads_at[probe_beat[i]];
+      hold_line = probe_beat[0];
+      hold_release = 0;
+      set_l2(5, 10, 5, 10, 100, 100, 1);
+      oldest_tag = new_note();
+      issue(0, probe_addr[0], 0, oldest_tag);
+      for (int i = 1; i < 8; i++)
+        issue(0, probe_addr[i], 0, 0);
+      wait_clk(300);
+      for (int i = 1; i < 8; i++)
+        if (line_reads_at[probe_beat[i]] - probe_reads[i] != 1)
+          fail($sformatf("younger line %0d of a waiting port was read %0d times while the oldest was held", i,
+                         line_reads_at[probe_beat[i]] - probe_reads[i]));
+      if (note_done[oldest_tag])
+        fail("the held oldest miss was answered");
+
+      for (int step = 1; step < 16 && evictors < 7; step++) begin
+        bit [31:0] addr = make_addr('h5A5A, victim_block + 16 * step, 1, 0);
+        bit error;
+        if (!line_bad(CFG_A, int'(addr[16:7]))) begin
+          fetch(1, addr, 0, "eviction of a probed line", error);
+          evictors++;
+        end
+      end
+      if (evictors < 7)
+        fail($sformatf("only %0d lines to evict the probed line", evictors));
+
+      hold_release = 1;
+      wait_note(oldest_tag, "oldest miss of the probe case");
+      drain("probe case");
+      hold_release = 0;
+      hold_line = NONE;
+      if (line_reads_at[probe_beat[1]] - probe_reads[1] != 2)
+        fail($sformatf("the evicted probed line was read %0d times, expected 2",
+                       line_reads_at[probe_beat[1]] - probe_reads[1]));
+      for (int i = 2; i < 8; i++)
+        if (line_reads_at[probe_beat[i]] - probe_reads[i] != 1)
+          fail($sformatf("probed line %0d was read %0d times, expected once", i,
+                         line_reads_at[probe_beat[i]] - probe_reads[i]));
+      set_l2(10, 30, 5, 15, 100, 100, 1);
+    end
+
     // Bank conflicts between hits: the losers follow one cycle apart
     for (int port = 0; port < PORTS; port++)
       fetch(port, make_addr('h4444, port, 2, 0), 0, "conflict warm-up", error);
@@ -2542,6 +2614,9 @@ module l15i_tb;
     wait_clk(1500);
     arready_percent = 0;
     issue_percent = 100;
+
+    // ARREADY for the cycle under way was drawn before the change, so an AR may still be taken at the next edge
+    @(posedge clk);
     while (!axi_arvalid)
       @(posedge clk);
     @(posedge clk);
