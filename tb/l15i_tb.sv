@@ -345,6 +345,10 @@ module l15i_tb;
   bit drive_random [PORTS];
   int drive_wait [PORTS];
 
+  // Address pins of an idle port, random unless a test holds them
+  bit pins_held [PORTS];
+  bit [31:0] pins_addr [PORTS];
+
   bit [31:0] queue_addr [PORTS][QUEUE];
   int queue_flags [PORTS][QUEUE];
   int queue_note [PORTS][QUEUE];
@@ -616,7 +620,10 @@ module l15i_tb;
     else
       drive_wait[port] = 0;
     req_valid[port] = drive_valid[port];
-    req_addr[port] = drive_valid[port] ? drive_addr[port] : $urandom;
+    if (drive_valid[port])
+      req_addr[port] = drive_addr[port];
+    else
+      req_addr[port] = pins_held[port] ? pins_addr[port] : $urandom;
   endfunction
 
   // ------------------------------------------------------------------
@@ -2722,6 +2729,47 @@ module l15i_tb;
     for (int port = 0; port < PORTS; port++)
       fetch(port, make_addr('h4E4E, 3, port, 0), 0, "after a new load", error);
 
+    // rst_n in test mode reaches the registers and gated outputs without its synchronizer
+    test_mode = 1;
+    random_phase();
+    rst_n = 0;
+    #(16 * period_ns);
+    rst_n = 1;
+    #(0.05);
+    if (!axi_rready)
+      fail("test mode: RREADY did not rise with the release of rst_n");
+    wait_clk(4);
+    test_mode = 0;
+    status_idle("configuration after rst_n in test mode");
+    dict_load(shadow_dict, 0, NONE);
+
+    // With the clock gates open, a queued request takes the address on the pins at each edge. The
+    // request is the port's first since rst_n, and it waits for its index read while the pins show
+    // another chunk of its line, so its replay fetches that chunk.
+    begin
+      bit [31:0] first = make_addr('h5A5A, 50, 1, 0);
+      bit [31:0] moved = {first[31:7], 2'd3, first[4:0]};
+      int tag = new_note();
+      set_l2(10, 30, 200, 200, 100, 100, 1);
+      index_before = index_reads;
+      issue(0, first, 0, tag);
+      while (index_reads == index_before)
+        @(posedge clk);
+      pins_addr[0] = moved;
+      pins_held[0] = 1;
+      @(posedge clk);
+      #(0.3);
+      test_mode = 1;
+      wait_clk(2);
+      #(0.3);
+      test_mode = 0;
+      pins_held[0] = 0;
+      if (board_count[0] != 1)
+        fail("test mode: port 0 lost its waiting request");
+      board_addr[0][board_head[0]] = moved;
+      wait_note(tag, "queued request in test mode");
+    end
+
     // Both resets together in the middle of traffic, in either order
     set_l2(20, 80, 10, 40, 80, 80, 1);
     traffic_mode = MODE_BALANCED;
@@ -3040,6 +3088,8 @@ module l15i_tb;
       drive_note[port] = 0;
       drive_random[port] = 0;
       drive_wait[port] = 0;
+      pins_held[port] = 0;
+      pins_addr[port] = 0;
       queue_head[port] = 0;
       queue_tail[port] = 0;
       board_max[port] = 0;
