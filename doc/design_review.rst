@@ -270,6 +270,28 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - Two line buffers a lane, used in turn, and a fill arbiter that grants the oldest line whose bank holds
        its credit; each lane selects between its own buffers
      - run decomp_lane_2 (8.000 at the decompressor's ports); at the pins 8.799, open
+   * - Probes of a waiting port (a trial for the lane rate at the pins) take bank slots like any request: a
+       port that streams hits into bank 2 while a waiting port probes it is granted every other cycle, so its
+       fifth hit reaches the pins after 9 cycles, and with three ports probing its fourth after 17
+     - high
+     - The probes were taken out again; probes granted only in bank cycles that no request or replay wants
+       would answer it, and are not built
+     - review of commit 06e0abc; run top_lane_3 (8.323 with the probes); the lane rate at the pins stays open
+   * - With probes, five lines filled back to back into one set of bank 0 evict a port's oldest line before its
+       woken replay wins a bank slot (the replay loses the slot after the install to the next fill and three
+       other ports' probes), so the replay misses, needs a new entry and can lose again without bound
+     - high
+     - Taken out with the probes; a replay granted first after the fill under way, and an entry kept for a
+       port's oldest miss, would answer it
+     - review of commit 06e0abc
+   * - A retry names no report, so a retry of a probe's report that arrives after the port's wake would rewind a
+       port whose oldest answer is already in flight
+     - medium
+     - The port acts on a retry only while it waits (``resume`` needs ``waiting``), which rule 1 guarantees for
+       the retry of its own oldest report; a later one is ignored and the request reports again in its turn.
+       Without the probes only the requests already in the grant stages can draw such a retry. Rule 2 of the
+       plan now says so
+     - review of commit 06e0abc; read in ``rtl/l15i_port.v``, no directed test
    * - Flat timing read only the LVT views, so the ECOs' SLVT and RVT cells linked as black boxes and the paths
        through them went untimed (in flat_2 the decompressor's and the top's ECO cells; on top_final_4 also the
        trunk buffers that the clock ECO had swapped, which left three partitions without a clock)

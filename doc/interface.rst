@@ -85,8 +85,6 @@ cycle, which lets the four ports together sustain four hits per cycle. Two ports
 cycle are served in round-robin order, one per cycle, and the one that waits is answered one cycle later for
 each request served ahead of it. A fill of a bank takes four bank cycles in a row, ahead of new requests. A miss
 is answered once the line has been read, expanded and installed (typically the L2 latency plus about 30 cycles).
-While a port waits for a miss, it goes on looking up its younger requests, so the lines they miss on are read
-while it waits, as long as miss entries are free. Their answers still come after the older one.
 
 Misses are expanded by two lanes. Each lane expands one line in 8 cycles once the line's compressed beats have
 arrived, and accepts the next line's beats while it works. With an L2 that answers at once and misses always
@@ -125,12 +123,11 @@ Each set of a bank holds four lines, in ways 0 to 3. A line is installed into th
 one does, else into the lowest-numbered way that is invalid or whose tag has a parity error, else into the way
 that a tree pseudo-LRU names. The tree has three bits for each set. One names the pair of ways (0 and 1, or 2
 and 3) that holds the victim, and one in each pair names the victim within it. Each hit or install points the
-pair bit, and the bit of the pair it used, away from the way it used. A hit counts whenever the bank looks a
-request up, including the lookups that a port makes of its younger requests while it waits for an older miss.
-The port drops those answers and looks the requests up again later, so one request can count more than once.
-For example, after four installs into an empty set (ways 0, 1, 2 and 3 in turn) the victim is way 0, and a hit
-on way 1 then makes it way 2. The tree needs no reset value, because the four installs that fill a set after
-``rst_n`` or INVALIDATE write all three bits.
+pair bit, and the bit of the pair it used, away from the way it used. A hit counts when the bank looks the
+request up, including the lookup of a younger request whose answer the port drops after an older miss and
+requests again later. For example, after four installs into an empty set (ways 0, 1, 2 and 3 in turn) the victim
+is way 0, and a hit on way 1 then makes it way 2. The tree needs no reset value, because the four installs that
+fill a set after ``rst_n`` or INVALIDATE write all three bits.
 
 The index table holds 256 entries of 64 bits at ``INDEX_BASE``. Entry b is at ``INDEX_BASE + 8b`` and describes
 all blocks whose index is b. Bits [48:20] hold the compressed base in 8-byte units (byte address divided by 8),

@@ -96,12 +96,9 @@ four slots back to back. Because its grant reaches the bank as a fill-write comm
 not arbitrate, and each arbiter agrees with what its bank does.
 
 Because a granted request answers after a fixed number of cycles, each port knows which bank to listen to in
-each cycle. On a miss the port drops the answers of its younger requests already under way and waits for a wake.
-Meanwhile its head goes on through the younger requests as probes. A probe takes a bank slot like any request,
-but the port does not listen for its answer, so only its miss report matters, and the miss unit takes that as a
-prefetch. The wake carries the line address, and a port acts only on the wake of its oldest missed line (or on a
-retry), so that a younger line's error is not charged to an older request. It then goes back to the missed
-request and issues the younger ones again after it, and by then most of their lines are in or on their way.
+each cycle. On a miss the port drops the answers of its younger requests already under way, goes back to the missed
+request and waits for a wake. The wake carries the line address, and a port acts only on the wake of its oldest
+missed line (or on a retry), so that a younger line's error is not charged to an older request.
 
 Miss and fill
 -------------
@@ -140,28 +137,34 @@ An entry's fixed turnaround, from allocation to the cycle in which it could be a
 cycles for an L2 latency of L: two cycles to the block index and the setup register, one to the job and the
 read, one to the AR handshake, 0.8 for the beats after the first, three register stages to the lane, eight
 cycles of expansion, one to the fill grant, four beats, and one from HOLD to the wake. The eight entries bound
-the rate at 8 / (L + 21.8) lines a cycle, so with L = 1 they would allow a line every 2.85 cycles if no line ever
-waited. At the lanes' peak a line does wait, in its lane behind the line being expanded and in a line buffer for
-the fill bus, and its entry is held all that time. For 8.0 cycles a line with L = 1, an entry must come round in
-32 cycles (eight entries at a line every four cycles), which leaves about 9 cycles a line for all waiting and
-for the time an entry stands free. 8.0 is also the lanes' peak, reached only when both lanes expand in every
-cycle and the fill bus never idles. With one line buffer a lane, a lane stalled when it finished while the bus
-carried the other lane's line, and when two lines in a row went to one bank, whose credit comes back five cycles
-after a grant while the bus needs four. At the decompressor's ports that gave 8.825 cycles a line (run
-decomp_bench_1), and two line buffers a lane with the oldest-first arbiter give 8.000 (run decomp_lane_2). At
-the pins the figure went from 9.584 to 9.083 when the miss unit stopped holding each entry five cycles after its
-last fill beat for the bank's ``fill_done`` (run top_lane_1), to 8.799 with the second line buffer (run
-top_lane_2), and to 8.323 once the ports probed while they wait.
+the rate at 8 / (L + 21.8) lines a cycle, so with L = 1 they allow a line every 2.85 cycles, more than the
+lanes' one line every four. The entries are therefore not what holds the lane rate above 8.0 cycles a line.
+Rather, 8.0 is the lanes' peak, reached only when both lanes expand in every cycle. With one line buffer a lane,
+a lane stalled when it finished while the bus carried the other lane's line, and when two lines in a row went
+to one bank, whose credit comes back five cycles after a grant while the bus needs four. At the decompressor's
+ports that gave 8.825 cycles a line (run decomp_bench_1), and two line buffers a lane with the oldest-first
+arbiter give 8.000 (run decomp_lane_2). At the pins the figure went from 9.584 to 9.083 when the miss unit
+stopped holding each entry five cycles after its last fill beat for the bank's ``fill_done`` (run top_lane_1),
+and to 8.799 with the second line buffer (run top_lane_2). At the pins the rest is lane idle time. Lane 1 waits
+for beats or a job in 15% of the window, because the ports, each stopped at its oldest miss, report misses
+late.
 
-The table traces the top's lane window (answers 40 to 343 of the workload run) before and after the probes.
-The phases split an entry's time from one allocation to the next by where its line was.
+A trace of the top's lane window (answers 40 to 343 of the workload run) shows where the rest goes. The lanes
+lose 0.82 cycles a line: 0.29 with no job, 0.33 with a job whose beats are not yet in, 0.19 in the one-cycle
+restart of an idle lane, and 0.01 with both line buffers full. All eight miss entries are busy in only 48% of
+the cycles, and an entry stands free for 3.6 cycles a line. A waiting port issues nothing, so only the two or
+three younger requests already in its grant stages report their misses, while the rest of its queue waits.
+
+We tried two ways to keep the entries busy and kept neither. In the first, a waiting port went on issuing its
+younger requests as probes, whose answers were dropped and whose misses reached the miss unit as prefetches
+(commit 06e0abc, run top_lane_3). The table compares the two.
 
 .. list-table:: Lane window at the pins, L2 answering at once
    :header-rows: 1
 
    * - Figure
-     - Ports stopped at the oldest miss
-     - Ports probing while they wait
+     - Ports stopped at the oldest miss (as built)
+     - Ports probing while they wait (not kept)
    * - cycles a line, per lane
      - 8.799
      - 8.323
@@ -180,41 +183,30 @@ The phases split an entry's time from one allocation to the next by where its li
    * - miss reports that allocate, merge, get a retry
      - 302, 132, 74
      - 300, 362, 424
-   * - entry turnaround
+   * - entry turnaround, window times eight over 303 lines
      - 35.2 cycles
      - 33.3 cycles
-   * - block index lookup, then waiting to be sent
-     - 2.0 and 1.4
-     - 2.0 and 1.3
-   * - job to the lane, then beats and the line ahead in the lane
-     - 1.0 and 7.6
-     - 1.0 and 8.1
-   * - expansion
-     - 8.0
-     - 8.1
-   * - finished, waiting for the fill grant
-     - 3.0
-     - 5.1
-   * - fill grant to HOLD, then HOLD
-     - 5.0 and 3.5
-     - 5.0 and 2.4
-   * - free
-     - 3.6
-     - 0.6
+   * - free time of an entry, per line
+     - 3.6 cycles
+     - 0.6 cycles
+   * - a finished line waiting for its fill grant
+     - 3.0 cycles
+     - 5.1 cycles
 
-Before the probes, lane 1 waited for a job or for its beats in 15% of the window. All eight entries were busy
-in only 48% of the cycles, and an entry stood free for 3.6 cycles a line, because each port stopped at its
-oldest miss and reported only the few younger misses already in its grant pipeline, while seven of its requests
-sat unissued. With the probes the free time drops to 0.6 cycles a line, and the entries rather than the ports
-set the rate. What is left (8.323 against 8.0) is the turnaround of 33.3 cycles against the 32 that 8.0 needs.
-A finished line now waits 5.1 cycles for the fill grant, because the bus carries lines in 95% of the window
-and is blocked in another 4%, when the only lines waiting are for a bank whose credit is not back. A report
-that meets a full table comes back only after the port's retry and replay, 10 to 20 cycles later, so entries
-spend 1.4 cycles a line in HOLD past the first cycle, and 0.6 free. A trial that kept one refused report in the
-miss unit until an entry freed reached 8.185, and there the bus carried a line or waited for a credit in every
-cycle. Two lines in a row for one bank cost a bus cycle unless a line of another bank is waiting, and at the
-pins the lines come in the order in which four ports miss, not in the bank rotation of the decompressor's own
-window, so the bus sets the limit at the pins once the entries are kept full.
+With the probes the entries rather than the ports set the rate, and what was left was the fill bus, which
+carried lines in 95% of the window. Parking one refused miss report in the miss unit until an entry freed, on
+top of the probes, reached 8.185 (trial top_lane_3_spare), and there the bus carried a line or waited for a
+bank's credit in every cycle. At the pins the lines come in the order in which the ports miss, not in the bank
+rotation of the decompressor's own window, and two lines in a row for one bank cost a bus cycle. So even with
+the entries kept full, the bus holds the rate at the pins above 8.0 for this workload.
+
+The probes were taken out again, because a review showed two faults (design review). A probe takes a bank
+slot like any request, so a port that streams hits into a bank that a waiting port probes is answered later
+than 8 cycles, where without the probes it had the bank to itself. And with more fills into one set, a port's
+oldest line can be evicted before its replay reaches the bank, with no bound on how often. Probes granted only
+in bank cycles that no request wants, a replay granted first after the fill under way, and an entry kept for
+a port's oldest miss would answer both; they are not built. The lane rate at the pins stays at 8.799 cycles a
+line, in signoff/pending.
 
 Miss protocol rules
 -------------------
@@ -225,20 +217,18 @@ the RTL follows them.
 1. Wake and retry outputs of the miss unit are registered. A wake or retry caused by a report reaches the port
    no earlier than the edge after the port has recorded its miss.
 2. A port replays on a retry, or on a clean wake that carries its oldest missed line. Other clean wakes are
-   ignored. A retry replays from the oldest missed request, whichever of the port's reports was refused, a
-   probe's included. A replay loads the oldest missed request straight into the head, and the younger ones
-   follow it again as ordinary requests.
+   ignored. A retry replays from the oldest missed request, whichever of the port's reports was refused. A
+   retry that arrives while the port is not waiting is ignored, and the refused request reports again when it
+   is issued in its turn.
 3. An error wake goes to all ports. Each port marks each request that it holds for that line (a request
    accepted at that very edge is newer than the error and is not marked), and a marked request is answered with
    the error in its turn: in the slot of its bank answer if it is in flight, at once if it missed, and without
-   being issued if it reaches the head. A waiting port passes a marked request by without probing it. An older
-   request thus always gets the data of its line.
+   being issued if it reaches the head. An older request thus always gets the data of its line.
 4. A report merges with an entry of its line in any busy state. An error entry stays five cycles after its wake
-   and absorbs late reports of its line, which covers the last request or probe a port can issue before its
-   marks are set. An installed entry in its hold window that has woken all its waiters is reused before a port
-   is told to retry.
-5. Misses of requests that the port later drops, and of its probes, still merge or allocate entries and may
-   cause a retry. They act as prefetches, and a probe's hit counts for the replacement like any lookup.
+   and absorbs late reports of its line, which covers the last request a port can issue before its marks are
+   set. An installed entry in its hold window that has woken all its waiters is reused before a port is told
+   to retry.
+5. Misses of requests that the port later drops still merge or allocate entries. They act as prefetches.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
    victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
 7. The bank's fill slots start as the line's first beat reaches the fill buffer, one slot a cycle, each one
@@ -249,23 +239,10 @@ the RTL follows them.
    left the fill route (registered from its second beat), since the slots run at a fixed time after it. By
    then the line's tag is set, and the line's last miss report arrives in the first HOLD cycle, where it merges
    or is retried. The banks' ``fill_done`` outputs are not read.
-8. While a port waits, its head issues each younger request in turn as a probe, which never enters the port's
-   grant stages. A replay, or an error answer of the missed request, puts the issue pointer back at the oldest
-   request left, so answers come only from ordinary lookups made in request order.
 
-The bank pipeline model reaches the report of rule 7 that meets the installed entry in its first hold cycle,
-so merging does need the hold window. The window costs little, since a held entry is reused at once when the
-table is full.
-
-Probes leave two cases to watch. A line that a probe brought in can be evicted by later fills of its set before
-the port replays it. The replay then misses and reads the line again, and from then on it is the port's oldest
-miss, whose wake puts the next replay in S1 two cycles after the tag is set, as for any miss. When all eight
-entries are busy, each probe of a new line gets a retry and the port replays from its oldest request, so a port
-can go round its queue every 10 to 20 cycles. That costs bank slots but not order, because each round starts
-at the oldest request. A wake that comes while the port replays is ignored, but the replay then either hits or
-reports its miss while the entry still holds the line, and merges or is retried (rules 4 and 7). As before the
-probes, a freed entry goes to the first report that needs one, so nothing reserves it for a port's oldest
-request.
+The bank pipeline model reaches the report of rule 7 that meets the installed entry in its first hold cycle
+(its cover "a miss report meets an installed entry"), so merging does need the hold window. The window costs
+little, since a held entry is reused at once when the table is full.
 
 Clocks, resets and modes
 ------------------------

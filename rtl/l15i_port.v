@@ -1,9 +1,10 @@
-// Fetch port of one core. Accepted requests wait in an eight-entry in-order queue, a registered head
-// offers the next one to the bank arbiters, and we follow each grant for three edges, so the port
-// knows which bank holds its next answer. After a miss the head goes on issuing the younger requests
-// as probes, whose answers are dropped but whose misses reach the miss unit as prefetches, until a
-// wake of the missed line or a retry rewinds it to the missed request. An error wake marks every
-// queued request of its line, and a marked request is answered with the error in its turn.
+// Fetch port of one core. Accepted requests wait in an eight-entry in-order queue, and the head
+// register offers the oldest unissued one to the bank arbiters; it is refilled at the edge where it
+// is granted, from the queue or straight from the core. We follow each grant for three edges, so
+// the port always knows which bank holds its next answer. A miss rewinds the issue pointer to the
+// missed request, drops the younger answers and waits for a matching wake from the miss unit. An
+// error wake marks every queued request of its line, and a marked request is answered with the
+// error in its turn without going to a bank.
 module l15i_port (
     input  wire         clk,
     input  wire         rst_n,
@@ -57,7 +58,7 @@ module l15i_port (
     reg          wake_replay;
     reg  [24:0]  oldest_line;
     reg  [7:0]   retire_select;
-    reg  [26:0]  oldest_pick;
+    reg  [24:0]  oldest_pick;
     reg  [7:0]   failed;
     reg  [7:0]   head_select;
     reg          head_failed;
@@ -70,14 +71,16 @@ module l15i_port (
     wire         accept = req_valid & req_ready;
     wire [3:0]   held = tail - retire;
     wire         queued = load_ptr != tail;
+    wire [26:0]  next_addr = queue_addr[27 * load_ptr[2:0] +: 27];
     wire [7:0]   load_select = 8'd1 << load_ptr[2:0];
 
-    // Error marks of the oldest request and of the head
+    // Error marks of the oldest request, of the next one to issue and of the head
     wire         retire_failed = |(failed & retire_select);
+    wire         next_failed = |((failed | fail_mark) & load_select);
     wire         head_marked = (|head_request) & (|(fail_mark & head_select));
     wire         in_flight = (|granted_1) | (|granted_2) | (|answer_select);
 
-    // Answer due now. We act on a miss one edge later, to keep the bank answer off the issue
+    // Answer due now. We act on a miss one edge later, to keep the bank answer off the rewind
     // logic, so the answer due in that cycle is a younger one and is dropped.
     wire         answer_due = (|answer_select) & ~missed;
     wire         answer = answer_due & answer_hit & ~retire_failed;
@@ -86,35 +89,29 @@ module l15i_port (
     // missed, or for a marked head once every older request is answered
     wire         late_fail = answer_due & retire_failed;
     wire         wait_fail = waiting & retire_failed;
-    wire         head_fail = head_failed & ~in_flight & ~missed & ~waiting;
+    wire         head_fail = head_failed & ~in_flight & ~missed;
     wire         fail = late_fail | wait_fail | head_fail;
 
     // Wake decision
     wire         line_match = woken_line == oldest_line;
     wire         resume = waiting & wake_replay & ~retire_failed;
 
-    // Head refill. A waiting port probes and passes over marked requests. A resume loads the oldest
-    // request straight into the head, and an error answer of the oldest empties the head.
+    // Head refill. The core's request enters the head only if accepted.
     wire         head_valid = (|head_request) | head_failed;
-    wire         head_skip = waiting & head_failed;
-    wire         take = ~wait_fail & (resume | grant | head_fail | head_skip | ~head_valid);
-    wire         load_queue = take & (resume | queued);
-    wire         load_core = take & ~resume & ~queued;
+    wire         take = (grant | head_fail | ~head_valid) & (~waiting | resume);
+    wire         load_queue = take & queued;
+    wire         load_core = take & ~queued;
 
-    // Oldest request, through a one-hot copy of the retire pointer
+    // Line of the oldest request, through a one-hot copy of the retire pointer
     always @(*) begin
-        oldest_pick = 27'd0;
+        oldest_pick = 25'd0;
         for (k = 0; k < 8; k = k + 1)
-            oldest_pick = oldest_pick | ({27{retire_select[k]}} & queue_addr[27 * k +: 27]);
+            oldest_pick = oldest_pick | ({25{retire_select[k]}} & queue_addr[27 * k + 2 +: 25]);
     end
-
-    wire [26:0]  next_addr = resume ? oldest_pick : queue_addr[27 * load_ptr[2:0] +: 27];
-    wire [7:0]   next_select = resume ? retire_select : load_select;
-    wire         next_failed = |((failed | fail_mark) & next_select);
 
     wire         fills_up = (held == 4'd8) | ((held == 4'd7) & accept);
 
-    // Dropped and probed requests stay queued until replayed, so an empty queue has nothing in a bank
+    // Dropped grants stay queued until replayed, so an empty queue has nothing left in a bank
     assign port_idle = held == 4'd0;
 
     // Queue entries
@@ -162,23 +159,27 @@ module l15i_port (
             head_set <= 4'd0;
             head_chunk <= 2'd0;
         end else begin
-            if (load_queue)
+            if (missed)
+                head_request <= 4'd0;
+            else if (load_queue)
                 head_request <= next_failed ? 4'd0 : (4'b0001 << next_addr[3:2]);
             else if (load_core)
                 head_request <= accept ? (4'b0001 << req_addr[8:7]) : 4'd0;
-            else if (wait_fail | head_marked)
+            else if (head_marked)
                 head_request <= 4'd0;
 
             // A head whose request is marked before its grant leaves the arbiters and waits its turn
-            if (load_queue)
+            if (missed)
+                head_failed <= 1'b0;
+            else if (load_queue)
                 head_failed <= next_failed;
-            else if (load_core | wait_fail)
+            else if (load_core)
                 head_failed <= 1'b0;
             else if (head_marked)
                 head_failed <= 1'b1;
 
             if (take)
-                head_select <= next_select;
+                head_select <= load_select;
 
             if (load_queue) begin
                 head_tag <= next_addr[26:8];
@@ -210,9 +211,9 @@ module l15i_port (
                 retire_select <= {retire_select[6:0], retire_select[7]};
             end
 
-            if (resume | wait_fail)
-                load_ptr <= retire + 4'd1;
-            else if (load_queue | (load_core & accept))
+            if (missed)
+                load_ptr <= retire;
+            else if (load_queue | (load_core & accept) | wait_fail)
                 load_ptr <= load_ptr + 4'd1;
 
             missed <= answer_due & ~answer_hit & ~retire_failed;
@@ -224,15 +225,14 @@ module l15i_port (
         end
     end
 
-    // Grants in flight. A miss clears the younger ones and probes never enter, so their answers are
-    // dropped.
+    // Grants in flight. The rewind clears the younger ones, so their answers are dropped.
     always @(posedge clk) begin
         if (!rst_n) begin
             granted_1 <= 4'd0;
             granted_2 <= 4'd0;
             answer_select <= 4'd0;
         end else begin
-            granted_1 <= (grant & ~missed & ~waiting) ? head_request : 4'd0;
+            granted_1 <= (grant & ~missed) ? head_request : 4'd0;
             granted_2 <= missed ? 4'd0 : granted_1;
             answer_select <= missed ? 4'd0 : granted_2;
         end
@@ -251,7 +251,7 @@ module l15i_port (
             woken_retry <= 1'b0;
             wake_replay <= 1'b0;
         end else begin
-            oldest_line <= oldest_pick[26:2];
+            oldest_line <= oldest_pick;
             woken <= wake_valid;
             woken_line <= wake_line;
             woken_error <= wake_error;

@@ -94,7 +94,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_ahb.v" -lines 14
 // Core ports and miss unit
 
 // req_addr[4:0] is the byte offset inside the 32-byte response, which the interface ignores
-lint_off -rule UNUSEDSIGNAL -file "*/l15i_port.v" -lines 15
+lint_off -rule UNUSEDSIGNAL -file "*/l15i_port.v" -lines 16
 
 // setup_span[1:0] is the word position in the last beat, and only the beat count setup_span[4:2] is used
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_miss.v" -lines 563

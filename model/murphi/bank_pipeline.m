@@ -273,7 +273,6 @@ procedure Clock(lane: LaneResult);
       latefail:  array [Port] of boolean;
       waitfail:  array [Port] of boolean;
       headerror: array [Port] of boolean;
-      headskip:  array [Port] of boolean;
       fail:      array [Port] of boolean;
       resume:    array [Port] of boolean;
       grant:     array [Port] of boolean;
@@ -324,6 +323,10 @@ procedure Clock(lane: LaneResult);
         if P.held > 0 then
           oldfailed[p] := P.queue[0].marked;
         end;
+        nextfail[p] := false;
+        if P.load < P.held then
+          nextfail[p] := P.queue[P.load].marked | marking[p][P.load];
+        end;
         headmark[p] := false;
         if P.head then
           assert P.load > 0 "head without a queue place";
@@ -338,18 +341,9 @@ procedure Clock(lane: LaneResult);
         answer[p] := due[p] & hit & !oldfailed[p];
         latefail[p] := due[p] & oldfailed[p];
         waitfail[p] := P.waiting & oldfailed[p];
-        headerror[p] := P.headfail & !InFlight(p) & !P.missed & !P.waiting;
-        headskip[p] := P.waiting & P.headfail;
+        headerror[p] := P.headfail & !InFlight(p) & !P.missed;
         fail[p] := latefail[p] | waitfail[p] | headerror[p];
         resume[p] := P.waiting & P.replay & !oldfailed[p];
-
-        -- the head reloads the oldest request on a resume, else the one at the load pointer
-        nextfail[p] := false;
-        if resume[p] then
-          nextfail[p] := P.queue[0].marked | marking[p][0];
-        elsif P.load < P.held then
-          nextfail[p] := P.queue[P.load].marked | marking[p][P.load];
-        end;
 
         if answer[p] then
           assert P.place3 = 0 "answer out of order";
@@ -389,13 +383,13 @@ procedure Clock(lane: LaneResult);
       end;
     end;
 
-    -- head refill; a waiting port probes its younger requests and passes over marked ones
+    -- head refill
     for p: Port do
       alias P: port[p] do
-        take[p] := !waitfail[p]
-                   & (resume[p] | grant[p] | headerror[p] | headskip[p] | !(P.head | P.headfail));
-        loadqueue[p] := take[p] & (resume[p] | P.load < P.held);
-        loadcore[p] := take[p] & !resume[p] & P.load = P.held;
+        take[p] := (grant[p] | headerror[p] | !(P.head | P.headfail))
+                   & (!P.waiting | resume[p]);
+        loadqueue[p] := take[p] & P.load < P.held;
+        loadcore[p] := take[p] & P.load = P.held;
       end;
     end;
 
@@ -556,7 +550,7 @@ procedure Clock(lane: LaneResult);
         else
           undefine P.place2;
         end;
-        P.granted1 := grant[p] & !P.missed & !P.waiting;
+        P.granted1 := grant[p] & !P.missed;
         if P.granted1 then
           P.place1 := headplace;
         else
@@ -564,27 +558,25 @@ procedure Clock(lane: LaneResult);
         end;
 
         -- head register
-        if loadqueue[p] then
+        if P.missed then
+          P.head := false;
+          P.headfail := false;
+        elsif loadqueue[p] then
           P.head := !nextfail[p];
           P.headfail := nextfail[p];
         elsif loadcore[p] then
           P.head := accept[p];
-          P.headfail := false;
-        elsif waitfail[p] then
-          P.head := false;
           P.headfail := false;
         elsif headmark[p] then
           P.head := false;
           P.headfail := true;
         end;
 
-        -- load pointer; a resume or an error answer of the missed request rewinds it
+        -- load pointer
         if P.missed then
-          assert !answer[p] & !fail[p] "answer in the miss cycle";
-        end;
-        if resume[p] | waitfail[p] then
-          P.load := 1;
-        elsif loadqueue[p] | (loadcore[p] & accept[p]) then
+          assert !answer[p] & !fail[p] "answer in the rewind cycle";
+          P.load := 0;
+        elsif loadqueue[p] | (loadcore[p] & accept[p]) | waitfail[p] then
           P.load := P.load + 1;
         end;
 
@@ -864,12 +856,7 @@ invariant "the victim stays invalid until its tag is set"
 
 invariant "a waiting port has nothing in flight"
   forall p: Port do
-    port[p].waiting -> !InFlight(p)
-  end;
-
-invariant "a waiting port probes only younger requests"
-  forall p: Port do
-    (port[p].waiting & (port[p].head | port[p].headfail)) -> port[p].load > 1
+    port[p].waiting -> !InFlight(p) & !port[p].head & !port[p].headfail
   end;
 
 -- a stopped port has a retry or a wake for its line on the way, or its
@@ -937,23 +924,6 @@ cover "an error wake goes to both ports"
 
 cover "both ports wait at once"
   port[0].waiting & port[1].waiting;
-
-cover "a waiting port presents a probe"
-  exists p: Port do
-    port[p].waiting & port[p].head & port[p].load = 2
-  end;
-
-cover "a probe's miss allocates the entry"
-  exists p: Port do
-    port[p].waiting & port[p].held = 2
-    & entry.state = E_BUSY & entry.line = port[p].queue[1].line & entry.waiter[p]
-    & entry.line != port[p].queue[0].line
-  end;
-
-cover "a waiting port passes over a marked head"
-  exists p: Port do
-    port[p].waiting & port[p].headfail
-  end;
 
 cover "a marked request is answered in its bank slot"
   exists p: Port do

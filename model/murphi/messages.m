@@ -45,7 +45,6 @@ type
     count:    Count;
     waiting:  boolean;
     missed:   Line;
-    probe:    Count;
   end;
 
   BankRec: record
@@ -217,7 +216,6 @@ procedure Resume(p: Port);
 begin
   port[p].waiting := false;
   undefine port[p].missed;
-  undefine port[p].probe;
 end;
 
 procedure Shift(p: Port);
@@ -408,46 +406,8 @@ ruleset p: Port do
         P.count := 0;
         P.waiting := true;
         P.missed := a.line;
-        P.probe := P.issue;
         P.issue := a.index;
       end;
-    end;
-  end;
-end;
-
--- a waiting port probes its next younger request: the answer is dropped, a hit
--- still counts for the replacement, and a miss reports to the miss unit as a
--- prefetch in the same step. A marked request is passed over without a bank
--- slot.
-ruleset p: Port do
-  rule "probe"
-    port[p].waiting
-    & port[p].probe < port[p].accepted
-    & (port[p].marked[port[p].probe]
-       | bank[BankOf(port[p].request[port[p].probe])].fill = F_EMPTY)
-  ==>
-  var l: Line;
-      b: Bank;
-      hit: boolean;
-  begin
-    alias P: port[p] do
-      if !P.marked[P.probe] then
-        l := P.request[P.probe];
-        b := BankOf(l);
-        hit := false;
-        for w: Way do
-          if bank[b].valid[w] then
-            if Same(bank[b].tag[w], l) then
-              hit := true;
-              bank[b].lru := OtherWay(w);
-            end;
-          end;
-        end;
-        if !hit then
-          Report(p, l);
-        end;
-      end;
-      P.probe := P.probe + 1;
     end;
   end;
 end;
@@ -702,11 +662,6 @@ cover "a younger request is marked while the port waits for an older miss"
   exists p: Port do
     port[p].waiting & port[p].accepted = REQUESTS
     & port[p].retired = 0 & !port[p].marked[0] & port[p].marked[1]
-  end;
-
-cover "a waiting port has probed past a marked request"
-  exists p: Port do
-    port[p].waiting & port[p].retired = 0 & port[p].probe = REQUESTS & port[p].marked[1]
   end;
 
 cover "a marked request is in flight"
