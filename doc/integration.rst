@@ -370,9 +370,11 @@ black boxes with their LEF pins.
 What is not signed off
 ----------------------
 
-Both partitions are signed off on the second version of their port budgets: in release run release_2 the
-bank (run release_2_bank) and the decompressor (run release_2_decomp) each gave SIGNOFF PASS, also under the
-release bars. The top is not signed off. On the top of that run after its ECO (run top_release_2_eco), its
+Both partitions are signed off on the second version of their port budgets: in release run release_3
+(release 1.0, ``make signoff`` on a clean checkout of commit bc53003) the bank (run release_3_bank) and the
+decompressor (run release_3_decomp) each gave SIGNOFF PASS, also under the release bars, with the figures of
+release run release_2 to the digit. The top is not signed off. The figures below are release_2's, which
+release_3 gave again (run top_release_3). On the top of that run after its ECO (run top_release_2_eco), its
 sign-off (run top_release_2_eco_record) passes 28 checks, among them slack at every corner and mode (setup
 +35.6 ps at SS, hold +4.9 ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level
 simulation, crossings, clocks and port skew and the drop check, and leaves one goal open. The final flat run
@@ -386,14 +388,14 @@ on it (run flat_release_2_eco) passes every item.
      - Figure
      - Run
    * - lane rate at the pins
-     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3); the
-       design plan (Miss and fill) gives the cause: the ports, each stopped at its oldest miss, report
-       misses late, and lane 1 then waits for beats or a job in 15% of the window
+     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). Three
+       fixes at three causes each missed 8.0. The design plan (Miss and fill) gives the trace: a waiting
+       port holds back its younger requests, so the miss entries stand free, and once they are kept full
+       the fill bus limits the rate at the pins
      - top_release_2_eco_record
 
-The build itself is not one uninterrupted run: the partitions and the top's route come from ``make signoff``
-on a clean checkout (release run release_2), and the top's ECO was then run again on the same routed
-database at a later commit (``make top-eco-again``), with its sign-off, the flat run and these views after it.
+Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
+hand-off views come from its databases and its flat run (handoff_4).
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does

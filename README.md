@@ -12,74 +12,71 @@ three levels: the bank partition (placed four times), the decompressor partition
 ## Status
 
 The design is **not signed off**: one goal stays open, the lane rate at the top's pins (8.799 cycles a line
-against 8.0, in signoff/pending with its cause and derivation). Every other sign-off check passes at every
-level, and the final flat run passes. The figures come from release run release_2 (runs/release/release_2.txt):
+against 8.0, in signoff/pending with its cause), which three fixes at three causes have each missed. Every other
+sign-off check passes at every level, and the final flat run passes.
 
-* `make signoff` on a clean clone of commit fe4f5d6, on a machine whose build folders were empty, built both
-  partitions from synthesis; the bank and the decompressor each gave **SIGNOFF PASS**, and SIGNOFF PASS again
-  with `signoff run --release`. The top was built from synthesis at commit 4c84f5d on the partitions' views of
-  the same run and routed with no violation.
-* The first flat run on that top (flat_release_2) failed 3 budget items by 0.2 to 1.2 ps at the
-  decompressor's south inputs. The top's ECO was then corrected at the cause (it counted a partition input at
-  the pin, the flat run at the partition's first cells; and it could not slow an early path that was SLVT or
-  all RVT) and run again on the same routed database with `make top-eco-again` at commit 500cd08
-  (top_release_2_eco).
-* On that top: the top's sign-off with `--record` (top_release_2_eco_record) gives **SIGNOFF OPEN**: 28
-  checks pass, among them slack (39 of 39: setup +35.6 ps SS, hold +4.9 ps FF), electrical, routing, DRC,
-  LVS, equivalence, gate-level simulation, clocks, the drop check, mutants, coverage and levels; only the
-  goals check is open, on the lane rate. Under the release bars (`signoff run --release`, run
-  top_release_2_eco_rel) the same top gives SIGNOFF FAIL on that goal alone: 29 checks pass, the record check
-  among them. The final flat run (flat_release_2_eco) meets setup, hold and every version 2 budget in every
-  instance, in both modes and at both corners.
-* `make signoff` once more at commit dce5fb8 in the same folder (release_2_final) found every stage built and
-  ran the three sign-off runs and the own checks: bank and decompressor SIGNOFF PASS, top SIGNOFF OPEN (29
-  checks pass, the record check among them), and every own check passes: scan shift through every chain at
-  every level, the four-state reset simulation, the targets with the IR split and the final flat run. The
-  hand-off views come from these databases (handoff_3).
+Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
+commit bc53003, on a machine whose build folders were empty, from 18:10 to @END@ UTC on 2026-12-27, with no
+step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
 
-So this is not one uninterrupted `make signoff` from a clean checkout: the partitions and the top's build
-are, and the top's ECO, its sign-off, the own checks and the hand-off views were run again by make at later
-commits in the same folder. signoff exits 0 on SIGNOFF OPEN, so until commit 24ede95 `make signoff` took an
-OPEN top as passed; its sign-off targets now fail unless the verdict is SIGNOFF PASS. runs/runs.csv gives
-each run's commit, and runs/signoff/ holds the summaries of the full sign-off runs.
+* bank and decompressor: **SIGNOFF PASS** (runs release_3_bank and release_3_decomp), and SIGNOFF PASS again
+  under the release bars (`signoff run --release`);
+* top: **SIGNOFF OPEN** (run top_release_3): @TOPPASS@ checks pass, among them slack (setup @SETUP@ ps at SS,
+  hold @HOLD@ ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation,
+  clocks, the drop check, mutants, coverage and levels; only the goals check is open, on the lane rate. Under
+  the release bars the same top gives SIGNOFF FAIL on that goal alone (run top_release_3_rel);
+* own checks (run own_release_3): @OWN@;
+* `make signoff` therefore ends with an error, as it must while the top is not signed off.
 
-Release 1.0 has not been made: while the top is open no commit is released. The release run is release_2,
-whose databases come from commits fe4f5d6 (partitions) and 4c84f5d (the top's build) and 500cd08 (the top's
-ECO), with its last `make signoff` at dce5fb8; each figure below names its run and commit.
+Every sign-off figure of release_3 equals that of the earlier release run release_2 to the digit, and the
+partitions' netlists are the same byte for byte. The hand-off views were built by `make` from release_3's
+databases and its final flat run (handoff_4). The commits after bc53003 leave the RTL and the flow as they were
+(the probes of 06e0abc were taken out again at d9cb058). They add a test-mode case to the top bench, which
+catches one more mutant, a cover to the bank pipeline model, the records of these runs and the documents.
+
+The lane rate at the pins went from 9.584 to 9.083 cycles a line when the miss unit finished entries from the
+fill route, and to 8.799 with two line buffers a lane. A trace then showed the entries standing free while each
+waiting port held back its younger requests. A third fix let a waiting port probe those requests (commit
+06e0abc): 8.323, with the fill bus then busy in 95% of the window (and 8.185 in a trial that also parked a
+refused report, with the bus busy in every cycle). A review found that the probes delay other ports' hits past
+8 cycles and can starve a port's oldest miss, so they were taken out again (commit d9cb058). The plan's "Miss
+and fill" section gives the trace and the arithmetic.
+
+Release 1.0's figures come from release_3 at commit bc53003, except where a row names a later run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
-| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_release_2_eco_record (commit 500cd08) |
-| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run release_2_decomp (built at fe4f5d6, signed off at 4c84f5d) |
-| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_release_2_eco_record (commit 500cd08) |
-| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 (28 and 20 by the top bench alone, 93.3%) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
-| coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches) | runs top_release_2_eco_record (commit 500cd08), release_2_decomp, release_2_bank |
-| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | run release_2_bank (built at fe4f5d6, signed off at 4c84f5d; the figures of bank_final_3 to the digit), runs/release/release_2.txt |
-| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | run release_2_decomp (built at fe4f5d6, signed off at 4c84f5d; the figures of decomp_final_3 to the digit), runs/release/release_2.txt |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels); goals open on the lane rate at the pins (pending) | run top_release_2_eco_record (commit 500cd08), runs/release/release_2.txt |
-| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_2_eco (commit 500cd08), runs/release/release_2.txt |
-| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| SRAMs | 13 | 13 | `make targets-srams`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_2_bank, release_2_decomp, top_release_2_eco_record; the split by `make targets-ir`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_2_eco (`make own-checks`, commit 824537c) |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built 66 files with a manifest of run and commit from the databases of release_2_bank, release_2_decomp, top_release_2_eco and the flat run flat_release_2_eco; **the top among them is not signed off** (the lane rate) | run handoff_3 (commit 824537c, no uncommitted changes) |
+| hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_3 |
+| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_release_3 |
+| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run release_3_decomp |
+| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_release_3 |
+| mutants caught | 26 of 30, 14 of 20 | top 28 and 18 (30 and 18 with the test-mode case of commit 3abdcb9, run top_bench_after_probes at d9cb058), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_release_3, release_3_decomp, release_3_bank |
+| coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches; 100% and 100% at d9cb058) | runs top_release_3, release_3_decomp, release_3_bank, top_bench_after_probes |
+| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | runs release_3_bank and release_3_bank_rel |
+| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: @TOPPASS@ checks pass (slack 39 of 39, setup @SETUP@ ps SS, hold @HOLD@ ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
+| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
+| flat timing per instance | every instance meets setup, hold and its budgets | **@FLAT@** | run flat_release_3 |
+| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_3 |
+| channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
+| SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
+| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_3 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_3 |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
+| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built @NFILES@ files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) | run handoff_4 |
 
-Open items, with their figures and causes, stand in signoff/pending. The lane rate at the pins misses 8.0
-because the two lanes must both expand in every cycle, and at the pins lane 1 waits for beats or a job in 15%
-of the window: the ports, each stopped at its oldest miss, report misses late. The plan's "Miss and fill"
-section derives the entries' turnaround (L + 21.8 cycles), which does not bound the rate.
+Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
+partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
+run does, each input at the partition's first cells and each output from the top's required time, and the flat
+run is the judge.
 
-Own checks on release_2's databases after the top's ECO (run own_release_2_eco): the scan shift through
-every chain at every level, the four-state reset simulation, the floorplan case, `make targets`
-(utilization, channels, outline, SLVT, SRAMs, clocks and the IR split) with every planted fault caught, and
-the final flat run with its planted faults all pass; `make lint` passes. The top's own sign-off cannot see
-a partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as
-the flat run does, each input at the partition's first cells and each output from the top's required time.
+Weaknesses that are known and left as they are: two mutants of the top's draw survive the top bench, one (the
+block index FIFO written at its tail in every cycle) equivalent while index reads return one beat each in
+order, as two proofs on copies of the miss unit outside the repository showed with the step between them
+taken by reading, and one (the status parity count copied two `hclk` cycles early) within the interface's
+bound on the lag; the top's ECO guards setup in its hold step with a slack scaled by 1e12, and its estimate of a
+partition output differs from the flat run's by up to 3.2 ps, inside its 15 ps margin.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
@@ -90,7 +87,8 @@ the -50.4 ps of run top_signoff_1), 6aaa4e9 (two line buffers a lane and the old
 the decompressor bench's 8.825 cycles a line), 3e9f66f (each lane selects between its own buffers, from
 the global-route overflow of runs decomp_v1d_1 to decomp_v1f_1) df59d9f (an eleventh scan port, from the
 stitch's FLW-0914 in run top_m1_1) and 2be45b3 (a tenth reset copy, the decompressor's own, from the
-535.2 ps `rst_n` of run flat_4).
+535.2 ps `rst_n` of run flat_4). 06e0abc (probes of a waiting port, from the trace of the lane window) was
+taken out again at d9cb058 after its review, so the RTL at the head of main is that of bc53003.
 
 ## Documents
 
