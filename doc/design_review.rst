@@ -292,6 +292,12 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        Without the probes only the requests already in the grant stages can draw such a retry. Rule 2 of the
        plan now says so
      - review of commit 06e0abc; read in ``rtl/l15i_port.v``, no directed test
+   * - A request accepted at the edge of an error wake is not marked (rule 3), and with an empty queue its miss
+       report reaches the error entry inside its five-cycle absorb window (rule 4); the plan does not say
+       whether an absorbed report is woken, and if it is not, the port waits for ever
+     - low
+     - None yet: the outcome is to be stated in the plan and tested at that edge
+     - found in the same review; not checked against the RTL or the bench
    * - Flat timing read only the LVT views, so the ECOs' SLVT and RVT cells linked as black boxes and the paths
        through them went untimed (in flat_2 the decompressor's and the top's ECO cells; on top_final_4 also the
        trunk buffers that the clock ECO had swapped, which left three partitions without a clock)

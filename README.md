@@ -16,13 +16,13 @@ against 8.0, in signoff/pending with its cause), which three fixes at three caus
 sign-off check passes at every level, and the final flat run passes.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
-commit bc53003, on a machine whose build folders were empty, from 18:10 to @END@ UTC on 2026-12-27, with no
+commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to @END@ UTC on 2026-12-28, with no
 step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
 
 * bank and decompressor: **SIGNOFF PASS** (runs release_3_bank and release_3_decomp), and SIGNOFF PASS again
   under the release bars (`signoff run --release`);
-* top: **SIGNOFF OPEN** (run top_release_3): @TOPPASS@ checks pass, among them slack (setup @SETUP@ ps at SS,
-  hold @HOLD@ ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation,
+* top: **SIGNOFF OPEN** (run top_release_3): 29 checks pass, among them slack (setup +35.6 ps at SS,
+  hold +4.9 ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation,
   clocks, the drop check, mutants, coverage and levels; only the goals check is open, on the lane rate. Under
   the release bars the same top gives SIGNOFF FAIL on that goal alone (run top_release_3_rel);
 * own checks (run own_release_3): @OWN@;
@@ -54,7 +54,7 @@ Release 1.0's figures come from release_3 at commit bc53003, except where a row 
 | coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches; 100% and 100% at d9cb058) | runs top_release_3, release_3_decomp, release_3_bank, top_bench_after_probes |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: @TOPPASS@ checks pass (slack 39 of 39, setup @SETUP@ ps SS, hold @HOLD@ ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | **@FLAT@** | run flat_release_3 |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_3 |
