@@ -16,7 +16,7 @@ against 8.0, in signoff/pending with its cause), which three fixes at three caus
 sign-off check passes at every level, and the final flat run passes.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
-commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to @END@ UTC on 2026-12-28, with no
+commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no
 step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
 
 * bank and decompressor: **SIGNOFF PASS** (runs release_3_bank and release_3_decomp), and SIGNOFF PASS again
@@ -25,7 +25,10 @@ step run by hand. It built every level from synthesis through its ECO, signed ea
   hold +4.9 ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation,
   clocks, the drop check, mutants, coverage and levels; only the goals check is open, on the lane rate. Under
   the release bars the same top gives SIGNOFF FAIL on that goal alone (run top_release_3_rel);
-* own checks (run own_release_3): @OWN@;
+* own checks (run own_release_3): scan shift through every chain at every level (bank 4, decompressor 4, top
+  11) with its two planted faults found, the four-state reset simulation (its faulty copy fails as it must),
+  the floorplan case, the targets with every planted fault caught, and the final flat run (flat_release_3)
+  with its planted faults all pass;
 * `make signoff` therefore ends with an error, as it must while the top is not signed off.
 
 Every sign-off figure of release_3 equals that of the earlier release run release_2 to the digit, and the
@@ -56,7 +59,7 @@ Release 1.0's figures come from release_3 at commit bc53003, except where a row 
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
-| flat timing per instance | every instance meets setup, hold and its budgets | **@FLAT@** | run flat_release_3 |
+| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_3 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
