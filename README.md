@@ -67,7 +67,7 @@ Release 1.0's figures come from release_3 at commit bc53003, except where a row 
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | `make handoff` built @NFILES@ files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) | run handoff_4 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
 partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
