@@ -16,8 +16,8 @@ against 8.0, in signoff/pending with its cause), which three fixes at three caus
 sign-off check passes at every level, and the final flat run passes.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
-commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no
-step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
+commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to 00:45 UTC on
+2026-12-28 (6 h 34 min), with no step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
 
 * bank and decompressor: **SIGNOFF PASS** (runs release_3_bank and release_3_decomp), and SIGNOFF PASS again
   under the release bars (`signoff run --release`);
