@@ -3,8 +3,10 @@
 // register values are loaded into a holding register and req rises. The clk side copies the holding register
 // when it first sees req and raises ack, and it drops ack only once the command has completed and a status
 // word taken after the completion has reached hclk, so the busy bits never clear ahead of the status.
-// Status words repeat continuously. Both holding registers are loaded only while their own handshake is
-// idle and have no reset, so that a reset on one side cannot change them while the other side copies them.
+// Status words repeat continuously. Both holding registers have no reset and are loaded only while their
+// own side is out of reset and their handshake is idle, so a word is still whenever the other side may copy
+// it. A request under way when hresetn comes is kept until it is acknowledged, and after rst_n the clk side
+// loads no status word until the hclk side has acknowledged the one under way or seen the reset.
 module l15i_cdc (
     input  wire         clk,
     input  wire         rst_n,
@@ -93,7 +95,7 @@ module l15i_cdc (
     reg  req;
 
     wire pending = pend_config | pend_invalidate | pend_dict_load;
-    wire raise   = pending & ~req & ~ack_seen & clk_running;
+    wire raise   = hrst_n & pending & ~req & ~ack_seen & clk_running;
 
     // The clk-domain reset and hresetn both ask for the configuration to be sent again
     always @(posedge hclk) begin
@@ -117,12 +119,13 @@ module l15i_cdc (
             pend_dict_load <= post_dict_load | (pend_dict_load & ~raise);
     end
 
-    // Request; a clk-domain reset drops it, and the transfer it carried is lost
+    // Request; a clk-domain reset drops it, and the transfer it carried is lost. Under hresetn a raised
+    // request stays until its acknowledge, since the clk side may be copying the holding register.
     always @(posedge hclk) begin
-        if (!hrst_n)
+        if (clk_reset)
             req <= 1'b0;
-        else if (clk_reset)
-            req <= 1'b0;
+        else if (!hrst_n)
+            req <= req & ~ack_seen;
         else if (raise)
             req <= 1'b1;
         else if (ack_seen)
@@ -162,11 +165,13 @@ module l15i_cdc (
 
     wire status_take = status_req_seen & ~status_ack;
 
+    // Also raised while hclk is in reset or sees the clk-domain reset, which tells the clk side that no
+    // copy of the old word is under way
     always @(posedge hclk) begin
         if (!hrst_n)
-            status_ack <= 1'b0;
+            status_ack <= 1'b1;
         else
-            status_ack <= status_req_seen;
+            status_ack <= status_req_seen | clk_reset;
     end
 
     // Cleared while the clk domain is in reset, which is what it will report afterwards
@@ -250,7 +255,17 @@ module l15i_cdc (
 
     // Status word sent after the command finished, then acknowledged by hclk
 
-    wire status_load = ~status_req & ~status_ack_seen;
+    reg  status_wait;
+
+    wire status_load = rst_n & ~status_wait & ~status_req & ~status_ack_seen;
+
+    // After a reset, until the hclk side has acknowledged or seen it
+    always @(posedge clk) begin
+        if (!rst_n)
+            status_wait <= 1'b1;
+        else if (status_ack_seen)
+            status_wait <= 1'b0;
+    end
 
     always @(posedge clk) begin
         if (!rst_n)

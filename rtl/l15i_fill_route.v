@@ -1,5 +1,5 @@
-// Fill bus register stage between the decompressor and the four banks. It also starts each bank's
-// fill slots and returns the bank's fill credit to the decompressor.
+// Fill bus register stage between the decompressor and the four banks. It also tells the request
+// crossbar when a bank's line starts.
 module l15i_fill_route (
     input  wire         clk,
     input  wire         rst_n,
@@ -18,8 +18,7 @@ module l15i_fill_route (
     output reg  [22:0]  bank_fill_line,
     output reg  [2:0]   bank_fill_entry,
     output reg  [255:0] bank_fill_data,
-    output wire [3:0]   fill_line_ready,
-    output wire [3:0]   fill_free
+    output wire [3:0]   fill_line_ready
 );
 
     integer b;
@@ -42,15 +41,7 @@ module l15i_fill_route (
         end
     end
 
-    // The bank's fill slots start with beat 0. The beats come on consecutive cycles and each slot
-    // reaches S1 the cycle after its chunk is in the fill buffer, so the slots never overtake them.
+    // The bank's fill slots may start with beat 0, which is in the bank's fill beat register one edge later
     assign fill_line_ready = bank_fill_valid & {4{bank_fill_beat == 2'd0}};
-
-    // Credit return
-    // The credit goes back as beat 1 reaches the bank. The decompressor's credit and output registers
-    // and this stage put the next line's beat 0 at the bank four cycles later at the earliest, while
-    // slot 3 still reads beat 3 from the fill beat register, so no chunk is overwritten before its
-    // slot. The next fill_line_ready then comes after the last slot has been granted.
-    assign fill_free = bank_fill_valid & {4{bank_fill_beat == 2'd1}};
 
 endmodule

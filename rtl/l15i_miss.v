@@ -4,7 +4,7 @@
 // hold window when none is free), or else tells its port to retry. An entry looks its block up in the
 // block index and reads the index table from L2 on a block index miss, then sends the line job to the
 // decompressor and the line read to the AXI master. It ends in error, or in a four-cycle hold that
-// starts as its line's fill slots begin, and one finished entry a cycle wakes every port that waits for
+// starts after its line's last fill slot, and one finished entry a cycle wakes every port that waits for
 // it. An error wake goes to every port, and the entry then stays long enough to swallow the reports of
 // requests that were already on their way to a bank, which the ports answer from their error marks.
 module l15i_miss (
@@ -18,10 +18,9 @@ module l15i_miss (
     input  wire [15:0]  miss_set,
     input  wire [3:0]   miss_parity,
 
-    // fill progress
-    input  wire [3:0]   route_fill_valid,
-    input  wire [1:0]   route_fill_beat,
-    input  wire [2:0]   route_fill_entry,
+    // last fill slot of a line, from the request crossbar
+    input  wire         fill_final_valid,
+    input  wire [2:0]   fill_final_entry,
 
     // block index
     output wire         bindex_read,
@@ -647,28 +646,17 @@ module l15i_miss (
 
     assign ev_miss = job_valid;
 
-    // Decompressor errors and line installs
+    // Decompressor errors
     reg         fail_valid;
     reg  [2:0]  fail_entry;
-    reg         filled_valid;
-    reg  [2:0]  filled_entry;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fail_valid   <= 1'b0;
             fail_entry   <= 3'd0;
-            filled_valid <= 1'b0;
-            filled_entry <= 3'd0;
         end else begin
             fail_valid <= job_done_valid & job_done_error;
             fail_entry <= job_done_entry;
-            // The fill slots follow the route's beat 0 at a fixed time (slot 3 in S1 five cycles
-            // after it), so we finish the entry from beat 1 and do not wait four more cycles for
-            // fill_done. Its wake puts the first replay in S1 two cycles after slot 3 has set the
-            // tag. The line's last miss report, from a request in S1 just before slot 0, arrives in
-            // the first HOLD cycle, where it merges or is retried.
-            filled_valid <= (|route_fill_valid) & (route_fill_beat == 2'd1);
-            filled_entry <= route_fill_entry;
         end
     end
 
@@ -689,7 +677,9 @@ module l15i_miss (
             wire is_setup  = setup_valid & (setup_entry == g);
             wire is_probe  = probe_entry == g;
             wire is_failed = fail_valid & (fail_entry == g);
-            wire is_filled = filled_valid & (filled_entry == g);
+            // The entry holds from the edge at which its line's last slot sets the tag, so the report of
+            // a request that read the tags just before that slot still finds it, busy or holding
+            wire is_filled = fill_final_valid & (fill_final_entry == g);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

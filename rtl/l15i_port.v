@@ -23,6 +23,7 @@ module l15i_port (
     output reg  [18:0]  head_tag,
     output reg  [3:0]   head_set,
     output reg  [1:0]   head_chunk,
+    output reg          head_fresh,
     input  wire         grant,
 
     // Bank answer through the return crossbar
@@ -153,6 +154,7 @@ module l15i_port (
     always @(posedge clk) begin
         if (!rst_n) begin
             head_request <= 4'd0;
+            head_fresh <= 1'b0;
             head_failed <= 1'b0;
             head_select <= 8'd0;
             head_tag <= 19'd0;
@@ -167,6 +169,12 @@ module l15i_port (
                 head_request <= accept ? (4'b0001 << req_addr[8:7]) : 4'd0;
             else if (head_marked)
                 head_request <= 4'd0;
+
+            // A request that enters the head at its acceptance goes ahead of fills in its bank
+            if (load_queue)
+                head_fresh <= 1'b0;
+            else if (load_core)
+                head_fresh <= accept;
 
             // A head whose request is marked before its grant leaves the arbiters and waits its turn
             if (missed)

@@ -1,7 +1,9 @@
-// Request crossbar. Each bank has a round-robin arbiter over the four port heads and a
-// fill-pending flag; the flag wins and then holds the bank for four back-to-back fill slots
-// (chunks 0 to 3). The winner is driven onto the bank's req_* inputs, which the bank registers.
-// Port p's head sits at bits [4p+3:4p] of port_request (one bit per bank, all zero when empty).
+// Request crossbar. Each bank has a round-robin arbiter over the four port heads, and its fill line
+// takes the bank one slot at a time (chunks 0 to 3) in cycles where no fresh head asks for it. A fresh
+// head holds a request that entered it at its acceptance, so a fill never delays such a request, while
+// queued requests and replays wait for the slot. The winner is driven onto the bank's req_* inputs,
+// which the bank registers. Port p's head sits at bits [4p+3:4p] of port_request (one bit per bank,
+// all zero when empty).
 module l15i_req_xbar (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,11 +13,17 @@ module l15i_req_xbar (
     input  wire [75:0] port_tag,
     input  wire [15:0] port_set,
     input  wire [7:0]  port_chunk,
+    input  wire [3:0]  port_fresh,
     output wire [3:0]  port_grant,
 
     // Fill buffers
     input  wire [3:0]  fill_line_ready,
+    input  wire [2:0]  fill_entry,
     output wire        fill_busy,
+    output reg  [3:0]  fill_free,
+    output reg         fill_final_valid,
+    output reg  [2:0]  fill_final_entry,
+    output reg         fill_hold,
 
     // Bank requests
     output wire [3:0]  bank_req_valid,
@@ -26,22 +34,35 @@ module l15i_req_xbar (
     output wire [7:0]  bank_req_chunk
 );
 
+    // Fill waits that close the ports' ready until the fill is written
+    localparam [3:0] FILL_PATIENCE = 4'd15;
+
     // Grant of bank b to port p at [4b+p]
     wire [15:0] bank_grant;
-    wire [3:0]  fill_slot;
+    wire [3:0]  fill_pending;
+    wire [3:0]  last_ready;
+    wire [3:0]  fill_last;
+    wire [3:0]  fill_urgent;
+    wire [11:0] fill_line_entry;
 
     genvar b;
     genvar p;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             wire [3:0] request;
+            wire [3:0] fresh;
             wire [3:0] grant;
-            reg        slot;
+            wire       slot;
+            reg        pending;
             reg  [1:0] chunk;
             reg  [3:0] first;
+            reg  [2:0] entry;
+            reg  [3:0] wait_count;
+            reg        urgent;
 
             assign request = {port_request[12 + b], port_request[8 + b],
                               port_request[4 + b], port_request[b]};
+            assign fresh = request & port_fresh;
 
             // Port p loses to the ports ahead of it in the rotation that starts at first
             for (p = 0; p < 4; p = p + 1) begin : g_port
@@ -60,14 +81,41 @@ module l15i_req_xbar (
                     first <= {grant[2:0], grant[3]};
             end
 
-            // Fill slots. The chunk counter is 0 outside a fill, so it needs no gating below.
+            // Fill slots in cycles without a fresh head. Slot k never runs ahead of beat k, because the
+            // beats arrive one a cycle from the cycle before slot 0. Slot 3 of a lower bank goes first,
+            // so that the miss unit hears of one finished line a cycle.
+            assign last_ready[b] = pending & (chunk == 2'd3) & ~(|fresh);
+            assign slot = pending & ~(|fresh) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    slot <= 1'b0;
+                    pending <= 1'b0;
                     chunk <= 2'd0;
+                    entry <= 3'd0;
                 end else begin
-                    slot <= fill_line_ready[b] | (slot & (chunk != 2'd3));
-                    chunk <= slot ? chunk + 2'd1 : 2'd0;
+                    if (fill_line_ready[b]) begin
+                        pending <= 1'b1;
+                        entry <= fill_entry;
+                    end else if (slot & (chunk == 2'd3)) begin
+                        pending <= 1'b0;
+                    end
+                    if (slot)
+                        chunk <= chunk + 2'd1;
+                end
+            end
+
+            // A line that has waited FILL_PATIENCE cycles closes the ports until its last slot, so
+            // that no fresh heads follow
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    wait_count <= 4'd0;
+                    urgent <= 1'b0;
+                end else begin
+                    if (~pending)
+                        wait_count <= 4'd0;
+                    else if (wait_count != FILL_PATIENCE)
+                        wait_count <= wait_count + 4'd1;
+                    urgent <= pending & ~(slot & (chunk == 2'd3)) & (urgent | (wait_count == FILL_PATIENCE));
                 end
             end
 
@@ -83,14 +131,17 @@ module l15i_req_xbar (
                                             | ({4{grant[1]}} & port_set[7:4])
                                             | ({4{grant[2]}} & port_set[11:8])
                                             | ({4{grant[3]}} & port_set[15:12]);
-            assign bank_req_chunk[2 * b +: 2] = chunk
+            assign bank_req_chunk[2 * b +: 2] = ({2{slot}} & chunk)
                                               | ({2{grant[0]}} & port_chunk[1:0])
                                               | ({2{grant[1]}} & port_chunk[3:2])
                                               | ({2{grant[2]}} & port_chunk[5:4])
                                               | ({2{grant[3]}} & port_chunk[7:6]);
 
             assign bank_grant[4 * b +: 4] = grant;
-            assign fill_slot[b] = slot;
+            assign fill_pending[b] = pending;
+            assign fill_last[b] = slot & (chunk == 2'd3);
+            assign fill_urgent[b] = urgent;
+            assign fill_line_entry[3 * b +: 3] = entry;
         end
 
         // A head asks one bank only, so its grant is the OR over banks
@@ -99,6 +150,25 @@ module l15i_req_xbar (
         end
     endgenerate
 
-    assign fill_busy = |fill_slot;
+    assign fill_busy = |fill_pending;
+
+    // Credit, finished line and port hold, registered. The credit goes back only after the last
+    // slot, since the next line's beat 0 overwrites the fill beat register that slot 3 reads.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_free <= 4'd0;
+            fill_final_valid <= 1'b0;
+            fill_final_entry <= 3'd0;
+            fill_hold <= 1'b0;
+        end else begin
+            fill_free <= fill_last;
+            fill_final_valid <= |fill_last;
+            fill_final_entry <= ({3{fill_last[0]}} & fill_line_entry[2:0])
+                              | ({3{fill_last[1]}} & fill_line_entry[5:3])
+                              | ({3{fill_last[2]}} & fill_line_entry[8:6])
+                              | ({3{fill_last[3]}} & fill_line_entry[11:9]);
+            fill_hold <= |fill_urgent;
+        end
+    end
 
 endmodule

@@ -121,6 +121,7 @@ module l15i_top (
     wire [75:0]   head_tag;
     wire [15:0]   head_set;
     wire [7:0]    head_chunk;
+    wire [3:0]    head_fresh;
     wire [3:0]    port_grant;
     wire [15:0]   answer_select;
     wire [3:0]    answer_hit;
@@ -153,6 +154,12 @@ module l15i_top (
     wire [3:0]    fill_line_ready;
     wire [3:0]    fill_free;
     wire          fill_busy;
+    wire          fill_final_valid;
+    wire [2:0]    fill_final_entry;
+    wire          fill_hold;
+
+    // A fill that has waited long for its bank stops the ports taking requests
+    wire          ports_accept = ports_open & ~fill_hold;
 
     // Decompressor fill bus
     wire          decomp_fill_valid;
@@ -231,6 +238,7 @@ module l15i_top (
         .head_tag      (head_tag[18:0]),
         .head_set      (head_set[3:0]),
         .head_chunk    (head_chunk[1:0]),
+        .head_fresh    (head_fresh[0]),
         .grant         (port_grant[0]),
         .answer_select (answer_select[3:0]),
         .answer_hit    (answer_hit[0]),
@@ -239,7 +247,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[0]),
         .wake_retry    (wake_retry[0]),
-        .ports_open    (ports_open),
+        .ports_open    (ports_accept),
         .port_idle     (port_idle[0])
     );
 
@@ -257,6 +265,7 @@ module l15i_top (
         .head_tag      (head_tag[37:19]),
         .head_set      (head_set[7:4]),
         .head_chunk    (head_chunk[3:2]),
+        .head_fresh    (head_fresh[1]),
         .grant         (port_grant[1]),
         .answer_select (answer_select[7:4]),
         .answer_hit    (answer_hit[1]),
@@ -265,7 +274,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[1]),
         .wake_retry    (wake_retry[1]),
-        .ports_open    (ports_open),
+        .ports_open    (ports_accept),
         .port_idle     (port_idle[1])
     );
 
@@ -283,6 +292,7 @@ module l15i_top (
         .head_tag      (head_tag[56:38]),
         .head_set      (head_set[11:8]),
         .head_chunk    (head_chunk[5:4]),
+        .head_fresh    (head_fresh[2]),
         .grant         (port_grant[2]),
         .answer_select (answer_select[11:8]),
         .answer_hit    (answer_hit[2]),
@@ -291,7 +301,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[2]),
         .wake_retry    (wake_retry[2]),
-        .ports_open    (ports_open),
+        .ports_open    (ports_accept),
         .port_idle     (port_idle[2])
     );
 
@@ -309,6 +319,7 @@ module l15i_top (
         .head_tag      (head_tag[75:57]),
         .head_set      (head_set[15:12]),
         .head_chunk    (head_chunk[7:6]),
+        .head_fresh    (head_fresh[3]),
         .grant         (port_grant[3]),
         .answer_select (answer_select[15:12]),
         .answer_hit    (answer_hit[3]),
@@ -317,7 +328,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[3]),
         .wake_retry    (wake_retry[3]),
-        .ports_open    (ports_open),
+        .ports_open    (ports_accept),
         .port_idle     (port_idle[3])
     );
 
@@ -339,9 +350,15 @@ module l15i_top (
         .port_tag        (head_tag),
         .port_set        (head_set),
         .port_chunk      (head_chunk),
+        .port_fresh      (head_fresh),
         .port_grant      (port_grant),
-        .fill_line_ready (fill_line_ready),
-        .fill_busy       (fill_busy),
+        .fill_line_ready  (fill_line_ready),
+        .fill_entry       (route_fill_entry),
+        .fill_busy        (fill_busy),
+        .fill_free        (fill_free),
+        .fill_final_valid (fill_final_valid),
+        .fill_final_entry (fill_final_entry),
+        .fill_hold        (fill_hold),
         .bank_req_valid  (bank_req_valid),
         .bank_req_fill   (bank_req_fill),
         .bank_req_port   (bank_req_port),
@@ -494,8 +511,7 @@ module l15i_top (
         .bank_fill_line  (route_fill_line),
         .bank_fill_entry (route_fill_entry),
         .bank_fill_data  (route_fill_data),
-        .fill_line_ready (fill_line_ready),
-        .fill_free       (fill_free)
+        .fill_line_ready (fill_line_ready)
     );
 
     // Miss unit and block index
@@ -507,9 +523,8 @@ module l15i_top (
         .miss_tag          (bank_miss_tag),
         .miss_set          (bank_miss_set),
         .miss_parity       (bank_miss_parity),
-        .route_fill_valid  (route_fill_valid),
-        .route_fill_beat   (route_fill_beat),
-        .route_fill_entry  (route_fill_entry),
+        .fill_final_valid  (fill_final_valid),
+        .fill_final_entry  (fill_final_entry),
         .bindex_read       (bindex_read),
         .bindex_write      (bindex_write),
         .bindex_index      (bindex_index),

@@ -2090,7 +2090,7 @@ module l15i_tb;
         fail($sformatf("two ports in one bank served %0d and %0d times in 400 cycles", count[0], count[1]));
     end
 
-    // A fill takes its bank ahead of the hits of another port
+    // Hits of another port go ahead of a fill of their bank
     begin
       bit [31:0] miss = make_addr('h5151, 9, 2, 0);
       int miss_tag = new_note();
@@ -2114,8 +2114,8 @@ module l15i_tb;
       end
       hold_release = 0;
       hold_line = NONE;
-      if (worst < 9)
-        fail($sformatf("hits beside a fill of their bank waited at most %0d cycles", worst));
+      if (worst > 8)
+        fail($sformatf("a hit beside a fill of its bank took %0d cycles", worst));
     end
     drain("fill conflict");
 

@@ -21,19 +21,19 @@ lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 97
 // Scan chains, which the flow stitches after placement
 
 // u_bank0 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 368
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 385
 
 // u_bank1 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 398
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 415
 
 // u_bank2 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 428
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 445
 
 // u_bank3 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 458
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 475
 
 // u_decomp scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 612
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 627
 
 // The top's scan_in reaches the chains only through the stitch
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_top.v" -lines 9
@@ -47,30 +47,30 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_decomp.v" -lines 12
 // Bank responses
 
 // u_bank0 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 375
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 392
 
 // u_bank1 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 405
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 422
 
 // u_bank2 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 435
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 452
 
 // u_bank3 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 465
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 482
 
 // Bank fills
 
 // u_bank0 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 382
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 399
 
 // u_bank1 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 412
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 429
 
 // u_bank2 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 442
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 459
 
 // u_bank3 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 472
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 489
 
 // fill_line[1:0] is the bank number, which already arrives as fill_bank
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_fill_route.v" -lines 11
@@ -97,4 +97,4 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_ahb.v" -lines 14
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_port.v" -lines 16
 
 // setup_span[1:0] is the word position in the last beat, and only the beat count setup_span[4:2] is used
-lint_off -rule UNUSEDSIGNAL -file "*/l15i_miss.v" -lines 563
+lint_off -rule UNUSEDSIGNAL -file "*/l15i_miss.v" -lines 562
