@@ -49,7 +49,11 @@ def summary_section(lines, title):
     return rows
 
 
-# Port budgets: both versions and the constraints that carry version 1
+# Port budgets: both versions, each with the constraints that select it
+BUDGET_SELECT = ('set budgets [dict get $budget_versions [expr {[info exists ::env(L15I_BUDGETS)] ? '
+                 '$::env(L15I_BUDGETS) : "v2"}]]')
+
+
 def copy_budgets(root, out):
     rows = []
     folder = os.path.join(root, "flow", "budgets")
@@ -60,8 +64,19 @@ def copy_budgets(root, out):
         copy(os.path.join(folder, name), out, f"budgets/{name}", "repo", "-", rows)
     for partition in PARTITIONS:
         for mode in MODES:
-            copy(os.path.join(root, "flow", partition, f"constraints_{mode}.sdc"), out,
-                 f"budgets/v1/{partition}_{mode}.sdc", "repo", "-", rows)
+            source = os.path.join(root, "flow", partition, f"constraints_{mode}.sdc")
+            copy(source, out, f"budgets/v2/{partition}_{mode}.sdc", "repo", "-", rows)
+
+            # The version 1 copy selects version 1 whatever L15I_BUDGETS says
+            with open(source) as handle:
+                text = handle.read()
+            if text.count(BUDGET_SELECT) != 1:
+                raise HandoffError(f"{source}: the budget selection line is not there exactly once")
+            name = f"budgets/v1/{partition}_{mode}.sdc"
+            os.makedirs(os.path.join(out, "budgets", "v1"), exist_ok=True)
+            with open(os.path.join(out, name), "w") as handle:
+                handle.write(text.replace(BUDGET_SELECT, "set budgets [dict get $budget_versions v1]"))
+            rows.append([name, "made", "-", source + " (version 1 selected)"])
     return rows
 
 
@@ -301,10 +316,11 @@ def main():
         "Port budgets",
         "",
         "The bank's constraints are shared by its four instances. Both budget versions are in budgets/.",
-        "Version 1 (budgets/v1.csv) is the one that the partitions were built and signed off with, and the",
-        "constraints that carry it are in budgets/v1/, the same files as the levels' func and shift",
-        "constraints. Version 2 (budgets/v2.csv) is the proposal from flat timing, with the SDC command for",
-        "each budget in its sdc column. It has not been applied, so no constraints file carries it yet.",
+        "The partitions were built and signed off with version 2 (budgets/v2.csv), which flat timing derived",
+        "from version 1 and which gives the SDC command for each budget in its sdc column. budgets/v2/ holds",
+        "the levels' func and shift constraints as they are, which select version 2. Version 1",
+        "(budgets/v1.csv) is the first set, and budgets/v1/ holds the same constraints with version 1",
+        "selected in place of the L15I_BUDGETS choice.",
         "",
         "Flat timing",
         "",
