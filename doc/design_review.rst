@@ -296,8 +296,13 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
        report reaches the error entry inside its five-cycle absorb window (rule 4); the plan does not say
        whether an absorbed report is woken, and if it is not, the port waits for ever
      - low
-     - None yet: the outcome is to be stated in the plan and tested at that edge
-     - found in the same review; not checked against the RTL or the bench
+     - No change needed. A request accepted at the edge at which the ports register the wake is marked and
+       answered with the error, and any report of it is absorbed. One accepted at the next edge, the marking
+       edge, is not marked, and its report reaches the miss unit as the error entry frees, so it takes a new
+       entry and the line is read again. No port waits for ever. The design plan (Miss protocol rules, rules 3
+       and 4) gives the edges
+     - found in the same review; read in ``rtl/l15i_port.v`` and ``rtl/l15i_miss.v``, no directed test at
+       that edge
    * - Flat timing read only the LVT views, so the ECOs' SLVT and RVT cells linked as black boxes and the paths
        through them went untimed (in flat_2 the decompressor's and the top's ECO cells; on top_final_4 also the
        trunk buffers that the clock ECO had swapped, which left three partitions without a clock)

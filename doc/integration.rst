@@ -140,9 +140,9 @@ its third stage, one for each group of loads, and those copies gate ``coreN_req_
 from the moment ``rst_n`` falls.
 
 ``rst_n`` alone clears the ``clk`` domain: all cache lines and block index entries, the miss entries, the
-expansion state, the dictionary-loaded flag and the counters. Requests accepted before it are dropped
-without a response. Since ``rst_n`` is the ARESETn of the AXI4 interface, the L2's port must be reset with
-it, and reads under way are then forgotten on both sides. While the ``hclk`` side sees the reset,
+expansion state, the dictionary-loaded and dictionary-failed flags and the counters. Requests accepted before
+it are dropped without a response. Since ``rst_n`` is the ARESETn of the AXI4 interface, the L2's port must be
+reset with it, and reads under way are then forgotten on both sides. While the ``hclk`` side sees the reset,
 STATUS.CLK_RESET reads 1 and a COMMAND write gets an ERROR response. Afterwards the ``hclk`` side sends the
 configuration again by itself, and with ENABLE set the ports reopen, but every line is an error line until
 software loads the dictionary again.
@@ -187,8 +187,9 @@ a bound of one period of its own clock from the pin, because in test mode it byp
 reaches the registers and the gated outputs directly, and in functional mode it reaches nothing but its
 synchronizer.
 
-Inside the block, the partitions were built and signed off with the first version of their port budgets,
-counted the same way from the partition's mean register arrival.
+Inside the block, each partition has port budgets of its own, counted the same way from the partition's mean
+register arrival. Both partitions are built and signed off on version 2 of them, which flat timing derived from
+version 1 below.
 
 .. list-table:: Partition budgets, version 1
    :header-rows: 1
@@ -233,9 +234,8 @@ bank_final_2 and decomp_final_2) met setup and hold into, inside and out of ever
 and in both modes. It failed 30 items, all of them version 1 hold budgets at the partitions' edges (the
 worst is bank 1's ``scan_out``, which must hold 55.4 ps past its own edge). The second version was derived
 from that run, with 50 ps of setup and 10 ps of hold margin, and stands beside version 1 in
-``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. Both
-partitions are built and signed off on it (release run release_2, figures as runs bank_final_3 and
-decomp_final_3).
+``flow/budgets`` and in each partition's constraints; the design plan (Budgets) gives its figures. The
+partitions' sign-off on it is release run release_2 (figures as runs bank_final_3 and decomp_final_3).
 
 The final flat run (flat_release_2_eco: release_2's three levels, the top after its ECO, extracted
 parasitics of every level, both corners and both modes) meets setup, hold and every version 2 budget in

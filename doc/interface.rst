@@ -74,10 +74,11 @@ There are four ports, N = 0 to 3, each connected to one core.
      - 1
      - with ``rsp_valid``, the line could not be supplied (data is 0)
 
-A request is accepted at a rising edge where ``req_valid`` and ``req_ready`` are both 1. The core may change its
-request freely while ``req_ready`` is 0. Because the response has no ready, the core must take each response.
-Each accepted request gets exactly one response, and a port answers its requests in the order in which it accepted them.
-The ports are independent, and a miss at one port does not delay the responses of another.
+A request is accepted at a rising edge where ``req_valid`` and ``req_ready`` are both 1. ``req_ready`` does not
+depend on ``req_valid``, and the core may change its request freely while ``req_ready`` is 0. Because the
+response has no ready, the core must take each response. Each accepted request gets exactly one response, and a
+port answers its requests in the order in which it accepted them. The ports are independent, and a miss at one
+port does not delay the responses of another.
 
 A hit without a bank conflict takes 5 cycles. A request accepted at edge 0 is answered with ``rsp_valid`` high
 at edge 5. Requests of different ports that fall in different banks (address bits [8:7]) are served in the same
@@ -169,14 +170,19 @@ A line is an error line when any of these holds:
 * its size is 0 or more than 17 (no line read is made);
 * its first token is a repeat;
 * its 16 tokens take more than its size;
-* any beat of its read, or of its index entry read, returns SLVERR or DECERR;
+* any beat of its read, or of the index entry read that its own miss issued, returns SLVERR or DECERR;
 * no dictionary has been loaded cleanly since the last ``rst_n`` or the last DICT_LOAD command started
   (STATUS.DICT_LOADED = 0) when the line is expanded.
 
-An error line is not installed. Each request for that line that a port holds when the error is found is
-answered, in its turn, with ``rsp_error`` = 1 and ``rsp_data`` = 0, and the port goes on with its next request.
-This also holds for a younger request whose line fails while the port still waits for an older miss. The older
-request gets its instructions and the younger one the error. A fetch of the line accepted after that reads it
+An error line is not installed. A size error, or an error on the index entry read that the line's miss issued,
+is found once the line's index entry has been looked up or read. The other errors are found when a lane of the
+decompressor has expanded the line. For a failed beat that can be several hundred cycles after the beat,
+because a lane takes its lines in order and starts each only once all its beats are in. Every request for the
+line that a port accepted up to and including the edge at which the error reaches the ports is answered, in its
+turn, with ``rsp_error`` = 1 and ``rsp_data`` = 0, and the port goes on with its next request. This also holds
+for a younger request whose line fails while the port still waits for an older miss. The older request gets its
+instructions and the younger one the error. A port that waits for the line gives the error answer two edges
+after the error reaches the ports. A request for the line accepted at any later edge misses and reads the line
 again.
 
 AXI4 read master
@@ -227,7 +233,8 @@ the block is out of reset, because every read is issued only once a sink has roo
 Each line is read once while it is being filled, however many ports miss on it (eight lines can be in flight).
 Because index entries are kept in a 256-entry direct-mapped block index, a fetch reads the index table only on a
 block index miss. Misses on lines of one block that arrive while its entry is being read wait for that read, and
-the entry is read once.
+the entry is read once. When that read returns an error, nothing is installed and only the line whose miss
+issued the read becomes an error line. The lines that waited read the entry again and get their data.
 
 AHB-Lite slave and registers
 ----------------------------
@@ -251,7 +258,7 @@ gets an ERROR response and has no effect. Addresses not listed read 0 and ignore
    * - 0x04
      - CONTROL
      - RW
-     - [0] ENABLE, [1] PARITY_INJECT; reset 0
+     - [0] ENABLE, [1] PARITY_INJECT; bits [31:2] read 0; reset 0
    * - 0x08
      - COMMAND
      - WO
@@ -259,7 +266,8 @@ gets an ERROR response and has no effect. Addresses not listed read 0 and ignore
    * - 0x0C
      - STATUS
      - RO
-     - [0] BUSY, [1] INV_BUSY, [2] DICT_BUSY, [3] DICT_LOADED, [4] DICT_FAILED, [5] PORTS_OPEN, [6] CLK_RESET
+     - [0] BUSY, [1] INV_BUSY, [2] DICT_BUSY, [3] DICT_LOADED, [4] DICT_FAILED, [5] PORTS_OPEN, [6] CLK_RESET;
+       bits [31:7] read 0
    * - 0x10
      - INDEX_BASE
      - RW
@@ -275,22 +283,26 @@ gets an ERROR response and has no effect. Addresses not listed read 0 and ignore
    * - 0x1C
      - ERROR_COUNT
      - RO
-     - [15:0] error lines, wrapping
+     - [15:0] error lines, wrapping. One for each time a line is found to be an error line, however many
+       requests it answers
    * - 0x20
      - PARITY_COUNT
      - RO
-     - [15:0] misses that met a tag parity error, wrapping
+     - [15:0] misses that met a tag parity error, wrapping. A miss counts when any valid tag of its set has a
+       parity error
 
 Control
 -------
 
 CONTROL, INDEX_BASE and DICT_BASE are held on ``hclk``. The ``clk`` domain works from a copy, which is delivered
 by a transfer across the clock boundary. A write to any of these three registers requests such a transfer, as do
-the end of ``hresetn`` and the end of a ``rst_n`` that the ``hclk`` side has seen (STATUS.CLK_RESET). A transfer
-closes the ports, waits until all accepted requests have been answered and no miss or fill is in flight, applies
-the new values and then reopens the ports if ENABLE is 1. Accepted requests are therefore always served under
-the values that were in force when they were accepted. Changing INDEX_BASE or DICT_BASE does not invalidate what
-is cached. Software issues INVALIDATE, and DICT_LOAD, for that.
+the end of ``hresetn`` and the end of a ``rst_n`` that the ``hclk`` side has seen (STATUS.CLK_RESET). A posted
+command requests a transfer too. A transfer closes the ports, waits until all accepted requests have been
+answered and no miss or fill is in flight, applies the new values and then reopens the ports if ENABLE is 1.
+Accepted requests are therefore always served under the values that were in force when they were accepted. A
+transfer that carries only DICT_LOAD leaves the ports open. Accepted requests that miss then wait for the load
+and expand with the new dictionary, unless their line was already being read. Changing INDEX_BASE or DICT_BASE
+does not invalidate what is cached. Software issues INVALIDATE, and DICT_LOAD, for that.
 
 A write of 1 to COMMAND.INVALIDATE or COMMAND.DICT_LOAD posts a command. A command travels with the next
 transfer, together with the current register values, and STATUS.INV_BUSY or DICT_BUSY stays 1 until it has
@@ -320,13 +332,14 @@ Resets
 ------
 
 ``rst_n`` alone clears the ``clk`` domain: all cache lines, block index entries, miss entries, expansion state,
-DICT_LOADED and the counters. The ports close at once. From the moment ``rst_n`` is asserted, ``req_ready``,
-``rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and requests accepted before it are dropped without a
-response. Because the AXI4 slave resets with ARESETn, reads under way are forgotten on both sides.
-STATUS.CLK_RESET reads 1 while the ``hclk`` side sees the reset, and a COMMAND write in that time gets an ERROR
-response. After the reset the ``hclk`` side transfers the configuration again by itself. With ENABLE = 1 the
-ports reopen, but all lines are error lines until software loads the dictionary again. A command that was open
-when ``rst_n`` came is lost, and its busy bit clears.
+DICT_LOADED, DICT_FAILED and the counters. The ports close at once. From the moment ``rst_n`` is asserted,
+``req_ready``, ``rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and requests accepted before it are
+dropped without a response. Because the AXI4 slave resets with ARESETn, reads under way are forgotten on both
+sides. STATUS.CLK_RESET reads 1 while the ``hclk`` side sees the reset, and a COMMAND write in that time gets an
+ERROR response. After the reset the ``hclk`` side transfers the configuration again by itself. With ENABLE = 1
+the ports reopen, but all lines are error lines until a dictionary is loaded again. A command that the ``hclk``
+side had already sent to the ``clk`` domain before it saw the reset is lost, and its busy bit clears. A command
+that was still posted then is kept and travels with the transfer after the reset.
 
 ``hresetn`` alone clears the ``hclk`` domain. CONTROL, INDEX_BASE and DICT_BASE return to 0, posted commands are
 dropped, and a new transfer is requested. It closes the ports (ENABLE = 0) once all accepted requests have been
@@ -354,7 +367,7 @@ Where requests meet
      - The fill takes four bank cycles first while requests wait.
    * - Several misses of one port
      - Answered in request order. A line's error is reported only for the requests of that line, and for each
-       of those that the port held when the error was found, whatever their order.
+       of those that the port accepted until the error reached it, whatever their order.
    * - INVALIDATE or a configuration transfer against traffic
      - Requests accepted before it are answered under the old state; new ones wait for the ports to reopen.
    * - DICT_LOAD against traffic

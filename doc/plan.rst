@@ -58,7 +58,165 @@ response register and the miss report register.
 
 Decompressor. It contains job intake and, per lane, an eight-slot beat buffer, the token aligner, the two
 dictionary copies, the expand stage and two line buffers that the lane fills in turn. A fill arbiter drives the
-single 256-bit fill bus, and the dictionary loader writes all copies.
+single 256-bit fill bus, and the dictionary loader writes all copies. Every output of the partition comes
+straight from a register.
+
+.. list-table:: Decompressor ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - shader clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, registered once more at the pin, so the partition clears one edge after the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, opens the clock gates
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs (0 in the RTL, stitched by the flow)
+   * - ``job_valid``
+     - in
+     - 1
+     - a line job, for one cycle
+   * - ``job_entry``
+     - in
+     - 3
+     - the job's miss entry, which is also the ID of its line read
+   * - ``job_offset``
+     - in
+     - 2
+     - the line's first 8-byte word in its first beat
+   * - ``job_size``
+     - in
+     - 5
+     - the line's compressed size in 8-byte words (1 to 17)
+   * - ``job_beats``
+     - in
+     - 3
+     - beats of its read
+   * - ``job_line``
+     - in
+     - 25
+     - fetch address [31:7], whose bits [1:0] are the bank
+   * - ``job_room``
+     - out
+     - 3
+     - the beats that the next job may have. A job on ``job_valid`` is counted only one cycle
+       later, so jobs must be at least two cycles apart
+   * - ``job_idle``
+     - out
+     - 1
+     - 1 when no job, beat, expansion, finished line or dictionary word is inside
+   * - ``job_done_valid``
+     - out
+     - 1
+     - one report for each job, at most one a cycle, lowest lane first
+   * - ``job_done_entry``
+     - out
+     - 3
+     - the job's entry
+   * - ``job_done_error``
+     - out
+     - 1
+     - the line is an error line and does not go on the fill bus
+   * - ``cin_valid``
+     - in
+     - 1
+     - a compressed beat. Beats follow their job and come in order for one entry, and beats
+       of different entries may interleave
+   * - ``cin_entry``
+     - in
+     - 3
+     - the beat's entry
+   * - ``cin_data``
+     - in
+     - 256
+     - the beat
+   * - ``cin_error``
+     - in
+     - 1
+     - the beat returned SLVERR or DECERR
+   * - ``dict_start``
+     - in
+     - 1
+     - starts a load, only while ``job_idle`` is 1. Then 64 beats follow, with word 4j + i
+       at bits [64i+63:64i] of beat j
+   * - ``dict_beat_valid``
+     - in
+     - 1
+     - a dictionary beat
+   * - ``dict_beat_data``
+     - in
+     - 256
+     - the beat
+   * - ``dict_beat_error``
+     - in
+     - 1
+     - the beat returned SLVERR or DECERR
+   * - ``dict_beat_free``
+     - out
+     - 1
+     - one-cycle pulse that returns room for one beat. There is room for two at
+       ``dict_start``
+   * - ``dict_done``
+     - out
+     - 1
+     - one-cycle pulse once word 255 is written
+   * - ``dict_loaded``
+     - out
+     - 1
+     - 0 from ``dict_start`` until a clean ``dict_done``, and after reset
+   * - ``dict_failed``
+     - out
+     - 1
+     - set by a dictionary beat with an error, cleared by a clean ``dict_done``
+   * - ``fill_valid``
+     - out
+     - 1
+     - a fill beat. The four beats of a line go on consecutive cycles
+   * - ``fill_bank``
+     - out
+     - 2
+     - the line's bank (``fill_line`` [1:0])
+   * - ``fill_beat``
+     - out
+     - 2
+     - the chunk k, 0 to 3
+   * - ``fill_line``
+     - out
+     - 25
+     - fetch address [31:7] of the line
+   * - ``fill_entry``
+     - out
+     - 3
+     - the line's miss entry
+   * - ``fill_data``
+     - out
+     - 256
+     - instructions 4k to 4k + 3 of the line, laid out as in a core's response
+   * - ``fill_free``
+     - in
+     - 4
+     - ``fill_free[b]`` is a one-cycle pulse that returns bank b's one credit. Each bank has
+       one credit after reset
 
 Hit pipeline
 ------------
@@ -131,7 +289,11 @@ in the buffer, which cost three cycles of every miss.)
 
 Two lanes make one line every four cycles, which matches the 256-bit fill bus (four beats a line). A third lane
 would therefore be held back by the bus. The lane rate is measured with the L2 answering at once, at the
-pins and at the decompressor's ports.
+pins and at the decompressor's ports. At the decompressor's ports, where a bank's one credit comes back five
+cycles after its grant, the lines' banks come in turn, and two lanes then make exactly one line every 4.000
+cycles. With the banks at random they make one every 4.05 to 4.07 cycles (8.10 to 8.14 a lane), because the
+four line buffers at times hold only lines of a bank whose credit is still out. A single lane (``LANES`` = 1)
+makes one line every 8.0 cycles in any bank order.
 
 An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 21.8
 cycles for an L2 latency of L: two cycles to the block index and the setup register, one to the job and the
@@ -220,14 +382,20 @@ the RTL follows them.
    ignored. A retry replays from the oldest missed request, whichever of the port's reports was refused. A
    retry that arrives while the port is not waiting is ignored, and the refused request reports again when it
    is issued in its turn.
-3. An error wake goes to all ports. Each port marks each request that it holds for that line (a request
-   accepted at that very edge is newer than the error and is not marked), and a marked request is answered with
-   the error in its turn: in the slot of its bank answer if it is in flight, at once if it missed, and without
-   being issued if it reaches the head. An older request thus always gets the data of its line.
+3. An entry ends in error at its setup (a size error or a failed index entry read), or with the decompressor's
+   done report for its line, which for a failed beat can come several hundred cycles after the beat. Its error
+   wake then goes to all ports. With the wake leaving the miss unit's register at edge W, each port registers
+   it at W + 1 and at W + 2 marks each request that it holds for that line, so every request accepted up to
+   W + 1 is marked. A request accepted at W + 2 is newer than the error and is not marked. It reaches a bank at
+   W + 3 at the earliest and its miss report reaches the miss unit at W + 5, as the error entry frees (rule 4),
+   so it takes a new entry and the line is read again. A marked request is answered with the error in its turn:
+   in the slot of its bank answer if it is in flight, at once if it missed, and without being issued if it
+   reaches the head. An older request thus always gets the data of its line.
 4. A report merges with an entry of its line in any busy state. An error entry stays five cycles after its wake
-   and absorbs late reports of its line, which covers the last request a port can issue before its marks are
-   set. An installed entry in its hold window that has woken all its waiters is reused before a port is told
-   to retry.
+   (it frees at W + 5) and absorbs late reports of its line. The last of them comes from a request granted at
+   W + 2, the last request a port can issue before its marks are set, and reaches the miss unit at W + 4. Every
+   absorbed report therefore belongs to a marked request, which its port answers from the mark. An installed
+   entry in its hold window that has woken all its waiters is reused before a port is told to retry.
 5. Misses of requests that the port later drops still merge or allocate entries. They act as prefetches.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
    victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
