@@ -95,7 +95,13 @@ module l15i_cdc (
     reg  req;
 
     wire pending = pend_config | pend_invalidate | pend_dict_load;
-    wire raise   = hrst_n & pending & ~req & ~ack_seen & clk_running;
+    reg  hrst_q;
+    wire raise   = hrst_q & pending & ~req & ~ack_seen & clk_running;
+
+    // hresetn asserts asynchronously, so raise takes it from a flop, and the holding register and req
+    // load together at every edge
+    always @(posedge hclk)
+        hrst_q <= hrst_n;
 
     // The clk-domain reset and hresetn both ask for the configuration to be sent again
     always @(posedge hclk) begin
@@ -119,13 +125,11 @@ module l15i_cdc (
             pend_dict_load <= post_dict_load | (pend_dict_load & ~raise);
     end
 
-    // Request; a clk-domain reset drops it, and the transfer it carried is lost. Under hresetn a raised
-    // request stays until its acknowledge, since the clk side may be copying the holding register.
+    // Request; a clk-domain reset drops it, and the transfer it carried is lost. hresetn leaves a raised
+    // request until its acknowledge, since the clk side may be copying the holding register.
     always @(posedge hclk) begin
         if (clk_reset)
             req <= 1'b0;
-        else if (!hrst_n)
-            req <= req & ~ack_seen;
         else if (raise)
             req <= 1'b1;
         else if (ack_seen)
@@ -165,11 +169,11 @@ module l15i_cdc (
 
     wire status_take = status_req_seen & ~status_ack;
 
-    // Also raised while hclk is in reset or sees the clk-domain reset, which tells the clk side that no
-    // copy of the old word is under way
+    // Also raised while hclk sees the clk-domain reset, which tells the clk side that no copy of the old
+    // word is under way. In hresetn no word is copied, so only the reset is acknowledged.
     always @(posedge hclk) begin
         if (!hrst_n)
-            status_ack <= 1'b1;
+            status_ack <= clk_reset;
         else
             status_ack <= status_req_seen | clk_reset;
     end

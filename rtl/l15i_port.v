@@ -23,7 +23,7 @@ module l15i_port (
     output reg  [18:0]  head_tag,
     output reg  [3:0]   head_set,
     output reg  [1:0]   head_chunk,
-    output reg          head_fresh,
+    output wire         head_young,
     input  wire         grant,
 
     // Bank answer through the return crossbar
@@ -63,9 +63,11 @@ module l15i_port (
     reg  [7:0]   failed;
     reg  [7:0]   head_select;
     reg          head_failed;
+    reg  [2:0]   head_age;
     integer      k;
 
     wire [215:0] queue_addr;
+    wire [23:0]  queue_age;
     wire [7:0]   fail_mark;
     wire         answer_clk;
 
@@ -74,6 +76,7 @@ module l15i_port (
     wire         queued = load_ptr != tail;
     wire [26:0]  next_addr = queue_addr[27 * load_ptr[2:0] +: 27];
     wire [7:0]   load_select = 8'd1 << load_ptr[2:0];
+    wire [2:0]   next_age = queue_age[3 * load_ptr[2:0] +: 3];
 
     // Error marks of the oldest request, of the next one to issue and of the head
     wire         retire_failed = |(failed & retire_select);
@@ -112,6 +115,10 @@ module l15i_port (
 
     wire         fills_up = (held == 4'd8) | ((held == 4'd7) & accept);
 
+    // A head accepted at most three cycles ago can still be answered by the eighth edge, so it goes ahead
+    // of fills in its bank. Replays come later than that.
+    assign head_young = ~head_age[2];
+
     // Dropped grants stay queued until replayed, so an empty queue has nothing left in a bank
     assign port_idle = held == 4'd0;
 
@@ -137,7 +144,20 @@ module l15i_port (
                     entry_addr <= req_addr[31:5];
             end
 
+            // Cycles since acceptance, saturating at 4
+            reg [2:0] entry_age;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    entry_age <= 3'd4;
+                else if (accept & (tail[2:0] == i))
+                    entry_age <= 3'd0;
+                else if (~entry_age[2])
+                    entry_age <= entry_age + 3'd1;
+            end
+
             assign queue_addr[27 * i +: 27] = entry_addr;
+            assign queue_age[3 * i +: 3] = entry_age;
             assign fail_mark[i] = woken_error & (entry_addr[26:2] == woken_line);
         end
     endgenerate
@@ -154,7 +174,7 @@ module l15i_port (
     always @(posedge clk) begin
         if (!rst_n) begin
             head_request <= 4'd0;
-            head_fresh <= 1'b0;
+            head_age <= 3'd4;
             head_failed <= 1'b0;
             head_select <= 8'd0;
             head_tag <= 19'd0;
@@ -170,11 +190,13 @@ module l15i_port (
             else if (head_marked)
                 head_request <= 4'd0;
 
-            // A request that enters the head at its acceptance goes ahead of fills in its bank
+            // Cycles since the head's request was accepted
             if (load_queue)
-                head_fresh <= 1'b0;
+                head_age <= next_age[2] ? 3'd4 : next_age + 3'd1;
             else if (load_core)
-                head_fresh <= accept;
+                head_age <= 3'd0;
+            else if (~head_age[2])
+                head_age <= head_age + 3'd1;
 
             // A head whose request is marked before its grant leaves the arbiters and waits its turn
             if (missed)

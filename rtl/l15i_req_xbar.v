@@ -1,7 +1,7 @@
 // Request crossbar. Each bank has a round-robin arbiter over the four port heads, and its fill line
-// takes the bank one slot at a time (chunks 0 to 3) in cycles where no fresh head asks for it. A fresh
-// head holds a request that entered it at its acceptance, so a fill never delays such a request, while
-// queued requests and replays wait for the slot. The winner is driven onto the bank's req_* inputs,
+// takes the bank one slot at a time (chunks 0 to 3) in cycles where no young head asks for it. A young
+// head holds a request accepted at most three cycles ago, which a fill therefore never delays, while
+// older requests and replays wait for the slot. The winner is driven onto the bank's req_* inputs,
 // which the bank registers. Port p's head sits at bits [4p+3:4p] of port_request (one bit per bank,
 // all zero when empty).
 module l15i_req_xbar (
@@ -13,7 +13,7 @@ module l15i_req_xbar (
     input  wire [75:0] port_tag,
     input  wire [15:0] port_set,
     input  wire [7:0]  port_chunk,
-    input  wire [3:0]  port_fresh,
+    input  wire [3:0]  port_young,
     output wire [3:0]  port_grant,
 
     // Fill buffers
@@ -50,7 +50,7 @@ module l15i_req_xbar (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             wire [3:0] request;
-            wire [3:0] fresh;
+            wire [3:0] young;
             wire [3:0] grant;
             wire       slot;
             reg        pending;
@@ -62,7 +62,7 @@ module l15i_req_xbar (
 
             assign request = {port_request[12 + b], port_request[8 + b],
                               port_request[4 + b], port_request[b]};
-            assign fresh = request & port_fresh;
+            assign young = request & port_young;
 
             // Port p loses to the ports ahead of it in the rotation that starts at first
             for (p = 0; p < 4; p = p + 1) begin : g_port
@@ -81,11 +81,11 @@ module l15i_req_xbar (
                     first <= {grant[2:0], grant[3]};
             end
 
-            // Fill slots in cycles without a fresh head. Slot k never runs ahead of beat k, because the
+            // Fill slots in cycles without a young head. Slot k never runs ahead of beat k, because the
             // beats arrive one a cycle from the cycle before slot 0. Slot 3 of a lower bank goes first,
             // so that the miss unit hears of one finished line a cycle.
-            assign last_ready[b] = pending & (chunk == 2'd3) & ~(|fresh);
-            assign slot = pending & ~(|fresh) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
+            assign last_ready[b] = pending & (chunk == 2'd3) & ~(|young);
+            assign slot = pending & ~(|young) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -105,7 +105,7 @@ module l15i_req_xbar (
             end
 
             // A line that has waited FILL_PATIENCE cycles closes the ports until its last slot, so
-            // that no fresh heads follow
+            // that no young heads follow
             always @(posedge clk) begin
                 if (!rst_n) begin
                     wait_count <= 4'd0;

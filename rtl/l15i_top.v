@@ -121,7 +121,7 @@ module l15i_top (
     wire [75:0]   head_tag;
     wire [15:0]   head_set;
     wire [7:0]    head_chunk;
-    wire [3:0]    head_fresh;
+    wire [3:0]    head_young;
     wire [3:0]    port_grant;
     wire [15:0]   answer_select;
     wire [3:0]    answer_hit;
@@ -238,7 +238,7 @@ module l15i_top (
         .head_tag      (head_tag[18:0]),
         .head_set      (head_set[3:0]),
         .head_chunk    (head_chunk[1:0]),
-        .head_fresh    (head_fresh[0]),
+        .head_young    (head_young[0]),
         .grant         (port_grant[0]),
         .answer_select (answer_select[3:0]),
         .answer_hit    (answer_hit[0]),
@@ -265,7 +265,7 @@ module l15i_top (
         .head_tag      (head_tag[37:19]),
         .head_set      (head_set[7:4]),
         .head_chunk    (head_chunk[3:2]),
-        .head_fresh    (head_fresh[1]),
+        .head_young    (head_young[1]),
         .grant         (port_grant[1]),
         .answer_select (answer_select[7:4]),
         .answer_hit    (answer_hit[1]),
@@ -292,7 +292,7 @@ module l15i_top (
         .head_tag      (head_tag[56:38]),
         .head_set      (head_set[11:8]),
         .head_chunk    (head_chunk[5:4]),
-        .head_fresh    (head_fresh[2]),
+        .head_young    (head_young[2]),
         .grant         (port_grant[2]),
         .answer_select (answer_select[11:8]),
         .answer_hit    (answer_hit[2]),
@@ -319,7 +319,7 @@ module l15i_top (
         .head_tag      (head_tag[75:57]),
         .head_set      (head_set[15:12]),
         .head_chunk    (head_chunk[7:6]),
-        .head_fresh    (head_fresh[3]),
+        .head_young    (head_young[3]),
         .grant         (port_grant[3]),
         .answer_select (answer_select[15:12]),
         .answer_hit    (answer_hit[3]),
@@ -350,7 +350,7 @@ module l15i_top (
         .port_tag        (head_tag),
         .port_set        (head_set),
         .port_chunk      (head_chunk),
-        .port_fresh      (head_fresh),
+        .port_young      (head_young),
         .port_grant      (port_grant),
         .fill_line_ready  (fill_line_ready),
         .fill_entry       (route_fill_entry),
