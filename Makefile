@@ -27,6 +27,36 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 
 bench: $(addprefix bench-,$(LEVELS))
 
+# Lane and miss rates on demand: the sign-off tool's bench build, run with +test=lane_rates. The kit SRAM
+# models get the plain write that the sign-off tool gives them, since the kit's ORs into the old word.
+LANE_RATES_DIR := build/lane_rates
+TOP_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/l15i_top.json'))['files']))")
+
+.PHONY: lane-rates
+lane-rates:
+	rm -rf $(LANE_RATES_DIR)
+	mkdir -p $(LANE_RATES_DIR)
+	for width in 128 64; do \
+	    sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= (wd_in);/' \
+	        $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x$$width.v > $(LANE_RATES_DIR)/fakeram_256x$$width.v; \
+	    grep -q 'mem\[addr_in\] <= (wd_in);' $(LANE_RATES_DIR)/fakeram_256x$$width.v \
+	        || { echo "lane-rates: write of fakeram_256x$$width not rewritten"; exit 1; }; \
+	done
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(LANE_RATES_DIR)/obj --cc --main --exe \
+	    --prefix Vbench --top-module l15i_tb -o bench --x-initial unique --x-assign unique --output-groups 3 \
+	    --output-split-cfuncs 1000 -Itb -Irtl -I. $(LANE_RATES_DIR)/fakeram_256x128.v \
+	    $(LANE_RATES_DIR)/fakeram_256x64.v tb/models/asap7_cells.v $(TOP_RTL) tb/l15i_tb.sv \
+	    > $(LANE_RATES_DIR)/build.log 2>&1 || { tail -20 $(LANE_RATES_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(LANE_RATES_DIR)/obj -f Vbench.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	    > $(LANE_RATES_DIR)/compile.log 2>&1 || { tail -20 $(LANE_RATES_DIR)/compile.log; exit 1; }
+	set -o pipefail; prlimit --fsize=50000000 --core=0 --stack=1000000000 $(LANE_RATES_DIR)/obj/bench \
+	    +verilator+seed+1 +test=lane_rates +seed=1 +period_ns=1.111 | tee $(LANE_RATES_DIR)/run.log
+	grep -q '^BENCH PASS' $(LANE_RATES_DIR)/run.log && ! grep -q 'BENCH FAIL' $(LANE_RATES_DIR)/run.log \
+	    || { echo "lane-rates: the run failed"; exit 1; }
+	grep '^RATE ' $(LANE_RATES_DIR)/run.log > $(LANE_RATES_DIR)/rates.txt \
+	    || { echo "lane-rates: the run printed no RATE line"; exit 1; }
+
 include flow/Makefile.flow
 -include flow/Makefile.top
 -include flow/Makefile.handoff
@@ -34,10 +64,11 @@ include flow/Makefile.flow
 -include flow/flat/flat.mk
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
+include tests/cdc/cdc.mk
 -include tests/scan/scan.mk
 
 # What CI runs on every landing: three lanes side by side, one logged step each
-CI_LANES := "bench-top" "bench-bank bench-decomp targets-fault" \
+CI_LANES := "bench-top" "bench-bank bench-decomp targets-fault cdc-check cdc-check-fault" \
     "bank-place bank-check bank-early check-floorplan-case route-fix-case decomp-place decomp-check decomp-early top-early-synth"
 
 ci:
@@ -74,6 +105,7 @@ own-checks:
 	$(MAKE) --no-print-directory scan-sim-fault
 	$(MAKE) --no-print-directory xcheck
 	if $(MAKE) --no-print-directory xcheck-fault; then echo "own-checks: xcheck passed a faulty copy"; exit 1; fi
+	$(MAKE) --no-print-directory cdc-check cdc-check-fault
 	$(MAKE) --no-print-directory check-floorplan-case targets targets-fault
 	$(MAKE) --no-print-directory flat-timing flat-timing-fault
 

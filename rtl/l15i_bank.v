@@ -2,8 +2,9 @@
 //
 // Every slot that the request crossbar grants is registered at edge 1, looks its set up in the tag flops
 // in S1 and, on a hit, addresses both SRAMs, whose data reach the response register at edge 3. A fill line
-// collects in the fill buffer and is then written by four fill slots in a row. Slot 0 picks the victim way
-// and clears its valid bit, slot 3 writes the last chunk and sets the new tag, so a half-written line never hits.
+// collects in the fill buffer and is written by four fill slots, which the crossbar grants in order. Slot 0
+// picks the victim way and clears its valid bit, slot 3 writes the last chunk and sets the new tag, so a
+// half-written line never hits.
 module l15i_bank (
     input  wire         clk,
     input  wire         rst_n,
@@ -85,7 +86,7 @@ module l15i_bank (
 
     // Fill beat register
     // It keeps the last beat after the line is in, so it serves as chunk 3 of the fill buffer. The fill
-    // credit is timed so that the next line's beat 0 arrives at the earliest while slot 3 is in S1.
+    // credit goes back only after slot 3, so the next line's beat 0 cannot overwrite it early.
     wire        fill_clk;
     reg         fill_valid_q;
     reg [1:0]   fill_beat_q;

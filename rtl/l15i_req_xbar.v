@@ -34,7 +34,7 @@ module l15i_req_xbar (
     output wire [7:0]  bank_req_chunk
 );
 
-    // Fill waits that close the ports' ready until the fill is written
+    // Cycles a line may be pending before it closes the ports' ready
     localparam [3:0] FILL_PATIENCE = 4'd15;
 
     // Grant of bank b to port p at [4b+p]
@@ -82,8 +82,8 @@ module l15i_req_xbar (
             end
 
             // Fill slots in cycles without a young head. Slot k never runs ahead of beat k, because the
-            // beats arrive one a cycle from the cycle before slot 0. Slot 3 of a lower bank goes first,
-            // so that the miss unit hears of one finished line a cycle.
+            // beats arrive one a cycle from the cycle before slot 0. Slot 3 waits while a lower bank's
+            // slot 3 is ready, so that the miss unit hears of one finished line a cycle.
             assign last_ready[b] = pending & (chunk == 2'd3) & ~(|young);
             assign slot = pending & ~(|young) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
 
@@ -104,8 +104,8 @@ module l15i_req_xbar (
                 end
             end
 
-            // A line that has waited FILL_PATIENCE cycles closes the ports until its last slot, so
-            // that no young heads follow
+            // A line still pending FILL_PATIENCE cycles after it arrived closes the ports until its last
+            // slot, so that no young heads follow
             always @(posedge clk) begin
                 if (!rst_n) begin
                     wait_count <= 4'd0;

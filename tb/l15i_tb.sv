@@ -36,6 +36,7 @@ module l15i_tb;
   localparam int F_MEASURE = 2;
   localparam int F_LANE = 4;
   localparam int F_NOTE = 8;
+  localparam int F_WATCH = 16;
 
   // Random traffic kinds
   localparam int MODE_BALANCED = 0;
@@ -43,6 +44,18 @@ module l15i_tb;
   localparam int MODE_MISSES = 2;
   localparam int MODE_CACHED = 3;
   localparam int MODE_HITS = 4;
+
+  // Rate windows: line orders, banks and sizes
+  localparam int ORDER_STREAM = 0;
+  localparam int ORDER_SPREAD = 1;
+  localparam int ORDER_LINE_BLOCKS = 2;
+  localparam int ORDER_BLOCKS_OF_FOUR = 3;
+  localparam int BANKS_UPPER = 0;
+  localparam int BANKS_ROTATE = 1;
+  localparam int BANKS_RANDOM = 2;
+  localparam int SIZES_USUAL = 0;
+  localparam int SIZES_SMALL = 1;
+  localparam int SIZES_LARGE = 2;
 
   // Run options
   string test_name;
@@ -397,6 +410,11 @@ module l15i_tb;
   int lane_count;
   longint lane_answer [0:1023];
 
+  // Hits beside fills
+  int watched;
+  int watched_max;
+  int fill_tag;
+
   // Configuration switch with two possible outcomes
   bit switch_active;
   int switch_old;
@@ -556,6 +574,11 @@ module l15i_tb;
       if (latency != 5)
         fail($sformatf("port %0d %08x: conflict-free hit took %0d cycles, not 5", port, addr, latency));
     end
+    if ((flags & F_WATCH) != 0) begin
+      watched++;
+      if (latency > watched_max)
+        watched_max = latency;
+    end
     if ((flags & F_LANE) != 0 && lane_count < 1024) begin
       lane_answer[lane_count] = longint'(cyc);
       lane_count++;
@@ -587,8 +610,10 @@ module l15i_tb;
 
   // Next request of a port, after the edge
   function automatic void port_drive(int port, bit accepted);
-    if (accepted)
+    if (accepted) begin
       drive_valid[port] = 0;
+      drive_wait[port] = 0;
+    end
     if (drive_valid[port] && drive_random[port]) begin
       if (!random_on[port])
         drive_valid[port] = 0;
@@ -1823,6 +1848,35 @@ module l15i_tb;
     end
   endtask
 
+  // A good line of the bank in sets 8 to 15, under a tag not used before
+  function automatic bit [31:0] fill_miss(int bank);
+    int block;
+    do
+      block = 16 * $urandom_range(14, 0) + 8 + $urandom_range(7, 0);
+    while (line_bad(CFG_A, 4 * block + bank));
+    fill_tag++;
+    return make_addr(fill_tag, block, bank, $urandom_range(3, 0));
+  endfunction
+
+  // Ports 0, 2 and 3 hit cached lines of one bank in sets 0 to 7, each waiting for its answer before the
+  // next request, while port 1 keeps missing the other sets of that bank
+  task automatic fill_window(int bank, int cycles);
+    for (int block = 0; block < 8; block++)
+      issue(0, make_addr('h1D4B, block, bank, 0), 0, 0);
+    drain("fill window warm-up");
+    for (int i = 0; i < cycles; i++) begin
+      for (int port = 0; port < PORTS; port++)
+        if (board_count[port] == 0 && queue_head[port] == queue_tail[port] && !drive_valid[port]) begin
+          if (port == 1)
+            issue(port, fill_miss(bank), 0, 0);
+          else
+            issue(port, make_addr('h1D4B, $urandom_range(7, 0), bank, $urandom_range(3, 0)), F_WATCH, 0);
+        end
+      @(posedge clk);
+    end
+    drain("fill window");
+  endtask
+
   task automatic test_workload();
     int start;
     int stop;
@@ -1897,11 +1951,269 @@ module l15i_tb;
       lanes = 0;
     end else
       lanes = 2.0 * real'(lane_answer[stop] - lane_answer[start]) / real'(stop - start);
+
+    // Fill window, in bank 0 and then in a random bank; its hits count in the latency figure
+    watched = 0;
+    watched_max = 0;
+    fill_tag = 'h6A00;
+    fill_window(0, 1500);
+    fill_window($urandom_range(3, 0), 1500);
+    $display("l15i_tb: fill window: %0d hits, at most %0d cycles", watched, watched_max);
+    if (watched < 1000)
+      fail($sformatf("fill window measured only %0d hits", watched));
+    if (watched_max > latency_max)
+      latency_max = watched_max;
     check_counters("workload", 1);
 
     $display("FIGURE hits_per_cycle %0.3f", hits);
     $display("FIGURE hit_latency_max %0d", latency_max);
     $display("FIGURE lane_cycles_per_line %0.3f", lanes);
+  endtask
+
+  // Lane and miss rates, one window after another. Every window takes tags that no earlier window used,
+  // so each of its lines misses, and its blocks are known only where a warm-up read their index entries.
+  task automatic test_lane_rates();
+    int next_tag;
+    bit [31:0] window_addr [1024];
+    int window_port [1024];
+    bit pick [256][4];
+    int warm [256];
+
+    boot();
+    software_init(1);
+    next_tag = 'h3C00;
+
+    for (int w = 0; w < 15; w++) begin
+      string label;
+      string figure;
+      int order;
+      int banks;
+      int sizes;
+      int latency;
+      int count;
+      int expected_index;
+      int units;
+      int start;
+      int stop;
+      longint span;
+      longint reads_before;
+      longint index_before;
+      real value;
+      bit [14:0] tag;
+
+      order = ORDER_SPREAD;
+      banks = BANKS_ROTATE;
+      sizes = SIZES_USUAL;
+      latency = 1;
+      figure = "cycles_a_line_a_lane";
+      case (w)
+        0: begin
+          label = "A random_banks_known_blocks";
+          banks = BANKS_RANDOM;
+        end
+        1: begin
+          label = "A random_banks_1_to_3_known_blocks";
+          banks = BANKS_UPPER;
+        end
+        2: begin
+          label = "A random_banks_known_blocks_small_lines";
+          sizes = SIZES_SMALL;
+        end
+        3: begin
+          label = "A random_banks_known_blocks_large_lines";
+          sizes = SIZES_LARGE;
+        end
+        4: begin
+          label = "B bank_order_1_to_3_known_blocks";
+          order = ORDER_STREAM;
+          banks = BANKS_UPPER;
+        end
+        5: begin
+          label = "B bank_order_known_blocks";
+          order = ORDER_STREAM;
+        end
+        6: begin
+          label = "C random_new_blocks";
+          order = ORDER_LINE_BLOCKS;
+        end
+        7: begin
+          label = "D blocks_of_four_new_blocks";
+          order = ORDER_BLOCKS_OF_FOUR;
+        end
+        8: begin
+          label = "D blocks_of_four_new_blocks_small_lines";
+          order = ORDER_BLOCKS_OF_FOUR;
+          sizes = SIZES_SMALL;
+        end
+        9: begin
+          label = "D blocks_of_four_new_blocks_large_lines";
+          order = ORDER_BLOCKS_OF_FOUR;
+          sizes = SIZES_LARGE;
+        end
+        10, 11, 12: begin
+          latency = 30 << (w - 10);
+          label = $sformatf("E L=%0d known", latency);
+          order = ORDER_STREAM;
+          figure = "lines_a_cycle";
+        end
+        13: begin
+          label = "E L=60 blocks_of_four";
+          order = ORDER_BLOCKS_OF_FOUR;
+          latency = 60;
+          figure = "lines_a_cycle";
+        end
+        default: begin
+          label = "E L=60 new_blocks";
+          order = ORDER_LINE_BLOCKS;
+          latency = 60;
+          figure = "lines_a_cycle";
+        end
+      endcase
+      set_l2(1, 1, 1, 1, 100, 100, 0);
+      count = 0;
+      expected_index = 0;
+
+      // Known blocks: a line of each block stays out of the window and warms the block index
+      if (order == ORDER_STREAM || order == ORDER_SPREAD) begin
+        tag = 15'(next_tag);
+        next_tag++;
+        for (int block = 0; block < 256; block++) begin
+          int skip;
+          case (banks)
+            BANKS_UPPER: skip = 0;
+            BANKS_RANDOM: skip = $urandom_range(3, 0);
+            default: skip = (3 * block + 3) % 4;
+          endcase
+          for (int k = 0; k < 4; k++)
+            pick[block][k] = sizes == SIZES_USUAL && block < 128 && k != skip;
+        end
+
+        // The 240 smallest or largest lines of the good blocks, at most three a block
+        for (int step = 0; step < 17 && sizes != SIZES_USUAL; step++) begin
+          int size;
+          size = (sizes == SIZES_SMALL) ? 1 + step : 17 - step;
+          for (int block = 0; block < 240; block++)
+            for (int k = 0; k < 4; k++)
+              if (count < 240 && int'(lines_a[4 * block + k][39:32]) == size
+                  && pick[block][0] + pick[block][1] + pick[block][2] + pick[block][3] < 3) begin
+                pick[block][k] = 1;
+                count++;
+              end
+        end
+        count = 0;
+
+        // Warm-up
+        for (int block = 0; block < 256; block++) begin
+          warm[block] = NONE;
+          for (int k = 3; k >= 0; k--)
+            if (!pick[block][k] && (pick[block][0] || pick[block][1] || pick[block][2] || pick[block][3]))
+              warm[block] = k;
+          if (warm[block] != NONE)
+            issue(block % 4, make_addr(tag, block, warm[block], $urandom_range(3, 0)), 0, 0);
+        end
+        drain("rate window warm-up");
+
+        // Banks of a block in turn after its warm-up bank
+        for (int block = 0; block < 256; block++) begin
+          int line_banks [3];
+          int n;
+          n = 0;
+          for (int i = 1; i < 4 && warm[block] != NONE; i++)
+            if (pick[block][(warm[block] + i) % 4]) begin
+              line_banks[n] = (warm[block] + i) % 4;
+              n++;
+            end
+          for (int i = n - 1; i > 0 && order == ORDER_SPREAD; i--) begin
+            int j;
+            int other;
+            j = $urandom_range(i, 0);
+            other = line_banks[i];
+            line_banks[i] = line_banks[j];
+            line_banks[j] = other;
+          end
+          for (int i = 0; i < n; i++) begin
+            window_addr[count] = make_addr(tag, block, line_banks[i], $urandom_range(3, 0));
+            window_port[count] = (order == ORDER_SPREAD) ? $urandom_range(3, 0) : count % 4;
+            count++;
+          end
+        end
+      end
+
+      // One line a block: blocks 0 to 127 under three tags each, in random order
+      if (order == ORDER_LINE_BLOCKS) begin
+        for (int block = 0; block < 128; block++)
+          for (int t = 0; t < 3; t++) begin
+            window_addr[count] = make_addr(next_tag + t, block, (3 * block + t) % 4, $urandom_range(3, 0));
+            window_port[count] = $urandom_range(3, 0);
+            count++;
+          end
+        for (int i = count - 1; i > 0; i--) begin
+          int j;
+          bit [31:0] other;
+          j = $urandom_range(i, 0);
+          other = window_addr[i];
+          window_addr[i] = window_addr[j];
+          window_addr[j] = other;
+        end
+        next_tag += 3;
+        expected_index = count;
+      end
+
+      // Four lines a block, one on each port at the same queue depth. The usual sizes take three compact
+      // blocks to one short one, as the lane window does; the small and large ones repeat the 32 short or
+      // literal blocks under three tags.
+      if (order == ORDER_BLOCKS_OF_FOUR) begin
+        for (int i = 0; i < 96; i++) begin
+          int block;
+          case (sizes)
+            SIZES_SMALL: block = 96 + i % 32;
+            SIZES_LARGE: block = 192 + i % 32;
+            default: block = (i < 72) ? i : 24 + i;
+          endcase
+          for (int k = 0; k < 4; k++) begin
+            window_addr[count] = make_addr(next_tag + i / 32, block, k, $urandom_range(3, 0));
+            window_port[count] = (i + k) % 4;
+            count++;
+          end
+        end
+        next_tag += 3;
+        expected_index = 96;
+      end
+
+      // Window
+      set_l2(latency, latency, latency, latency, 100, 100, 0);
+      lane_count = 0;
+      reads_before = line_reads;
+      index_before = index_reads;
+      units = 0;
+      for (int i = 0; i < count; i++) begin
+        units += int'(lines_a[int'(window_addr[i][16:7])][39:32]);
+        issue(window_port[i], window_addr[i], F_LANE, 0);
+      end
+      drain(label);
+
+      // Every line read once
+      if (line_reads - reads_before != count)
+        fail($sformatf("%s: %0d lines made %0d line reads", label, count, line_reads - reads_before));
+      if (index_reads - index_before != expected_index)
+        fail($sformatf("%s: %0d index reads, expected %0d", label, index_reads - index_before, expected_index));
+      start = 40;
+      stop = count - 41;
+      if (lane_count != count || stop <= start) begin
+        fail($sformatf("%s: %0d of %0d lines answered", label, lane_count, count));
+        continue;
+      end
+
+      // Middle of the window
+      span = lane_answer[stop] - lane_answer[start];
+      if (figure == "lines_a_cycle")
+        value = real'(stop - start) / real'(span);
+      else
+        value = 2.0 * real'(span) / real'(stop - start);
+      $display("RATE %s %s %0.3f lines %0d index_reads %0d mean_units %0.2f", label, figure, value, count,
+               index_reads - index_before, real'(units) / real'(count));
+    end
+    check_counters("lane rates", 1);
   endtask
 
   task automatic test_random(int variant);
@@ -1954,6 +2266,61 @@ module l15i_tb;
     status_idle("end of random traffic");
     check_counters("random traffic", 0);
     bus_noise = 0;
+  endtask
+
+  // Port 1 misses a line of bank 0 under a new tag, and the other ports hit bank 0 so that the hits are
+  // accepted offset cycles after the line's last R beat. A request queued between edge T-1 and the bench's
+  // drive 0.1 ns after it is accepted at edge T.
+  task automatic fill_hit_round(int block, int offset, bit three, inout int hits, inout int worst,
+                                inout int worst_offset);
+    bit [31:0] miss = make_addr(fill_tag, block, 0, $urandom_range(3, 0));
+    int beat = line_start_beat(CFG_A, 4 * block);
+    longint start = longint'(cyc);
+    longint last;
+    int miss_tag = new_note();
+    int hit_tags [PORTS];
+    int waited = 0;
+
+    fill_tag++;
+    issue(1, miss, 0, miss_tag);
+    while (line_done_at[beat] <= start && waited < 2000) begin
+      @(posedge clk);
+      #(0.2);
+      waited++;
+    end
+    if (line_done_at[beat] <= start) begin
+      fail($sformatf("miss of %08x made no line read", miss));
+      return;
+    end
+    last = line_done_at[beat];
+
+    while (longint'(cyc) < last + offset - 1) begin
+      @(posedge clk);
+      #(0.05);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      hit_tags[port] = 0;
+      if (port == 0 || (three && port != 1)) begin
+        hit_tags[port] = new_note();
+        issue(port, make_addr('h1E1E, port, 0, $urandom_range(3, 0)), 0, hit_tags[port]);
+      end
+    end
+
+    wait_note(miss_tag, "miss beside timed hits");
+    for (int port = 0; port < PORTS; port++)
+      if (hit_tags[port] != 0) begin
+        int latency;
+        wait_note(hit_tags[port], "hit beside a fill");
+        latency = int'(note_answer[hit_tags[port]] - note_accept[hit_tags[port]]);
+        if (note_accept[hit_tags[port]] != last + offset)
+          fail($sformatf("port %0d: hit accepted %0d cycles after the last R beat, not %0d", port,
+                         note_accept[hit_tags[port]] - last, offset));
+        hits++;
+        if (latency > worst) begin
+          worst = latency;
+          worst_offset = offset;
+        end
+      end
   endtask
 
   task automatic test_directed();
@@ -2118,6 +2485,68 @@ module l15i_tb;
         fail($sformatf("a hit beside a fill of its bank took %0d cycles", worst));
     end
     drain("fill conflict");
+
+    // Hits of bank 0 accepted at every edge from 2 to 42 cycles after a fill's last R beat, which spans
+    // the fill's slots in the bank; port 0 alone, then ports 0, 2 and 3 at one edge
+    begin
+      int blocks [8];
+      int found = 0;
+      int hits = 0;
+      int worst = 0;
+      int worst_offset = NONE;
+      set_l2(1, 1, 1, 1, 100, 100, 0);
+      for (int port = 0; port < PORTS; port++)
+        if (port != 1)
+          fetch(port, make_addr('h1E1E, port, 0, 0), 0, "fill sweep warm-up", error);
+      for (int block = 8; block < 240 && found < 8; block++)
+        if (block % 16 >= 8 && !line_bad(CFG_A, 4 * block) && !lines_a[4 * block][48]) begin
+          blocks[found] = block;
+          found++;
+        end
+      fill_tag = 'h5E00;
+      for (int three = 0; three < 2; three++)
+        for (int offset = 2; offset <= 42; offset++)
+          for (int i = 0; i < 2; i++)
+            fill_hit_round(blocks[(2 * offset + i) % found], offset, three, hits, worst, worst_offset);
+      drain("fill sweep");
+      $display("l15i_tb: fill sweep: %0d hits of bank 0 beside its fills, at most %0d cycles", hits, worst);
+      if (worst > 8)
+        fail($sformatf("a hit accepted %0d cycles after a fill's last R beat took %0d cycles", worst_offset,
+                       worst));
+      set_l2(10, 30, 5, 15, 100, 100, 1);
+    end
+
+    // Port 0 streams hits into bank 0 one behind another after one conflict with port 1, so that its heads
+    // come from its queue, while a line that port 2 missed is filled into bank 0
+    begin
+      int tags [40];
+      int worst = 0;
+      set_l2(1, 1, 1, 1, 100, 100, 0);
+      for (int block = 0; block < 8; block++)
+        fetch(0, make_addr('h1F1F, block, 0, 0), 0, "stream warm-up", error);
+      fill_tag = 'h5F00;
+      for (int delay = 0; delay <= 24; delay += 2) begin
+        int miss_tag = new_note();
+        issue(2, fill_miss(0), 0, miss_tag);
+        wait_clk(delay);
+        issue(1, make_addr('h1F1F, 0, 0, 1), 0, 0);
+        for (int i = 0; i < 40; i++) begin
+          tags[i] = new_note();
+          issue(0, make_addr('h1F1F, i % 8, 0, i % 4), 0, tags[i]);
+        end
+        wait_note(miss_tag, "miss beside a stream");
+        for (int i = 0; i < 40; i++) begin
+          wait_note(tags[i], "streamed hit beside a fill");
+          if (note_answer[tags[i]] - note_accept[tags[i]] > longint'(worst))
+            worst = int'(note_answer[tags[i]] - note_accept[tags[i]]);
+        end
+        drain("stream beside a fill");
+      end
+      $display("l15i_tb: stream beside a fill: 520 hits, at most %0d cycles", worst);
+      if (worst > 8)
+        fail($sformatf("a streamed hit beside a fill of its bank took %0d cycles", worst));
+      set_l2(10, 30, 5, 15, 100, 100, 1);
+    end
 
     // Eight lines in flight and more misses behind them
     set_l2(10, 10, 3, 3, 100, 100, 1);
@@ -3097,6 +3526,9 @@ module l15i_tb;
     latency_max = 0;
     measured = 0;
     lane_count = 0;
+    watched = 0;
+    watched_max = 0;
+    fill_tag = 0;
     switch_active = 0;
     switch_old = NONE;
     switch_new = NONE;
@@ -3153,6 +3585,7 @@ module l15i_tb;
 
     case (test_name)
       "workload": test_workload();
+      "lane_rates": test_lane_rates();
       "random": test_random(seed % 3);
       "directed": test_directed();
       "errors": test_errors();

@@ -39,7 +39,7 @@ lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 627
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_top.v" -lines 9
 
 // The bank's scan_in reaches its chains only through the stitch
-lint_off -rule UNUSEDSIGNAL -file "*/l15i_bank.v" -lines 12
+lint_off -rule UNUSEDSIGNAL -file "*/l15i_bank.v" -lines 13
 
 // The decompressor's scan_in reaches its chains only through the stitch
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_decomp.v" -lines 12

@@ -116,8 +116,8 @@ and Python 3 (standard library only); ImageMagick scales the README picture. `ma
     make ci
 
 This is what `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,coverage,mutants`
-at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check, the routing repair's report cases and
-the own target checks on their planted faults, and closes with a line `N passed, N failed`.
+at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check, the routing repair's report cases,
+the own target checks on their planted faults and the crossing check with its planted fault, and closes with a line `N passed, N failed`.
 
 ## Make targets
 
@@ -140,4 +140,5 @@ the own target checks on their planted faults, and closes with a line `N passed,
 | `make check-floorplan` | floorplan and scan targets on the placed partitions |
 | `make early` | `signoff run --early` on the placed levels |
 | `make xcheck` | four-state reset simulation in Icarus (`make xcheck-fault` must fail) |
+| `make cdc-check` | the clock-domain crossing alone in Icarus: every copy of a holding register takes a still word, also around 600 pulses of each reset, and the handshakes recover after each (`make cdc-check-fault` must pass) |
 | `make model` | the Murphi protocol models (outside CI) |
