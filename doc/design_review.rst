@@ -20,8 +20,8 @@ First review
    * - A port's copy of the arbiter cannot see the bank's fill writer, so a port is granted a cycle that the
        fill takes and returns stale data
      - high
-     - The request crossbar owns every bank cycle; the fill-pending flag is a fifth requester and the fill grant
-       reaches the bank as a fill-write command on ``req_*``
+     - The request crossbar owns every bank cycle; it grants the fill slots itself, and each reaches the bank as
+       a fill-write command on ``req_*``
      - ``directed`` (a fill against hits, round-robin bank conflicts)
    * - Three line reads outstanding with two free beat buffers: reordered or interleaved R beats fill both
        buffers, RREADY falls and every core stalls
@@ -73,7 +73,7 @@ First review
      - ``directed`` (lines placed across a 4 KB page)
    * - The fill bus has no spare beat at two lanes, and a fill can be starved by hits
      - medium
-     - A complete fill takes four slots back to back ahead of new hits
+     - A fill that has waited 16 cycles for its bank closes every port's ready until its last slot
      - ``directed``, ``workload``
 
 Second review
@@ -129,14 +129,14 @@ could break it.
      - Covered by
    * - Fill slots start at a line's first beat: a slot could write a chunk whose beat has not arrived
      - high
-     - The fill arbiter sends a line's four beats on consecutive cycles and each slot follows its beat by one
-       cycle, so a slot never runs ahead of its beat
+     - The fill arbiter sends a line's four beats on consecutive cycles, and slot k is granted no earlier than
+       the cycle after beat k is in the fill buffer, so a slot never runs ahead of its beat
      - bank pipeline model ("no fill slot runs ahead of its beat"); every response checked in every run
-   * - The bank returns its credit at the second beat: the next line could overwrite the last beat before the
+   * - The bank returns its credit before its last slot: the next line could overwrite the last beat before the
        last slot has read it
      - high
-     - The decompressor's fixed path from credit to bus puts the next first beat at the bank five cycles after the
-       previous one, the first cycle after the last slot has read its beat
+     - The credit goes back the cycle after the last slot's grant, and the decompressor's fixed path from credit
+       to bus puts the next first beat at the bank four cycles later
      - ``workload`` (back-to-back lines to one bank, 234 times at the minimum spacing)
    * - A younger request's line fails while its port waits for an older miss
      - high
@@ -160,9 +160,9 @@ could break it.
    * - The miss unit finishes an entry from the fill route's beat 1, not from the bank's ``fill_done``: a
        replay could read the tags before the line is installed, or a late report could find the entry gone
      - high
-     - HOLD starts three cycles after beat 0 left the route; the tag is set from beat 0 plus six cycles and the
-       first replay reaches S1 at beat 0 plus eight; the line's last report arrives in the first HOLD cycle and
-       merges or is retried
+     - The crossbar registers the line's last slot with its entry, and HOLD starts at the edge at which that slot
+       sets the tag; the line's last report arrives while the entry is busy or in its first HOLD cycle and
+       merges or is retried, and the first replay reads the new tag
      - bank pipeline model with the new timing (No error found, 693,290 states); every run of the top bench
    * - Two line buffers a lane and an oldest-first fill arbiter: two lines of one bank could leave out of order,
        or a line could wait for ever behind younger lines of other banks
@@ -269,7 +269,7 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - high
      - Two line buffers a lane, used in turn, and a fill arbiter that grants the oldest line whose bank holds
        its credit; each lane selects between its own buffers
-     - run decomp_lane_2 (8.000 at the decompressor's ports); at the pins 8.799, open
+     - run decomp_lane_2 (8.000 at the decompressor's ports); the lane rate at the pins is open
    * - Probes of a waiting port (a trial for the lane rate at the pins) take bank slots like any request: a
        port that streams hits into bank 2 while a waiting port probes it is granted every other cycle, so its
        fifth hit reaches the pins after 9 cycles, and with three ports probing its fourth after 17
@@ -395,3 +395,64 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - flat_release_2 found them; trial top_eco2 (a slower clock root at the fill channel put
        ``fill_data[107]`` 1.0 ps past its hold budget at SS, which the ECO did not then count), top_eco3 and
        top_eco4; the final top of release_2 (top_release_2_eco) passes the flat run
+
+Review of the fill slots and the crossing
+-----------------------------------------
+
+The change that gives hits the bank ahead of fills, and the change to the clock-domain crossing, were worked
+through the same way, cycle by cycle and in simulations of the units concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Case found
+     - Severity
+     - Fix
+     - Shown by
+   * - A fill took its bank for four slots in a row ahead of waiting requests, so a hit accepted as the
+       line's first beat reached the fill buffer was answered at edge 9, and with three ports in the bank at
+       edge 11
+     - high
+     - Fill slots take only bank cycles in which no young head (a request at most three cycles old) asks for
+       the bank; the credit goes back after the last slot and the entry holds from the edge at which that
+       slot sets the tag
+     - ``directed`` (a sweep of hits over every edge around 164 fills, one port and three ports; a port
+       streaming behind a conflict beside a fill) and the fill window of ``workload``; both fail on the
+       earlier RTL
+   * - With every head ahead of the fill, ports that retried or replayed the line being filled kept its bank
+       busy, and the fill never came (the workload test locked up)
+     - high
+     - Replays are at least six cycles old and wait for the slots; a line pending 16 cycles closes every
+       port's ready until its last slot
+     - ``workload``, every run of the top bench; the bank pipeline model's liveness (every fill line is
+       written)
+   * - With only fresh heads (loaded from the pins at acceptance) ahead of the fill, a port streaming into a
+       bank behind one conflict loads every later head from its queue, and a fill then held its hits to 10
+       and 12 cycles
+     - high
+     - The young rule above, by age since acceptance rather than by the path into the head
+     - ``directed`` (stream beside a fill: at most 7 cycles, 12 on the fresh-head RTL)
+   * - The status holding register was loaded again while ``rst_n`` cleared the request, so the ``hclk`` side
+       could copy a changing word
+     - medium
+     - The register loads only out of ``rst_n`` and, after a reset, only once the ``hclk`` side has
+       acknowledged the word under way or seen the reset
+     - ``make cdc-check`` (600 resets of each kind at stepped phases, every copy checked);
+       ``make cdc-check-fault`` on the earlier status side
+   * - Taking ``hresetn``, which asserts asynchronously, straight into the command side's load terms let
+       ``req`` rise while part of the holding register kept its old word, and the request then delivered it
+     - medium
+     - ``raise`` takes a registered copy of ``hresetn``, and ``req`` does not look at ``hresetn``; a raised
+       request waits for its acknowledge
+     - found in a unit simulation with a delayed reset on ``req``; zero-delay simulation cannot show it
+   * - A forced status acknowledge in ``hresetn`` counted as a delivered status word, so DICT_BUSY could
+       clear ahead of STATUS
+     - low
+     - In ``hresetn`` the acknowledge follows only the ``clk``-domain reset
+     - ``make cdc-check`` (status words checked after every reset)
+   * - The bank's credit now comes back after the last slot, so a bank takes a line every nine cycles at
+       best, and the entries stay busy three cycles longer: the lane window reads 10.145 cycles a line
+     - medium
+     - None in this change. A second fill buffer in each bank would let the credit go back at once
+     - the lane rate stays open in signoff/pending

@@ -388,14 +388,16 @@ on it (run flat_release_2_eco) passes every item.
      - Figure
      - Run
    * - lane rate at the pins
-     - 8.799 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). Three
-       fixes at three causes each missed 8.0. The design plan (Miss and fill) gives the trace: a waiting
-       port holds back its younger requests, so the miss entries stand free, and once they are kept full
-       the fill bus limits the rate at the pins
-     - top_release_2_eco_record
+     - 10.145 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). A bank
+       takes a line only every nine cycles, because its credit comes back after its last fill slot, and a
+       waiting port holds back its younger requests; the design plan (Miss and fill) gives the figures
+     - top_bench_fill_1
 
 Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
-hand-off views come from its databases and its flat run (handoff_4).
+hand-off views come from its databases and its flat run (handoff_4). The top's RTL has changed since then: the
+fill slots give way to young requests, and the crossing keeps its holding registers still across resets. The
+top has not yet been laid out, signed off or handed off again from that RTL, so the top's figures and views
+here are release 1.0's. The partitions' logic is unchanged.
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does

@@ -82,21 +82,34 @@ port does not delay the responses of another.
 
 A hit without a bank conflict takes 5 cycles. A request accepted at edge 0 is answered with ``rsp_valid`` high
 at edge 5. Requests of different ports that fall in different banks (address bits [8:7]) are served in the same
-cycle, which lets the four ports together sustain four hits per cycle. Two ports that address one bank in one
+cycle, which lets the four ports together sustain four hits per cycle. Ports that address one bank in one
 cycle are served in round-robin order, one per cycle, and the one that waits is answered one cycle later for
-each request served ahead of it. A fill of a bank takes four bank cycles in a row, ahead of new requests. A miss
-is answered once the line has been read, expanded and installed (typically the L2 latency plus about 30 cycles).
+each request served ahead of it. A fill writes its line into the bank in four bank cycles that no request
+accepted in the last three cycles wants, so it never delays a request that can still be answered in time. A
+hit accepted at edge 0 whose port takes it to its bank at once (every older request of the port has already
+gone to its bank, and the port does not wait for a miss) is therefore answered by edge 8 at the latest: 5
+cycles, plus at most one for each of the three other ports, whatever the other ports and the fills do. A
+request accepted behind an older one of its port that has not yet gone to its bank also waits for that one,
+and a request behind a miss is answered after the miss. A miss is answered once the line has been read,
+expanded and installed (typically the L2 latency plus about 30 cycles).
 
 Misses are expanded by two lanes. Each lane expands one line in 8 cycles once the line's compressed beats have
-arrived, and accepts the next line's beats while it works. With an L2 that answers at once and misses always
-outstanding, the block installs one line every 4 cycles. Eight lines can be in flight, and the lane rate holds
-only while the L2 latency is short enough for eight lines to cover it (about 8 / (L + 29) lines a cycle for an
-L2 latency of L cycles).
+arrived, and accepts the next line's beats while it works. The rate at which misses are installed depends on
+the traffic. With an L2 that answers at once, misses always outstanding, lines whose blocks are in the block
+index and compressed lines of 4 units of 8 bytes on average, the block installs one line every 4.7 cycles when
+the lines' banks come in turn over all four banks (9.37 cycles a line a lane) and every 4.8 cycles with the
+banks at random (9.51 a lane). Lines of new blocks in random order, each of which waits for its own index entry
+read, give 10.92 a lane, and lines of 11 to 17 units give 10.6 to 12.5. Eight lines can be in flight, so for an
+L2 latency of L cycles the block installs about 8 / (L + 28) lines a cycle, for lines whose blocks are in the
+block index; a line whose entry must be read from the index table also waits for that read. These figures come
+from ``make lane-rates`` (run lane_rates_1).
 
 ``req_ready`` is 0 while the port is closed. A port is closed from the moment ``rst_n`` is asserted until the
 configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a
 change of configuration is in progress. A closed port still answers the requests it has already accepted.
-``req_ready`` is also 0 while the port holds eight requests that are not yet answered.
+``req_ready`` is also 0 while the port holds eight requests that are not yet answered. And when a fill has not
+been written 16 cycles after its line reached the bank, ``req_ready`` is 0 at every port from two cycles later
+until three cycles after the fill's last write, so that the requests ahead of it drain.
 
 Memory image
 ------------
@@ -343,8 +356,8 @@ that was still posted then is kept and travels with the transfer after the reset
 
 ``hresetn`` alone clears the ``hclk`` domain. CONTROL, INDEX_BASE and DICT_BASE return to 0, posted commands are
 dropped, and a new transfer is requested. It closes the ports (ENABLE = 0) once all accepted requests have been
-answered under the old values. Cache contents and the dictionary are kept. A command that the ``clk`` domain had
-already taken completes with the values it took.
+answered under the old values. Cache contents and the dictionary are kept. A transfer that was already
+requested when ``hresetn`` came is still taken by the ``clk`` domain and completes with the values it carried.
 
 Where requests meet
 -------------------
@@ -364,7 +377,8 @@ Where requests meet
    * - Two ports in one bank in one cycle
      - Round robin. Both are answered, the loser one cycle later.
    * - A fill against requests
-     - The fill takes four bank cycles first while requests wait.
+     - Requests accepted in the last three cycles go first. Older requests and replays wait while the fill is
+       written.
    * - Several misses of one port
      - Answered in request order. A line's error is reported only for the requests of that line, and for each
        of those that the port accepted until the error reached it, whatever their order.

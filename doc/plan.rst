@@ -43,7 +43,8 @@ Units
 
 Top. Each core has a port (``l15i_port``) with an eight-entry in-order queue, a registered head and a
 registered ready. The request crossbar (``l15i_req_xbar``) holds one round-robin arbiter per bank over the four
-port heads and the bank's fill-pending flag, and drives the bank's ``req_*`` inputs. The return crossbar
+port heads, grants the bank's fill slots in cycles that no young head wants, and drives the bank's ``req_*``
+inputs. The return crossbar
 (``l15i_rsp_xbar``) gives each port the answer of the bank that it was granted three cycles earlier. The miss unit
 (``l15i_miss``) holds eight line entries, merges misses to one line and wakes the ports. The block index
 (``l15i_bindex``) is one 256x64 SRAM with 256 valid flops. The AXI4 read master (``l15i_axi_rd``) issues index,
@@ -249,9 +250,18 @@ A hit that meets no bank conflict takes five cycles, against a limit of eight.
      - the core samples the response (output budget 500 ps)
 
 The cycle is 1,111 ps. Less 30 ps of setup uncertainty and 5% of on-chip variation, a register-to-register
-path has about 1,025 ps. The request crossbar owns all bank cycles. A fill wins over new requests and takes
-four slots back to back. Because its grant reaches the bank as a fill-write command on ``req_*``, the bank does
-not arbitrate, and each arbiter agrees with what its bank does.
+path has about 1,025 ps. The request crossbar owns all bank cycles. A fill slot reaches the bank as a
+fill-write command on ``req_*``, so the bank does not arbitrate, and each arbiter agrees with what its bank does.
+
+A request accepted at edge a is answered by edge a + 8 if its bank grants it by the cycle before edge a + 4.
+The ports count the cycles since acceptance for each queued request and for the head, and a head whose
+request is at most three cycles old is young. The fill slots take only cycles in which no young head asks for
+the bank, one slot a cycle, and the bank's other requests (older heads and replays, which are at least six
+cycles old) wait for them. A young head thus waits only for the other heads in the round robin, at most three
+grants, and a hit that reaches its head at acceptance is answered by edge a + 8. Without the split, retrying
+ports would keep the bank busy with replays of the very line that the fill brings. A line still pending 16
+cycles after it reached the bank closes every port's ready until its last slot, so that no new young heads
+arrive, and the longest a fill waits is then bounded by the heads already in the ports.
 
 Because a granted request answers after a fixed number of cycles, each port knows which bank to listen to in
 each cycle. On a miss the port drops the answers of its younger requests already under way, goes back to the missed
@@ -282,10 +292,13 @@ each token of a cycle), and a repeat in the second token forwards the first toke
 its two line buffers in turn, so it goes on with the next line while a finished one waits for the bus. The fill
 arbiter grants the oldest finished line whose bank's fill buffer is free, four beats in four cycles. Lines of one
 bank leave in the order they were finished, and a line that waits for its bank lets a line of another bank go
-first. When the first beat reaches the bank, the top sets the bank's fill-pending flag and the crossbar grants
-four write slots back to back, each one cycle after its beat is in the fill buffer. The bank clears the victim's
-valid bit with the first write and sets the new tag with the last one. (The first plan waited for the whole line
-in the buffer, which cost three cycles of every miss.)
+first. When the first beat reaches the bank, the crossbar marks the bank's fill pending and grants its four
+write slots in order, in cycles without a young head, each no earlier than one cycle after its beat is in the
+fill buffer. The bank clears the victim's valid bit with the first write and sets the new tag with the last one,
+so a request between the writes misses on both the old and the new line. The bank's one credit goes back the
+cycle after the last slot's grant, because the next line's first beat overwrites the fill beat register that
+the last slot reads. With the slots back to back, the bank's next line can start nine cycles after the
+previous one, while the bus needs four for a line.
 
 Two lanes make one line every four cycles, which matches the 256-bit fill bus (four beats a line). A third lane
 would therefore be held back by the bus. The lane rate is measured with the L2 answering at once, at the
@@ -295,80 +308,27 @@ cycles. With the banks at random they make one every 4.05 to 4.07 cycles (8.10 t
 four line buffers at times hold only lines of a bank whose credit is still out. A single lane (``LANES`` = 1)
 makes one line every 8.0 cycles in any bank order.
 
-An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 21.8
+An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 24.8
 cycles for an L2 latency of L: two cycles to the block index and the setup register, one to the job and the
 read, one to the AR handshake, 0.8 for the beats after the first, three register stages to the lane, eight
-cycles of expansion, one to the fill grant, four beats, and one from HOLD to the wake. The eight entries bound
-the rate at 8 / (L + 21.8) lines a cycle, so with L = 1 they allow a line every 2.85 cycles, more than the
-lanes' one line every four. The entries are therefore not what holds the lane rate above 8.0 cycles a line.
-Rather, 8.0 is the lanes' peak, reached only when both lanes expand in every cycle. With one line buffer a lane,
-a lane stalled when it finished while the bus carried the other lane's line, and when two lines in a row went
-to one bank, whose credit comes back five cycles after a grant while the bus needs four. At the decompressor's
-ports that gave 8.825 cycles a line (run decomp_bench_1), and two line buffers a lane with the oldest-first
-arbiter give 8.000 (run decomp_lane_2). At the pins the figure went from 9.584 to 9.083 when the miss unit
-stopped holding each entry five cycles after its last fill beat for the bank's ``fill_done`` (run top_lane_1),
-and to 8.799 with the second line buffer (run top_lane_2). At the pins the rest is lane idle time. Lane 1 waits
-for beats or a job in 15% of the window, because the ports, each stopped at its oldest miss, report misses
-late.
+cycles of expansion, one to the fill grant, four beats, three more until the last slot sets the tag, and one
+from HOLD to the wake. The eight entries bound the rate at 8 / (L + 24.8) lines a cycle. Lines also wait for
+the fill bus and for their bank's credit, and for lines whose blocks are in the block index the measured rate
+is 0.139, 0.093 and 0.054 lines a cycle for L = 30, 60 and 120 (run lane_rates_1), that is 8 / (L + 26) to
+8 / (L + 28). A line whose entry must be read from the index table waits for that read as well: at L = 60 the
+rate is 0.073 with one index read for each block of four lines and 0.053 with one for each line.
 
-A trace of the top's lane window (answers 40 to 343 of the workload run) shows where the rest goes. The lanes
-lose 0.82 cycles a line: 0.29 with no job, 0.33 with a job whose beats are not yet in, 0.19 in the one-cycle
-restart of an idle lane, and 0.01 with both line buffers full. All eight miss entries are busy in only 48% of
-the cycles, and an entry stands free for 3.6 cycles a line. A waiting port issues nothing, so only the two or
-three younger requests already in its grant stages report their misses, while the rest of its queue waits.
-
-We tried two ways to keep the entries busy and kept neither. In the first, a waiting port went on issuing its
-younger requests as probes, whose answers were dropped and whose misses reached the miss unit as prefetches
-(commit 06e0abc, run top_lane_3). The table compares the two.
-
-.. list-table:: Lane window at the pins, L2 answering at once
-   :header-rows: 1
-
-   * - Figure
-     - Ports stopped at the oldest miss (as built)
-     - Ports probing while they wait (not kept)
-   * - cycles a line, per lane
-     - 8.799
-     - 8.323
-   * - window
-     - 1,333 cycles
-     - 1,261 cycles
-   * - lane idle, lane 0 and lane 1
-     - 3.7% and 15.0%
-     - 2.4% and 7.4%
-   * - cycles with all eight entries busy
-     - 48%
-     - 88%
-   * - cycles a port waits for a wake
-     - 63 to 66%
-     - 40 to 47%
-   * - miss reports that allocate, merge, get a retry
-     - 302, 132, 74
-     - 300, 362, 424
-   * - entry turnaround, window times eight over 303 lines
-     - 35.2 cycles
-     - 33.3 cycles
-   * - free time of an entry, per line
-     - 3.6 cycles
-     - 0.6 cycles
-   * - a finished line waiting for its fill grant
-     - 3.0 cycles
-     - 5.1 cycles
-
-With the probes the entries rather than the ports set the rate, and what was left was the fill bus, which
-carried lines in 95% of the window. Parking one refused miss report in the miss unit until an entry freed, on
-top of the probes, reached 8.185 (trial top_lane_3_spare), and there the bus carried a line or waited for a
-bank's credit in every cycle. At the pins the lines come in the order in which the ports miss, not in the bank
-rotation of the decompressor's own window, and two lines in a row for one bank cost a bus cycle. So even with
-the entries kept full, the bus holds the rate at the pins above 8.0 for this workload.
-
-The probes were taken out again, because a review showed two faults (design review). A probe takes a bank
-slot like any request, so a port that streams hits into a bank that a waiting port probes is answered later
-than 8 cycles, where without the probes it had the bank to itself. And with more fills into one set, a port's
-oldest line can be evicted before its replay reaches the bank, with no bound on how often. Probes granted only
-in bank cycles that no request wants, a replay granted first after the fill under way, and an entry kept for
-a port's oldest miss would answer both; they are not built. The lane rate at the pins stays at 8.799 cycles a
-line, in signoff/pending.
+With L = 1 the entries allow a line every 3.2 cycles, more than the lanes' one every four, so at short
+latencies the lanes and the bus set the rate. At the decompressor's ports two line buffers a lane and the
+oldest-first arbiter reach the lanes' peak of 8.000 cycles a line with the banks in turn (run decomp_lane_2).
+At the pins the lane window of the top bench reads 10.145 (run top_bench_fill_1). There the lines come in the
+order in which the ports miss, and a bank takes a line only every nine cycles, because its credit comes back
+after its last slot, so two lines in a row for one bank stall the bus. With the credit put back at the second
+beat, which is unsafe once slots can be delayed, the window reads 9.512 (trial top_lane_credit). The lanes also
+wait for the ports, since a waiting port issues nothing and only the requests already in its grant stages
+report their misses. A second fill buffer in each bank would let the credit go back at once, and ports that
+issue their younger requests as probes while they wait would keep the entries full. Neither is built, and the
+lane rate at the pins stays open in signoff/pending.
 
 Miss protocol rules
 -------------------
@@ -399,14 +359,14 @@ the RTL follows them.
 5. Misses of requests that the port later drops still merge or allocate entries. They act as prefetches.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
    victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
-7. The bank's fill slots start as the line's first beat reaches the fill buffer, one slot a cycle, each one
-   cycle after its beat, so the four slots stay back to back. The bank returns its one credit as the second beat
-   arrives. The decompressor's fixed path from credit to bus puts the next line's first beat at the bank five
-   cycles after the previous one at the earliest, which is the first cycle in which the last slot of the previous
-   line has read its beat. The miss unit takes a filling entry into HOLD three cycles after the line's first beat
-   left the fill route (registered from its second beat), since the slots run at a fixed time after it. By
-   then the line's tag is set, and the line's last miss report arrives in the first HOLD cycle, where it merges
-   or is retried. The banks' ``fill_done`` outputs are not read.
+7. The bank's fill slots follow the line's beats, slot k no earlier than the cycle after beat k is in the fill
+   buffer, and may be spread out by young heads. The bank returns its one credit the cycle after the last slot's
+   grant, and the decompressor's fixed path from credit to bus puts the next line's first beat at the bank four
+   cycles later at the earliest. The crossbar registers each line's last slot with the line's entry (one line a
+   cycle, lower banks first), and the miss unit takes the entry into HOLD at the edge at which that slot sets
+   the tag. A request that reads the tags before then misses, and its report arrives while the entry is busy or
+   in its first HOLD cycle, where it merges or is retried. The first replay after the wake reads the new tag.
+   The banks' ``fill_done`` outputs are not read.
 
 The bank pipeline model reaches the report of rule 7 that meets the installed entry in its first hold cycle
 (its cover "a miss report meets an installed entry"), so merging does need the hold window. The window costs

@@ -11,55 +11,43 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**: one goal stays open, the lane rate at the top's pins (8.799 cycles a line
-against 8.0, in signoff/pending with its cause), which three fixes at three causes have each missed. Every other
-sign-off check passes at every level, and the final flat run passes.
+The design is **not signed off**. The top's RTL changed after release 1.0, and its new layout, its sign-off,
+the final flat run and the hand-off views have not yet been made from it. The lane rate at the top's pins
+(10.145 cycles a line against 8.0) stays open in signoff/pending with its cause.
+
+What changed, at commits e7ba53a and 20ff23e: a fill of a bank used to take its four write slots in a row ahead
+of every waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots
+now take only bank cycles that no request accepted in the last three cycles wants, and a hit that reaches its
+bank at once is answered within 8 cycles whatever it meets (top bench: at most 8 in the new fill window, at
+most 7 in a sweep of hits around 164 fills; run top_bench_fill_1). The bank's credit comes back after its last
+slot, which costs lane rate (10.145 where release 1.0 read 8.799). The clock-domain crossing no longer changes
+a holding register that the other side may be copying when a reset starts (`make cdc-check`). The partitions'
+logic is unchanged.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
-commit bc53003, on a machine whose build folders were empty, from 18:10 UTC on 2026-12-27 to 00:45 UTC on
-2026-12-28 (6 h 34 min), with no step run by hand. It built every level from synthesis through its ECO, signed each off and ran the own checks:
+commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
+hand. It gave the bank and the decompressor **SIGNOFF PASS**, also under the release bars (runs release_3_bank
+and release_3_decomp), and the top **SIGNOFF OPEN** (run top_release_3: 29 checks pass, among them slack
+with setup +35.6 ps at SS and hold +4.9 ps at FF, routing, DRC, LVS, equivalence, gate-level simulation,
+clocks and the drop check; only the goals check was open, on the lane rate). Every own check passed (run
+own_release_3), with the final flat run (flat_release_3), and the hand-off views came from its databases
+(handoff_4). Those top figures and views belong to the RTL of bc53003, not to the RTL at the head of main.
 
-* bank and decompressor: **SIGNOFF PASS** (runs release_3_bank and release_3_decomp), and SIGNOFF PASS again
-  under the release bars (`signoff run --release`);
-* top: **SIGNOFF OPEN** (run top_release_3): 29 checks pass, among them slack (setup +35.6 ps at SS,
-  hold +4.9 ps at FF), electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation,
-  clocks, the drop check, mutants, coverage and levels; only the goals check is open, on the lane rate. Under
-  the release bars the same top gives SIGNOFF FAIL on that goal alone (run top_release_3_rel);
-* own checks (run own_release_3): scan shift through every chain at every level (bank 4, decompressor 4, top
-  11) with its two planted faults found, the four-state reset simulation (its faulty copy fails as it must),
-  the floorplan case, the targets with every planted fault caught, and the final flat run (flat_release_3)
-  with its planted faults all pass;
-* `make signoff` therefore ends with an error, as it must while the top is not signed off.
-
-Every sign-off figure of release_3 equals that of the earlier release run release_2 to the digit, and the
-partitions' netlists are the same byte for byte. The hand-off views were built by `make` from release_3's
-databases and its final flat run (handoff_4). The commits after bc53003 leave the RTL and the flow as they were
-(the probes of 06e0abc were taken out again at d9cb058). They add a test-mode case to the top bench, which
-catches one more mutant, a cover to the bank pipeline model, the records of these runs and the documents.
-
-The lane rate at the pins went from 9.584 to 9.083 cycles a line when the miss unit finished entries from the
-fill route, and to 8.799 with two line buffers a lane. A trace then showed the entries standing free while each
-waiting port held back its younger requests. A third fix let a waiting port probe those requests (commit
-06e0abc): 8.323, with the fill bus then busy in 95% of the window (and 8.185 in a trial that also parked a
-refused report, with the bus busy in every cycle). A review found that the probes delay other ports' hits past
-8 cycles and can starve a port's oldest miss, so they were taken out again (commit d9cb058). The plan's "Miss
-and fill" section gives the trace and the arithmetic.
-
-Release 1.0's figures come from release_3 at commit bc53003, except where a row names a later run.
+Figures of the table come from release_3 at commit bc53003, except where a row names a later run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_3 |
-| hit latency | at most 8 cycles | 5 | top bench `+test=workload`, run top_release_3 |
-| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 | decompressor bench, run release_3_decomp |
-| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)** | top bench, run top_release_3 |
-| mutants caught | 26 of 30, 14 of 20 | top 28 and 18 (30 and 18 with the test-mode case of commit 3abdcb9, run top_bench_after_probes at d9cb058), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_release_3, release_3_decomp, release_3_bank |
-| coverage | 90% lines and branches | every level passes (top 100% lines, 99.7% branches; 100% and 100% at d9cb058) | runs top_release_3, release_3_decomp, release_3_bank, top_bench_after_probes |
+| hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_fill_1 (commit 7131881) |
+| lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
+| lane rate at the pins | at most 8.0 cycles a line | **10.145 (open)**; 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_fill_1 |
+| mutants caught | 26 of 30, 14 of 20 | top 30 and 18, decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_fill_1, release_3_decomp, release_3_bank |
+| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_fill_1, release_3_decomp, release_3_bank |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
-| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 |
+| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 (release 1.0) |
 | partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_3 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
@@ -67,14 +55,19 @@ Release 1.0's figures come from release_3 at commit bc53003, except where a row 
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) | run handoff_4 (checkout 0efec78, no uncommitted changes) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version, and has not been run since | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
 partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
 run does, each input at the partition's first cells and each output from the top's required time, and the flat
 run is the judge.
 
-Weaknesses that are known and left as they are: two mutants of the top's draw survive the top bench, one (the
+Weaknesses that are known and left as they are: a line still pending 16 cycles after it reached its bank
+closes the ready of every port, not only of the ports that use that bank; a hit behind an older request of its
+own port that still waits for the bank waits for that request too, so the bound of 8 cycles is for a hit that
+reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a fill ends while young
+requests keep arriving rests on the hold and on the tests; two mutants of the top's draw survive the top bench
+(run top_bench_fill_1), one (the
 block index FIFO written at its tail in every cycle) equivalent while index reads return one beat each in
 order, as two proofs on copies of the miss unit outside the repository showed with the step between them
 taken by reading, and one (the status parity count copied two `hclk` cycles early) within the interface's
@@ -90,8 +83,10 @@ the -50.4 ps of run top_signoff_1), 6aaa4e9 (two line buffers a lane and the old
 the decompressor bench's 8.825 cycles a line), 3e9f66f (each lane selects between its own buffers, from
 the global-route overflow of runs decomp_v1d_1 to decomp_v1f_1) df59d9f (an eleventh scan port, from the
 stitch's FLW-0914 in run top_m1_1) and 2be45b3 (a tenth reset copy, the decompressor's own, from the
-535.2 ps `rst_n` of run flat_4). 06e0abc (probes of a waiting port, from the trace of the lane window) was
-taken out again at d9cb058 after its review, so the RTL at the head of main is that of bc53003.
+535.2 ps `rst_n` of run flat_4), e7ba53a and 20ff23e (fill slots that give way to young requests, and the
+crossing's holding registers kept still across resets, from the faults found after release 1.0 and the review
+of e7ba53a). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
+d9cb058 after its review.
 
 ## Documents
 
