@@ -2956,6 +2956,127 @@ module l15i_tb;
     status_idle("configuration after hresetn");
   endtask
 
+  // STATUS and the counters read back to back through rst_n, a read in every hclk cycle. From the first
+  // STATUS that shows CLK_RESET, no read may show a value from before the reset, and no counter may go back.
+  task automatic counters_over_rst_n();
+    bit [7:0] order [4];
+    bit [31:0] earlier [4];
+    bit [15:0] last [4];
+    bit [31:0] lines [PORTS];
+    bit [31:0] value;
+    bit error;
+    longint events;
+    int first;
+    int posted;
+    int checked;
+    int slot;
+    int field;
+    int seen_reads;
+    int after_reads;
+    int stage;
+    longint start_prev;
+    bit stop;
+
+    order = '{REG_STATUS, REG_MISSES, REG_ERRORS, REG_PARITY};
+
+    // A parity miss in each bank
+    set_enable(1, 1);
+    status_idle("parity inject before rst_n");
+    for (int port = 0; port < PORTS; port++) begin
+      lines[port] = fill_miss(port);
+      fetch(port, lines[port], 0, "parity fill before rst_n", error);
+    end
+    set_enable(1, 0);
+    status_idle("parity inject off before rst_n");
+    for (int port = 0; port < PORTS; port++)
+      fetch(port, {lines[port][31:7], 2'(lines[port][6:5] + 2'd1), lines[port][4:0]}, 0,
+            "parity refetch before rst_n", error);
+    parity_expected += 4;
+    drain("counters before rst_n");
+    check_counters("counters before rst_n", 1);
+
+    // Every read must be able to tell an old word from a new one
+    for (int i = 0; i < 4; i++)
+      reg_read(order[i], earlier[i]);
+    if ((earlier[0] & DICT_LOADED) == 0)
+      fail($sformatf("STATUS %08x before rst_n: DICT_LOADED is 0", earlier[0]));
+    for (int i = 1; i < 4; i++)
+      if (earlier[i][15:0] == 0)
+        fail($sformatf("register %02x reads 0 before rst_n", order[i]));
+
+    // Stages: 0 until STATUS shows CLK_RESET, 1 while it does, 2 once it reads 0 again
+    random_phase();
+    fork
+      pulse_rst_n(16 + $urandom_range(16, 0));
+      begin
+        first = tr_tail;
+        posted = 0;
+        checked = 0;
+        seen_reads = 0;
+        after_reads = 0;
+        stage = 0;
+        stop = 0;
+        last = '{0, 0, 0, 0};
+        while (!stop || checked < posted) begin
+          while (!stop && posted - checked < 32) begin
+            void'(ahb_post(order[posted % 4], 0, 3'd2, 0));
+            posted++;
+          end
+          @(posedge hclk);
+          while (checked < posted && tr_done[(first + checked) % TRANSFERS]) begin
+            slot = (first + checked) % TRANSFERS;
+            field = checked % 4;
+            value = tr_rdata[slot];
+            checked++;
+            if (stage > 0 && tr_start[slot] != start_prev + 1)
+              fail($sformatf("reads through rst_n not back to back: hclk %0d after %0d", tr_start[slot], start_prev));
+            start_prev = tr_start[slot];
+            if (stage > 0 && field == 0) begin
+              if ((value & (DICT_LOADED | DICT_FAILED)) != 0)
+                fail($sformatf("STATUS %08x after rst_n, before any dictionary load", value));
+              if (stage == 2 && (value & CLK_RESET) != 0)
+                fail("STATUS.CLK_RESET read 1 again after it had read 0");
+            end else if (stage > 0) begin
+              case (field)
+                1: events = line_reads - reads_since_reset;
+                2: events = answers_error - errors_low;
+                default: events = parity_expected;
+              endcase
+              if (longint'(value[15:0]) > events)
+                fail($sformatf("register %02x reads %0d after rst_n (%0d before it), with %0d events since",
+                               order[field], value[15:0], earlier[field][15:0], events));
+              if (value[15:0] != last[field] && 16'(last[field] - value[15:0]) < 16'h8000)
+                fail($sformatf("register %02x went back from %0d to %0d after rst_n", order[field], last[field],
+                               value[15:0]));
+              last[field] = value[15:0];
+            end
+            if (field == 0 && stage == 0 && (value & CLK_RESET) != 0)
+              stage = 1;
+            else if (field == 0 && stage == 1 && (value & CLK_RESET) == 0)
+              stage = 2;
+            if (stage == 1)
+              seen_reads++;
+            if (stage == 2)
+              after_reads++;
+          end
+          if (!stop && stage == 0 && checked > 200) begin
+            fail("STATUS.CLK_RESET never read 1 during rst_n");
+            stop = 1;
+          end
+          if (!stop && stage == 1 && seen_reads > 400) begin
+            fail("STATUS.CLK_RESET still reads 1 long after rst_n");
+            stop = 1;
+          end
+          if (stage == 2 && after_reads + posted - checked >= 400)
+            stop = 1;
+        end
+      end
+    join
+    $display("l15i_tb: %0d reads through rst_n, %0d with CLK_RESET seen, %0d after it", posted, seen_reads,
+             after_reads);
+    recover_rst_n(1);
+  endtask
+
   task automatic test_resets();
     bit [31:0] status;
     bit [31:0] data;
@@ -3007,6 +3128,9 @@ module l15i_tb;
     if (index_reads == index_before)
       fail("no index read after rst_n");
     check_counters("after rst_n", 1);
+
+    // Counters set before rst_n and read back through it
+    counters_over_rst_n();
 
     // hresetn alone while misses are live
     set_l2(150, 200, 100, 150, 100, 100, 1);
