@@ -15,17 +15,25 @@ type
   Depth:  0..QUEUE;
   Place:  0..QUEUE-1;
   Hold:   0..4;
+  Age:    0..4;
 
   LaneResult: enum { L_NONE, L_CLEAN, L_ERROR };
 
   -- E_BUSY: block index, line read and decode; E_LINE: clean line waiting for
-  -- the fill bus; E_FILL: line on the fill bus or in the fill buffer
+  -- the fill bus; E_FILL: line on the fill bus, in the fill buffer or in its slots
   EntryState: enum { E_FREE, E_BUSY, E_LINE, E_FILL, E_HOLD, E_ERROR };
 
-  -- queue entry, held from acceptance until answered
+  -- a line on the fill path, of this set or of another set of the bank
+  FillLine: record
+    other: boolean;
+    line:  Line;
+  end;
+
+  -- queue entry, held from acceptance until answered; age stops at 4
   Request: record
     line:   Line;
     marked: boolean;
+    age:    Age;
   end;
 
   -- queue places and in-flight grants count from the oldest request
@@ -54,11 +62,12 @@ type
 
   -- bank input register: a request or a fill slot
   Slot: record
-    valid: boolean;
-    fill:  boolean;
-    port:  Port;
-    line:  Line;
-    chunk: Chunk;
+    valid:  boolean;
+    fill:   boolean;
+    port:   Port;
+    line:   Line;
+    source: FillLine;
+    chunk:  Chunk;
   end;
 
   -- S2 and rsp register; line is the request's own, data the line read
@@ -70,21 +79,23 @@ type
     data:  Line;
   end;
 
+  -- installing: the tags were read while this line's own fill slots ran
   Report: record
-    valid: boolean;
-    port:  Port;
-    line:  Line;
+    valid:      boolean;
+    port:       Port;
+    line:       Line;
+    installing: boolean;
   end;
 
   Beat: record
-    line: Line;
+    line: FillLine;
     beat: Chunk;
   end;
 
   FillBus: record
     valid: boolean;
     beat:  Chunk;
-    line:  Line;
+    line:  FillLine;
   end;
 
   Offer: record
@@ -105,10 +116,13 @@ var
   offer:     array [Port] of Offer;
 
   -- ports and request crossbar
-  port:      array [Port] of PortRec;
-  first:     Port;
-  slot:      boolean;
-  slotchunk: Chunk;
+  port:        array [Port] of PortRec;
+  first:       Port;
+  fillpending: boolean;
+  fillchunk:   Chunk;
+  slotline:    FillLine;
+  fillfree:    boolean;
+  filled:      boolean;
 
   -- bank tables and fill buffer
   valid:     array [Way] of boolean;
@@ -118,7 +132,7 @@ var
   victim:    Way;
   fillvalid: boolean;
   fillbeat:  Chunk;
-  fillline:  Line;
+  fillline:  FillLine;
   lastbeat:  Beat;
   buffer:    array [Chunk] of Beat;
 
@@ -126,8 +140,6 @@ var
   s1:        Slot;
   s2:        Stage;
   rsp:       Stage;
-  filled1:   boolean;
-  filled2:   boolean;
   bankmiss:  Report;
 
   -- miss unit
@@ -170,9 +182,53 @@ begin
   return port[p].granted1 | port[p].granted2 | port[p].selected;
 end;
 
+function SameFill(a: FillLine; b: FillLine): boolean;
+begin
+  if a.other | b.other then
+    return a.other & b.other;
+  end;
+  return a.line = b.line;
+end;
+
+-- a head is young while its request is at most three cycles old
+function Young(p: Port): boolean;
+begin
+  if port[p].head then
+    return port[p].queue[port[p].load - 1].age < 4;
+  end;
+  return false;
+end;
+
+function YoungHead(): boolean;
+begin
+  return exists p: Port do Young(p) end;
+end;
+
+-- lower bound on the edges until a fill line is pending
+function FillDistance(): Age;
+begin
+  if fillpending then
+    return 0;
+  elsif route.valid & route.beat = 0 then
+    return 1;
+  elsif arbout.valid & arbout.beat = 0 then
+    return 2;
+  elsif entry.state = E_LINE then
+    return 3;
+  end;
+  return 4;
+end;
+
+-- the last slot is due unless another bank's last slot goes first
+function LastReady(): boolean;
+begin
+  return fillpending & fillchunk = CHUNKS - 1 & !YoungHead();
+end;
+
 function Idle(): boolean;
 begin
-  return (forall p: Port do port[p].held = 0 end) & entry.state = E_FREE;
+  return (forall p: Port do port[p].held = 0 end) & entry.state = E_FREE
+         & !fillpending & !arbout.valid & !route.valid;
 end;
 
 procedure ClearSlot(var s: Slot);
@@ -225,8 +281,11 @@ begin
     werror[p] := false;
   end;
   first := 0;
-  slot := false;
-  undefine slotchunk;
+  fillpending := false;
+  undefine fillchunk;
+  undefine slotline;
+  fillfree := false;
+  filled := false;
 
   for w: Way do
     valid[w] := false;
@@ -244,8 +303,6 @@ begin
   ClearSlot(s1);
   ClearStage(s2);
   ClearStage(rsp);
-  filled1 := false;
-  filled2 := false;
   ClearReport(bankmiss);
 
   ClearReport(report);
@@ -261,8 +318,10 @@ begin
   ClearBus(route);
 end;
 
--- one clk edge with the core offers in offer[] and the lane result for the entry
-procedure Clock(lane: LaneResult);
+-- one clk edge with the core offers in offer[], the lane result for the entry,
+-- a line of another set taking the fill bus, and another bank's last slot
+-- going ahead of this bank's
+procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
   var accept:    array [Port] of boolean;
       marking:   array [Port] of array [Place] of boolean;
       oldfailed: array [Port] of boolean;
@@ -280,6 +339,7 @@ procedure Clock(lane: LaneResult);
       loadqueue: array [Port] of boolean;
       loadcore:  array [Port] of boolean;
       headplace: Place;
+      slot:      boolean;
       granted:   boolean;
       winner:    Port;
       grantline: Line;
@@ -305,9 +365,14 @@ procedure Clock(lane: LaneResult);
       anyafter:  boolean;
       fillgrant: boolean;
       lineready: boolean;
+      readyline: FillLine;
       nextstate: EntryState;
       fills:     boolean;
+      before:    Age;
+      distance:  Age;
   begin
+    before := FillDistance();
+
     -- port answers and error marks
     for p: Port do
       alias P: port[p] do
@@ -365,7 +430,9 @@ procedure Clock(lane: LaneResult);
       end;
     end;
 
-    -- request crossbar: fill slots first, then round robin
+    -- request crossbar: a fill slot in a cycle without a young head, else
+    -- the round robin
+    slot := fillpending & !YoungHead() & !(fillchunk = CHUNKS - 1 & lowerlast);
     granted := false;
     for p: Port do
       grant[p] := false;
@@ -380,6 +447,11 @@ procedure Clock(lane: LaneResult);
             grantline := port[p].queue[port[p].load - 1].line;
           end;
         end;
+      end;
+    end;
+    for p: Port do
+      if Young(p) & !grant[p] then
+        assert granted "young head held back by a fill slot";
       end;
     end;
 
@@ -405,45 +477,52 @@ procedure Clock(lane: LaneResult);
           chunkdata := buffer[s1.chunk];
           undefine buffer[s1.chunk];
         end;
-        assert chunkdata.beat = s1.chunk & chunkdata.line = fillline
-          "fill slot ahead of its beat";
-        if s1.chunk = 0 then
-          fillfirst := true;
-          chosen := false;
-          for w: Way do
-            if !chosen & valid[w] then
-              if tag[w] = fillline then
+        assert !isundefined(chunkdata.beat) & chunkdata.beat = s1.chunk
+               & SameFill(chunkdata.line, s1.source) "fill slot ahead of its beat";
+        assert SameFill(fillline, s1.source) "fill line overwritten before the last slot";
+
+        -- a line of another set writes nothing in this set
+        if !s1.source.other then
+          if s1.chunk = 0 then
+            fillfirst := true;
+            chosen := false;
+            for w: Way do
+              if !chosen & valid[w] then
+                if tag[w] = s1.source.line then
+                  v := w;
+                  chosen := true;
+                end;
+              end;
+            end;
+            for w: Way do
+              if !chosen & !valid[w] then
                 v := w;
                 chosen := true;
               end;
             end;
-          end;
-          for w: Way do
-            if !chosen & !valid[w] then
-              v := w;
-              chosen := true;
+            if !chosen then
+              v := lru;
             end;
+            valid[v] := false;
+            undefine tag[v];
+            undefine data[v];
+            victim := v;
+          else
+            v := victim;
+            assert !valid[v] "fill write into a valid way";
           end;
-          if !chosen then
-            v := lru;
+          data[v][s1.chunk] := chunkdata.line.line;
+          if s1.chunk = CHUNKS - 1 then
+            for k: Chunk do
+              assert data[v][k] = s1.source.line "tag set before every chunk is written";
+            end;
+            tag[v] := s1.source.line;
+            valid[v] := true;
+            lru := OtherWay(v);
+            undefine victim;
           end;
-          valid[v] := false;
-          undefine tag[v];
-          undefine data[v];
-          victim := v;
-        else
-          v := victim;
-          assert !valid[v] "fill write into a valid way";
         end;
-        data[v][s1.chunk] := chunkdata.line;
         if s1.chunk = CHUNKS - 1 then
-          for k: Chunk do
-            assert data[v][k] = fillline "tag set before every chunk is written";
-          end;
-          tag[v] := fillline;
-          valid[v] := true;
-          lru := OtherWay(v);
-          undefine victim;
           undefine fillline;
           undefine lastbeat;
         end;
@@ -471,6 +550,10 @@ procedure Clock(lane: LaneResult);
           nextmiss.valid := true;
           nextmiss.port := s1.port;
           nextmiss.line := s1.line;
+          nextmiss.installing := false;
+          if !isundefined(victim) then
+            nextmiss.installing := !fillline.other & fillline.line = s1.line;
+          end;
         end;
       end;
     end;
@@ -489,6 +572,14 @@ procedure Clock(lane: LaneResult);
     if need then
       assert !(exists w: Way do valid[w] & tag[w] = report.line end)
         "miss report for an installed line without its entry";
+    end;
+    if report.valid & report.installing then
+      assert match & (entry.state = E_FILL | entry.state = E_HOLD)
+        "report of a line being installed without its entry";
+    end;
+    if pick & !errorpick then
+      assert exists w: Way do valid[w] & tag[w] = entry.line end
+        "wake before the tag is set";
     end;
     if report.valid then
       if exists i: Place do
@@ -511,13 +602,18 @@ procedure Clock(lane: LaneResult);
       anyafter := anyafter | after[p];
     end;
 
-    -- fill arbiter and fill route
-    fillgrant := entry.state = E_LINE & credit & !sending;
+    -- fill arbiter, fill route and the last slot's pulse
+    fillgrant := entry.state = E_LINE & credit & !sending & !another;
     lineready := route.valid & route.beat = 0;
-    if route.valid & route.beat = CHUNKS - 1 then
-      assert entry.state = E_FILL & route.line = entry.line "fill beats without their entry";
+    if lineready then
+      readyline := route.line;
+    else
+      undefine readyline;
     end;
-    fills := filled2;
+    if route.valid & route.beat = CHUNKS - 1 & !route.line.other then
+      assert entry.state = E_FILL & route.line.line = entry.line "fill beats without their entry";
+    end;
+    fills := filled;
     if fills then
       assert entry.state = E_FILL "fill done without a filling entry";
     end;
@@ -622,11 +718,24 @@ procedure Clock(lane: LaneResult);
           P.missed := !rsp.hit & !oldfailed[p];
         end;
 
+        -- request ages
+        for i: Place do
+          if i < P.held then
+            if P.queue[i].age < 4 then
+              P.queue[i].age := P.queue[i].age + 1;
+            end;
+          end;
+        end;
+        if resume[p] then
+          assert !Young(p) "replay loaded as a young head";
+        end;
+
         -- new request at the tail
         if accept[p] then
           assert P.held < QUEUE "request accepted into a full queue";
           P.queue[P.held].line := offer[p].line;
           P.queue[P.held].marked := false;
+          P.queue[P.held].age := 0;
           P.held := P.held + 1;
         end;
 
@@ -738,15 +847,18 @@ procedure Clock(lane: LaneResult);
     report := bankmiss;
 
     -- fill arbiter: credit, beat sequence and output register
-    filled2 := filled1;
-    filled1 := route.valid & route.beat = 0;
-    credit := (credit & !fillgrant) | freed;
-    freed := route.valid & route.beat = 1;
+    credit := (credit & !(fillgrant | another)) | freed;
+    freed := fillfree;
     route := arbout;
-    if fillgrant then
+    if fillgrant | another then
       arbout.valid := true;
       arbout.beat := 0;
-      arbout.line := entry.line;
+      arbout.line.other := another;
+      if fillgrant then
+        arbout.line.line := entry.line;
+      else
+        undefine arbout.line.line;
+      end;
       sending := CHUNKS > 1;
       sendbeat := 1;
     elsif sending then
@@ -766,6 +878,9 @@ procedure Clock(lane: LaneResult);
       assert isundefined(buffer[fillbeat].beat) "fill buffer chunk overwritten before its slot";
       buffer[fillbeat] := lastbeat;
     end;
+    if route.valid & !isundefined(lastbeat.beat) then
+      assert lastbeat.beat != CHUNKS - 1 "fill beat register overwritten before the last slot";
+    end;
     fillvalid := route.valid;
     if route.valid then
       fillbeat := route.beat;
@@ -781,12 +896,14 @@ procedure Clock(lane: LaneResult);
     s2 := nexts2;
     bankmiss := nextmiss;
 
-    -- request crossbar: fill slots, grant and bank input register
+    -- request crossbar: bank input register, fill pending and the last
+    -- slot's registered pulse
     ClearSlot(nexts1);
     if slot then
       nexts1.valid := true;
       nexts1.fill := true;
-      nexts1.chunk := slotchunk;
+      nexts1.chunk := fillchunk;
+      nexts1.source := slotline;
     elsif granted then
       nexts1.valid := true;
       nexts1.fill := false;
@@ -795,52 +912,85 @@ procedure Clock(lane: LaneResult);
       first := OtherPort(winner);
     end;
     s1 := nexts1;
-    if slot & slotchunk != CHUNKS - 1 then
-      slotchunk := slotchunk + 1;
-    elsif lineready then
-      slot := true;
-      slotchunk := 0;
-    else
-      slot := false;
-      undefine slotchunk;
+
+    fillfree := slot & fillchunk = CHUNKS - 1;
+    filled := fillfree & !slotline.other;
+    if lineready then
+      assert !fillpending | fillfree "fill line ready before the last slot of the line before";
+      fillpending := true;
+      fillchunk := 0;
+      slotline := readyline;
+    elsif slot then
+      if fillchunk = CHUNKS - 1 then
+        fillpending := false;
+        undefine fillchunk;
+        undefine slotline;
+      else
+        fillchunk := fillchunk + 1;
+      end;
+    end;
+
+    -- A request that will be old before any fill line can be pending is made
+    -- old now, since its age can no longer change a slot and equal states merge.
+    distance := FillDistance();
+    assert distance + 1 >= before "fill line pending sooner than its distance";
+    for p: Port do
+      for i: Place do
+        if i < port[p].held then
+          if port[p].queue[i].age + distance >= 4 then
+            port[p].queue[i].age := 4;
+          end;
+        end;
+      end;
     end;
 
     for p: Port do
+      cover loadqueue[p] & Young(p) & fillpending "a queued young head goes ahead of a fill slot";
       undefine offer[p].line;
       offer[p].valid := false;
     end;
   end;
 
-ruleset lane: LaneResult do
+-- A line of another set of the bank may take the fill bus ahead of the
+-- entry's line, which then waits for the credit. It is offered only then, as
+-- that is where the credit matters and it keeps the state space small.
+function Inputs(lane: LaneResult; another: boolean; lowerlast: boolean): boolean;
+begin
+  return (lane = L_NONE | entry.state = E_BUSY)
+         & (!another | (entry.state = E_LINE & credit & !sending))
+         & (!lowerlast | LastReady());
+end;
+
+ruleset lane: LaneResult; another: boolean; lowerlast: boolean do
   rule "clk"
-    lane = L_NONE | entry.state = E_BUSY
+    Inputs(lane, another, lowerlast)
   ==>
   begin
-    Clock(lane);
+    Clock(lane, another, lowerlast);
   end;
 end;
 
-ruleset p: Port; l: Line; lane: LaneResult do
+ruleset p: Port; l: Line; lane: LaneResult; another: boolean; lowerlast: boolean do
   rule "clk, one port takes a request"
-    port[p].ready & (lane = L_NONE | entry.state = E_BUSY)
+    port[p].ready & Inputs(lane, another, lowerlast)
   ==>
   begin
     offer[p].valid := true;
     offer[p].line := l;
-    Clock(lane);
+    Clock(lane, another, lowerlast);
   end;
 end;
 
-ruleset l0: Line; l1: Line; lane: LaneResult do
+ruleset l0: Line; l1: Line; lane: LaneResult; another: boolean; lowerlast: boolean do
   rule "clk, both ports take a request"
-    port[0].ready & port[1].ready & (lane = L_NONE | entry.state = E_BUSY)
+    port[0].ready & port[1].ready & Inputs(lane, another, lowerlast)
   ==>
   begin
     offer[0].valid := true;
     offer[0].line := l0;
     offer[1].valid := true;
     offer[1].line := l1;
-    Clock(lane);
+    Clock(lane, another, lowerlast);
   end;
 end;
 
@@ -899,16 +1049,38 @@ invariant "a waiting port will be woken"
     port[p].waiting -> WillWake(p)
   end;
 
-liveness "every request is answered and the entry frees"
+liveness "every request is answered, every fill line is written and the entry frees"
   Idle();
 
 cover "a miss reads the tags in the cycle before the first fill slot"
-  s1.valid & s1.fill & s1.chunk = 0
-  & s2.valid & !s2.hit & s2.line = fillline;
+  s1.valid & s1.fill & s1.chunk = 0 & !s1.source.other
+  & s2.valid & !s2.hit & s2.line = s1.source.line;
 
 cover "a hit reads the tags in the cycle before the first fill slot"
-  s1.valid & s1.fill & s1.chunk = 0
+  s1.valid & s1.fill & s1.chunk = 0 & !s1.source.other
   & s2.valid & s2.hit;
+
+cover "a hit is granted between two fill slots of its bank"
+  s1.valid & !s1.fill & fillpending & fillchunk > 0 & !slotline.other
+  & exists w: Way do valid[w] & tag[w] = s1.line end;
+
+cover "a miss report from between the fill slots merges with the filling entry"
+  report.valid & report.installing & entry.state = E_FILL & entry.line = report.line;
+
+cover "a miss report from between the fill slots meets the holding entry"
+  report.valid & report.installing & entry.state = E_HOLD & entry.line = report.line;
+
+cover "a young head goes ahead of a fill slot"
+  fillpending & YoungHead();
+
+cover "an old queued head waits for a fill slot"
+  fillpending & !YoungHead() & exists p: Port do port[p].head end;
+
+cover "a line waits for the credit held by another set's line"
+  entry.state = E_LINE & !credit;
+
+cover "a young head holds back another set's slot while a line waits for the credit"
+  entry.state = E_LINE & fillpending & slotline.other & YoungHead();
 
 cover "a miss report meets an installed entry"
   report.valid & entry.state = E_HOLD & report.line = entry.line;

@@ -20,7 +20,7 @@ type
   -- E_LINE: clean line decoded, waiting for the fill bus
   -- E_DRAIN: error wake sent, reports of the line are still absorbed
   EntryState: enum { E_FREE, E_READ, E_LINE, E_FILL, E_INSTALLED, E_ERROR, E_DRAIN };
-  FillState:  enum { F_EMPTY, F_PENDING, F_SLOTS };
+  FillState:  enum { F_EMPTY, F_SLOTS };
 
   -- lines that share bank 0, and the far line alone in bank 1
   Line: record
@@ -163,6 +163,8 @@ begin
         if entry[e].state = E_INSTALLED & !HasWaiter(e) then
           retry[p] := true;
         elsif !Failing(e) then
+          cover entry[e].state = E_FILL & bank[BankOf(l)].fill = F_SLOTS
+            "a report merges with an entry whose fill slots run";
           entry[e].waiter[p] := true;
         end;
         done := true;
@@ -306,12 +308,13 @@ ruleset p: Port do
 end;
 
 -- bank slot granted to the port head: tag read and answer
+-- A fill slot takes only a cycle without a young head, so requests are also
+-- granted while a fill is pending and between its slots.
 ruleset p: Port do
   rule "lookup"
     !port[p].waiting
     & port[p].issue < port[p].accepted
     & !port[p].marked[port[p].issue]
-    & bank[BankOf(port[p].request[port[p].issue])].fill = F_EMPTY
   ==>
   var l: Line;
       b: Bank;
@@ -332,6 +335,12 @@ ruleset p: Port do
       end;
       if !hit then
         P.inflight[P.count].line := l;
+      end;
+      if bank[b].fill = F_SLOTS then
+        assert !hit | !Same(l, entry[latched[b]].line) "filling line hit before its tag is set";
+        cover hit "a hit is looked up between the fill slots of its bank";
+        cover !hit & Same(l, entry[latched[b]].line)
+          "the filling line is looked up between its fill slots";
       end;
       P.inflight[P.count].index := P.issue;
       P.inflight[P.count].hit := hit;
@@ -440,35 +449,27 @@ ruleset e: Entry; failed: boolean do
   end;
 end;
 
--- four beats on the fill bus into the bank's fill buffer, which set the
--- bank's fill-pending flag and latch the entry
+-- fill beats and first fill slot
+-- The beats take the bank's credit and latch the entry, and the first slot
+-- clears the victim's valid bit. A request granted between the two reads the
+-- tags as they were before the beats, so they are one step here.
 ruleset e: Entry do
-  rule "fill beats"
+  rule "fill beats and first fill slot"
     entry[e].state = E_LINE
     & credit[BankOf(entry[e].line)]
   ==>
   var b: Bank;
-  begin
-    b := BankOf(entry[e].line);
-    assert bank[b].fill = F_EMPTY "fill beats into a full fill buffer";
-    credit[b] := false;
-    bank[b].fill := F_PENDING;
-    latched[b] := e;
-    entry[e].state := E_FILL;
-  end;
-end;
-
--- first fill slot: choose the victim and clear its valid bit
-ruleset b: Bank do
-  rule "first fill slot"
-    bank[b].fill = F_PENDING
-  ==>
-  var l: Line;
+      l: Line;
       v: Way;
       chosen: boolean;
   begin
+    b := BankOf(entry[e].line);
+    l := entry[e].line;
+    assert bank[b].fill = F_EMPTY "fill beats into a full fill buffer";
+    credit[b] := false;
+    latched[b] := e;
+    entry[e].state := E_FILL;
     alias B: bank[b] do
-      l := entry[latched[b]].line;
       chosen := false;
       for w: Way do
         if !chosen & B.valid[w] then
@@ -478,6 +479,7 @@ ruleset b: Bank do
           end;
         end;
       end;
+      cover chosen "a line is refilled while its bank holds it";
       for w: Way do
         if !chosen & !B.valid[w] then
           v := w;
@@ -495,10 +497,9 @@ ruleset b: Bank do
   end;
 end;
 
--- last fill slot: tag set, fill_done follows
--- The bank returns its credit from beat 1. The next line still reaches the
--- bank no earlier than this slot reads its beat, so at this level the credit
--- comes back here.
+-- last fill slot: tag set and the entry installed
+-- The credit goes back the cycle after this slot, and nothing else waits for
+-- it, so at this level it comes back here.
 ruleset b: Bank do
   rule "last fill slot"
     bank[b].fill = F_SLOTS
@@ -686,14 +687,6 @@ cover "an error entry absorbs a report of a marked request"
     & !port[p].inflight[0].hit
     & port[p].marked[port[p].inflight[0].index]
     & Draining(port[p].inflight[0].line)
-  end;
-
-cover "a line is refilled while its bank holds it"
-  exists b: Bank do
-    bank[b].fill = F_PENDING
-    & exists w: Way do
-        bank[b].valid[w] & Same(bank[b].tag[w], entry[latched[b]].line)
-      end
   end;
 
 cover "both banks fill at once"

@@ -5,7 +5,7 @@ MODEL_BUILD  := build/model
 MODEL_NAMES  := messages bank_pipeline
 MODEL_LOGS   := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-# a verifier gets 4 threads and 10 minutes; both models take under 3 minutes
+# a verifier gets 4 threads and 10 minutes; each model takes under 8 minutes
 MODEL_THREADS := 4
 MODEL_LIMIT   := 600
 
