@@ -2412,6 +2412,48 @@ module l15i_tb;
       set_l2(10, 30, 5, 15, 100, 100, 1);
     end
 
+    // Three 5-beat lines of one block, the second one's read held back by the L2. The first goes to
+    // lane 0 and the held one to lane 1, so the third has room in neither lane until lane 0 moves on.
+    // Its beats must not land in the ring slots of the held line, which is only read after the release.
+    begin
+      int block = NONE;
+      int ring_tags [3];
+      bit [31:0] ring_lines [3];
+      for (int candidate = 0; candidate < 240 && block == NONE; candidate++) begin
+        bit usable = 1;
+        for (int k = 1; k < 4; k++) begin
+          bit [63:0] info = lines_a[4 * candidate + k];
+          if (info[55:52] != 5 || info[48] || line_bad(CFG_A, 4 * candidate + k))
+            usable = 0;
+        end
+        if (usable)
+          block = candidate;
+      end
+      if (block == NONE)
+        fail("no block holds three good 5-beat lines");
+      else begin
+        fetch(3, make_addr('h3113, block, 0, 0), 0, "held lane warm-up", error);
+        for (int i = 0; i < 3; i++)
+          ring_lines[i] = make_addr('h3113, block, 1 + i, i);
+        set_l2(1, 1, 1, 1, 100, 100, 0);
+        hold_line = line_start_beat(CFG_A, int'(ring_lines[1][16:7]));
+        hold_release = 0;
+        for (int i = 0; i < 3; i++) begin
+          ring_tags[i] = new_note();
+          issue(i, ring_lines[i], 0, ring_tags[i]);
+          wait_clk(3);
+        end
+        wait_note(ring_tags[0], "line ahead of the held line");
+        wait_clk(60);
+        hold_release = 1;
+        for (int i = 0; i < 3; i++)
+          wait_note(ring_tags[i], "lines around the held line");
+        hold_release = 0;
+        hold_line = NONE;
+        set_l2(10, 30, 5, 15, 100, 100, 1);
+      end
+    end
+
     // Bank conflicts between hits: the losers follow one cycle apart
     for (int port = 0; port < PORTS; port++)
       fetch(port, make_addr('h4444, port, 2, 0), 0, "conflict warm-up", error);
