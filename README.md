@@ -42,8 +42,8 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_fill_1 (commit 7131881) |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
 | lane rate at the pins | at most 8.0 cycles a line | **10.145 (open)**; 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_fill_1 |
-| mutants caught | 26 of 30, 14 of 20 | top 30 and 18 (run top_bench_fill_1; with the counters read through `rst_n`, 48 of 51 with one equivalent, run top_bench_m102), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_fill_1, top_bench_m102, release_3_decomp, release_3_bank |
-| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_fill_1, release_3_decomp, release_3_bank |
+| mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_m101, bench of commit 9a325fc), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_m101, release_3_decomp, release_3_bank |
+| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_m101, release_3_decomp, release_3_bank |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
@@ -63,17 +63,18 @@ partition's budgets, since a partition's view carries only its own checks; the t
 run does, each input at the partition's first cells and each output from the top's required time, and the flat
 run is the judge.
 
-Weaknesses that are known and left as they are: a line still pending 16 cycles after it reached its bank
-closes the ready of every port, not only of the ports that use that bank; a hit behind an older request of its
-own port that still waits for the bank waits for that request too, so the bound of 8 cycles is for a hit that
-reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a fill ends while young
-requests keep arriving rests on the hold and on the tests; two mutants of the top's draw survive the top bench
-of a27a99c (run top_bench_m102): 101 (a decompressor lane's freed flag stuck at 1), which has no better test
-yet, and 96 (the block index FIFO written at its tail in every cycle), equivalent while index reads return one
-beat each in order, as two proofs on copies of the miss unit outside the repository showed with the step between
-them taken by reading. Mutant 102 (the status word copied in every `hclk` cycle) is now caught by the resets
-test, which reads the counters through `rst_n`. The top's ECO guards setup in its hold step with a slack
-scaled by 1e12, and its estimate of a partition output differs from the flat run's by up to 3.2 ps, inside its 15 ps margin.
+Weaknesses that are known and left as they are: a line still pending 16 cycles after it reached its bank closes
+the ready of every port, not only of the ports that use that bank; a hit behind an older request of its own port
+that still waits for the bank waits for that request too, so the bound of 8 cycles is for a hit that reaches its
+bank at once; the protocol models leave the 16-cycle hold out, so that a fill ends while young requests keep
+arriving rests on the hold and on the tests; one mutant of the top's draw survives the top bench of 9a325fc (run
+top_bench_m101): 96 (the block index FIFO written at its tail in every cycle), equivalent while index reads return
+one beat each in order, as two proofs on copies of the miss unit outside the repository showed with the step
+between them taken by reading. Mutant 101 (lane 1's freed flag stuck at 1) is now caught by the directed test,
+which holds the L2 read of the middle one of three lines of a block so that the third line must wait for room in a
+lane. Mutant 102 (the status word copied in every `hclk` cycle) is now caught by the resets test, which reads the
+counters through `rst_n`. The top's ECO guards setup in its hold step with a slack scaled by 1e12, and its
+estimate of a partition output differs from the flat run's by up to 3.2 ps, inside its 15 ps margin.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
