@@ -21,9 +21,14 @@ now take only bank cycles that no request accepted in the last three cycles want
 bank at once is answered within 8 cycles whatever it meets (top bench: at most 8 in the new fill window, at
 most 7 in a sweep of hits around 164 fills; run top_bench_fill_1). The bank's credit comes back after its last
 slot, which costs lane rate (10.145 where release 1.0 read 8.799). The clock-domain crossing no longer changes
-a holding register that the other side may be copying when a reset starts (`make cdc-check`). The partitions'
-logic is unchanged, and the bank built again from synthesis on this session's machine gave SIGNOFF PASS with
-release 1.0's figures (run bank_r4); the decompressor's rebuild had not finished when the session ended.
+a holding register that the other side may be copying when a reset starts (`make cdc-check`).
+
+Where the new layout stands. The partitions' logic is unchanged. The bank, built again from synthesis at the
+head, gives **SIGNOFF PASS**, also under the release bars, with release 1.0's layout figures (runs bank_head and
+bank_head_rel, commit 9cdfb98); its bench figures follow the new top bench and were recorded again. The
+decompressor is being built again on the current build machine, whose eight-thread detailed route of it takes
+about five hours. The new top, taken to global route on early partition views as a trial, met setup with no
+overflow (run top_trial_early_views); it is not laid out on the final views yet.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -44,7 +49,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | lane rate at the pins | at most 8.0 cycles a line | **10.145 (open)**; 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_fill_1 |
 | mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_m101, bench of commit 9a325fc), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_m101, release_3_decomp, release_3_bank |
 | coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_m101, release_3_decomp, release_3_bank |
-| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2) | runs release_3_bank and release_3_bank_rel |
+| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2); the same at the head | runs release_3_bank and release_3_bank_rel; bank_head and bank_head_rel (commit 9cdfb98) |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
