@@ -4,7 +4,7 @@
 // hold window when none is free), or else tells its port to retry. An entry looks its block up in the
 // block index and reads the index table from L2 on a block index miss, then sends the line job to the
 // decompressor and the line read to the AXI master. It ends in error, or in a four-cycle hold that
-// starts after its line's last fill slot, and one finished entry a cycle wakes every port that waits for
+// starts as its line's fill slots begin, and one finished entry a cycle wakes every port that waits for
 // it. An error wake goes to every port, and the entry then stays long enough to swallow the reports of
 // requests that were already on their way to a bank, which the ports answer from their error marks.
 module l15i_miss (
@@ -18,9 +18,9 @@ module l15i_miss (
     input  wire [15:0]  miss_set,
     input  wire [3:0]   miss_parity,
 
-    // last fill slot of a line, from the request crossbar
-    input  wire         fill_final_valid,
-    input  wire [2:0]   fill_final_entry,
+    // start of a line's fill slots, from the request crossbar
+    input  wire         fill_start_valid,
+    input  wire [2:0]   fill_start_entry,
 
     // block index
     output wire         bindex_read,
@@ -677,9 +677,11 @@ module l15i_miss (
             wire is_setup  = setup_valid & (setup_entry == g);
             wire is_probe  = probe_entry == g;
             wire is_failed = fail_valid & (fail_entry == g);
-            // The entry holds from the edge at which its line's last slot sets the tag, so the report of
-            // a request that read the tags just before that slot still finds it, busy or holding
-            wire is_filled = fill_final_valid & (fill_final_entry == g);
+            // The entry holds from the third edge after its line's beat 0 leaves the route. The report
+            // of a request that read the tags before the slots began arrives by then and still finds
+            // it, and the crossbar keeps every later head for the line, the woken replays among them,
+            // out of the bank until the last slot has set the tag.
+            wire is_filled = fill_start_valid & (fill_start_entry == g);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -1,9 +1,10 @@
 // Request crossbar. Each bank has a round-robin arbiter over the four port heads, and its fill line
 // takes the bank one slot at a time (chunks 0 to 3) in cycles where no young head asks for it. A young
 // head holds a request accepted at most three cycles ago, which a fill therefore never delays, while
-// older requests and replays wait for the slot. The winner is driven onto the bank's req_* inputs,
-// which the bank registers. Port p's head sits at bits [4p+3:4p] of port_request (one bit per bank,
-// all zero when empty).
+// older requests and replays wait for the slot. A head for the line that its bank is filling waits
+// until the last slot has set the line's tag, and it does not hold the slots back. The winner is
+// driven onto the bank's req_* inputs, which the bank registers. Port p's head sits at bits
+// [4p+3:4p] of port_request (one bit per bank, all zero when empty).
 module l15i_req_xbar (
     input  wire        clk,
     input  wire        rst_n,
@@ -19,11 +20,12 @@ module l15i_req_xbar (
     // Fill buffers
     input  wire [3:0]  fill_line_ready,
     input  wire [2:0]  fill_entry,
+    input  wire [22:0] fill_line,
     output wire        fill_busy,
     output reg  [3:0]  fill_free,
-    output reg         fill_final_valid,
-    output reg  [2:0]  fill_final_entry,
-    output reg         fill_hold,
+    output reg         fill_start_valid,
+    output reg  [2:0]  fill_start_entry,
+    output reg  [3:0]  fill_hold,
 
     // Bank requests
     output wire [3:0]  bank_req_valid,
@@ -34,7 +36,7 @@ module l15i_req_xbar (
     output wire [7:0]  bank_req_chunk
 );
 
-    // Cycles a line may be pending before it closes the ports' ready
+    // Cycles a line may be pending before it closes the ready of the ports that last sent to its bank
     localparam [3:0] FILL_PATIENCE = 4'd15;
 
     // Grant of bank b to port p at [4b+p]
@@ -43,34 +45,41 @@ module l15i_req_xbar (
     wire [3:0]  last_ready;
     wire [3:0]  fill_last;
     wire [3:0]  fill_urgent;
-    wire [11:0] fill_line_entry;
 
     genvar b;
     genvar p;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             wire [3:0] request;
+            wire [3:0] filling;
+            wire [3:0] eligible;
             wire [3:0] young;
             wire [3:0] grant;
             wire       slot;
             reg        pending;
             reg  [1:0] chunk;
             reg  [3:0] first;
-            reg  [2:0] entry;
+            reg  [22:0] line;
             reg  [3:0] wait_count;
             reg        urgent;
 
             assign request = {port_request[12 + b], port_request[8 + b],
                               port_request[4 + b], port_request[b]};
-            assign young = request & port_young;
+            // Heads for the pending line, which would miss before its last slot
+            for (p = 0; p < 4; p = p + 1) begin : g_filling
+                assign filling[p] = pending & ({port_tag[19 * p +: 19], port_set[4 * p +: 4]} == line);
+            end
+
+            assign eligible = request & ~filling;
+            assign young = eligible & port_young;
 
             // Port p loses to the ports ahead of it in the rotation that starts at first
             for (p = 0; p < 4; p = p + 1) begin : g_port
                 assign grant[p] = ~slot
-                                & request[p]
-                                & ~(request[(p + 3) % 4] & ~first[p])
-                                & ~(request[(p + 2) % 4] & (first[(p + 1) % 4] | first[(p + 2) % 4]))
-                                & ~(request[(p + 1) % 4] & first[(p + 1) % 4]);
+                                & eligible[p]
+                                & ~(eligible[(p + 3) % 4] & ~first[p])
+                                & ~(eligible[(p + 2) % 4] & (first[(p + 1) % 4] | first[(p + 2) % 4]))
+                                & ~(eligible[(p + 1) % 4] & first[(p + 1) % 4]);
             end
 
             // Rotation start, one past the last winner
@@ -91,11 +100,11 @@ module l15i_req_xbar (
                 if (!rst_n) begin
                     pending <= 1'b0;
                     chunk <= 2'd0;
-                    entry <= 3'd0;
+                    line <= 23'd0;
                 end else begin
                     if (fill_line_ready[b]) begin
                         pending <= 1'b1;
-                        entry <= fill_entry;
+                        line <= fill_line;
                     end else if (slot & (chunk == 2'd3)) begin
                         pending <= 1'b0;
                     end
@@ -104,8 +113,8 @@ module l15i_req_xbar (
                 end
             end
 
-            // A line still pending FILL_PATIENCE cycles after it arrived closes the ports until its last
-            // slot, so that no young heads follow
+            // A line still pending FILL_PATIENCE cycles after it arrived closes, until its last slot, the
+            // ports whose last accepted request went to its bank, so that the young heads in it die out
             always @(posedge clk) begin
                 if (!rst_n) begin
                     wait_count <= 4'd0;
@@ -120,7 +129,7 @@ module l15i_req_xbar (
             end
 
             // Bank input mux
-            assign bank_req_valid[b] = slot | (|request);
+            assign bank_req_valid[b] = slot | (|eligible);
             assign bank_req_fill[b] = slot;
             assign bank_req_port[2 * b +: 2] = {grant[3] | grant[2], grant[3] | grant[1]};
             assign bank_req_tag[19 * b +: 19] = ({19{grant[0]}} & port_tag[18:0])
@@ -141,7 +150,6 @@ module l15i_req_xbar (
             assign fill_pending[b] = pending;
             assign fill_last[b] = slot & (chunk == 2'd3);
             assign fill_urgent[b] = urgent;
-            assign fill_line_entry[3 * b +: 3] = entry;
         end
 
         // A head asks one bank only, so its grant is the OR over banks
@@ -152,22 +160,29 @@ module l15i_req_xbar (
 
     assign fill_busy = |fill_pending;
 
-    // Credit, finished line and port hold, registered. The credit goes back only after the last
-    // slot, since the next line's beat 0 overwrites the fill beat register that slot 3 reads.
+    // Credit, started line and port hold, registered. The credit goes back only after the last slot,
+    // since the next line's beat 0 overwrites the fill beat register that slot 3 reads. A line starts
+    // two cycles after its beat 0 leaves the route, one line at a time since the fill bus carries one
+    // beat a cycle: by then every head for the line that reached the bank before the slots has read the
+    // tags, and later ones wait here.
+    reg       start_valid;
+    reg [2:0] start_entry;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_free <= 4'd0;
-            fill_final_valid <= 1'b0;
-            fill_final_entry <= 3'd0;
-            fill_hold <= 1'b0;
+            start_valid <= 1'b0;
+            start_entry <= 3'd0;
+            fill_start_valid <= 1'b0;
+            fill_start_entry <= 3'd0;
+            fill_hold <= 4'd0;
         end else begin
             fill_free <= fill_last;
-            fill_final_valid <= |fill_last;
-            fill_final_entry <= ({3{fill_last[0]}} & fill_line_entry[2:0])
-                              | ({3{fill_last[1]}} & fill_line_entry[5:3])
-                              | ({3{fill_last[2]}} & fill_line_entry[8:6])
-                              | ({3{fill_last[3]}} & fill_line_entry[11:9]);
-            fill_hold <= |fill_urgent;
+            start_valid <= |fill_line_ready;
+            start_entry <= fill_entry;
+            fill_start_valid <= start_valid;
+            fill_start_entry <= start_entry;
+            fill_hold <= fill_urgent;
         end
     end
 

@@ -154,12 +154,31 @@ module l15i_top (
     wire [3:0]    fill_line_ready;
     wire [3:0]    fill_free;
     wire          fill_busy;
-    wire          fill_final_valid;
-    wire [2:0]    fill_final_entry;
-    wire          fill_hold;
+    wire          fill_start_valid;
+    wire [2:0]    fill_start_entry;
+    wire [3:0]    fill_hold;
 
-    // A fill that has waited long for its bank stops the ports taking requests
-    wire          ports_accept = ports_open & ~fill_hold;
+    // A fill that has waited long for its bank stops the ports whose last accepted request went to
+    // that bank from taking requests; the others go on
+    wire [3:0]    core_accept = {core3_req_valid & core3_req_ready, core2_req_valid & core2_req_ready,
+                                 core1_req_valid & core1_req_ready, core0_req_valid & core0_req_ready};
+    wire [7:0]    core_bank = {core3_req_addr[8:7], core2_req_addr[8:7], core1_req_addr[8:7], core0_req_addr[8:7]};
+    reg  [15:0]   last_bank;
+    wire [3:0]    ports_accept;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : g_last_bank
+            always @(posedge clk) begin
+                if (!rst_port_n[port])
+                    last_bank[4 * port +: 4] <= 4'd0;
+                else if (core_accept[port])
+                    last_bank[4 * port +: 4] <= 4'd1 << core_bank[2 * port +: 2];
+            end
+
+            assign ports_accept[port] = ports_open & ~(|(fill_hold & last_bank[4 * port +: 4]));
+        end
+    endgenerate
 
     // Decompressor fill bus
     wire          decomp_fill_valid;
@@ -247,7 +266,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[0]),
         .wake_retry    (wake_retry[0]),
-        .ports_open    (ports_accept),
+        .ports_open    (ports_accept[0]),
         .port_idle     (port_idle[0])
     );
 
@@ -274,7 +293,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[1]),
         .wake_retry    (wake_retry[1]),
-        .ports_open    (ports_accept),
+        .ports_open    (ports_accept[1]),
         .port_idle     (port_idle[1])
     );
 
@@ -301,7 +320,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[2]),
         .wake_retry    (wake_retry[2]),
-        .ports_open    (ports_accept),
+        .ports_open    (ports_accept[2]),
         .port_idle     (port_idle[2])
     );
 
@@ -328,7 +347,7 @@ module l15i_top (
         .wake_line     (wake_line),
         .wake_error    (wake_error[3]),
         .wake_retry    (wake_retry[3]),
-        .ports_open    (ports_accept),
+        .ports_open    (ports_accept[3]),
         .port_idle     (port_idle[3])
     );
 
@@ -356,8 +375,9 @@ module l15i_top (
         .fill_entry       (route_fill_entry),
         .fill_busy        (fill_busy),
         .fill_free        (fill_free),
-        .fill_final_valid (fill_final_valid),
-        .fill_final_entry (fill_final_entry),
+        .fill_line        (route_fill_line),
+        .fill_start_valid (fill_start_valid),
+        .fill_start_entry (fill_start_entry),
         .fill_hold        (fill_hold),
         .bank_req_valid  (bank_req_valid),
         .bank_req_fill   (bank_req_fill),
@@ -523,8 +543,8 @@ module l15i_top (
         .miss_tag          (bank_miss_tag),
         .miss_set          (bank_miss_set),
         .miss_parity       (bank_miss_parity),
-        .fill_final_valid  (fill_final_valid),
-        .fill_final_entry  (fill_final_entry),
+        .fill_start_valid  (fill_start_valid),
+        .fill_start_entry  (fill_start_entry),
         .bindex_read       (bindex_read),
         .bindex_write      (bindex_write),
         .bindex_index      (bindex_index),

@@ -357,6 +357,7 @@ module l15i_tb;
   int drive_note [PORTS];
   bit drive_random [PORTS];
   int drive_wait [PORTS];
+  int refused [PORTS];
 
   // Address pins of an idle port, random unless a test holds them
   bit pins_held [PORTS];
@@ -1133,7 +1134,8 @@ module l15i_tb;
           if (req_valid[port] && req_ready[port]) begin
             accepted[port] = 1;
             port_accept(port);
-          end
+          end else if (req_valid[port])
+            refused[port]++;
           if (drive_wait[port] > 6000)
             fail($sformatf("port %0d request %08x not accepted for 6000 cycles", port, drive_addr[port]));
           if (board_count[port] > 0 && longint'(cyc) - board_accept[port][board_head[port]] > 8000)
@@ -2587,6 +2589,47 @@ module l15i_tb;
       $display("l15i_tb: stream beside a fill: 520 hits, at most %0d cycles", worst);
       if (worst > 8)
         fail($sformatf("a streamed hit beside a fill of its bank took %0d cycles", worst));
+      set_l2(10, 30, 5, 15, 100, 100, 1);
+    end
+
+    // Ports 0, 2 and 3 keep req_valid at 1 with hits of their own banks while port 1 misses a line of
+    // bank 0 every 60 cycles, so that each fill of bank 0 waits for port 0's hits. Ports 2 and 3, whose
+    // banks no other port and no fill uses, are never refused, and every miss is answered in bounded time.
+    begin
+      int misses [30];
+      int worst = 0;
+      int lines_before;
+      set_l2(1, 1, 1, 1, 100, 100, 0);
+      for (int block = 0; block < 4; block++)
+        for (int port = 0; port < PORTS; port++)
+          if (port != 1)
+            fetch(port, make_addr('h2E2E, block, port, 0), 0, "own-bank stream warm-up", error);
+      fill_tag = 'h5D00;
+      lines_before = line_reads;
+      for (int port = 0; port < PORTS; port++)
+        refused[port] = 0;
+      for (int i = 0; i < 1800; i++) begin
+        for (int port = 0; port < PORTS; port++)
+          if (port != 1 && queue_tail[port] - queue_head[port] < 4)
+            issue(port, make_addr('h2E2E, $urandom_range(3, 0), port, $urandom_range(3, 0)), 0, 0);
+        if (i % 60 == 0) begin
+          misses[i / 60] = new_note();
+          issue(1, fill_miss(0), 0, misses[i / 60]);
+        end
+        @(posedge clk);
+      end
+      drain("own-bank streams beside fills");
+      for (int i = 0; i < 30; i++)
+        if (note_answer[misses[i]] - note_accept[misses[i]] > longint'(worst))
+          worst = int'(note_answer[misses[i]] - note_accept[misses[i]]);
+      $display("l15i_tb: own-bank streams beside fills: refused %0d, %0d, %0d, %0d cycles at ports 0 to 3, misses answered within %0d cycles",
+               refused[0], refused[1], refused[2], refused[3], worst);
+      if (refused[2] != 0 || refused[3] != 0)
+        fail($sformatf("ports 2 and 3 were refused %0d and %0d cycles beside fills of bank 0", refused[2], refused[3]));
+      if (line_reads - lines_before != 30)
+        fail($sformatf("30 misses beside own-bank streams made %0d line reads", line_reads - lines_before));
+      if (worst > 100)
+        fail($sformatf("a miss beside own-bank streams took %0d cycles", worst));
       set_l2(10, 30, 5, 15, 100, 100, 1);
     end
 

@@ -21,19 +21,19 @@ lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 97
 // Scan chains, which the flow stitches after placement
 
 // u_bank0 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 385
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 405
 
 // u_bank1 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 415
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 435
 
 // u_bank2 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 445
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 465
 
 // u_bank3 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 475
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 495
 
 // u_decomp scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 627
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 647
 
 // The top's scan_in reaches the chains only through the stitch
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_top.v" -lines 9
@@ -47,30 +47,34 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_decomp.v" -lines 12
 // Bank responses
 
 // u_bank0 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 392
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 412
 
 // u_bank1 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 422
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 442
 
 // u_bank2 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 452
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 472
 
 // u_bank3 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 482
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 502
 
 // Bank fills
 
-// u_bank0 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 399
+// u_bank0 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
+// the crossbar keeps requests for the line out of the bank until its last fill slot
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 419
 
-// u_bank1 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 429
+// u_bank1 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
+// the crossbar keeps requests for the line out of the bank until its last fill slot
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 449
 
-// u_bank2 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 459
+// u_bank2 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
+// the crossbar keeps requests for the line out of the bank until its last fill slot
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 479
 
-// u_bank3 fill_done is not read because the miss unit finishes an entry from the fill route's beat 1
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 489
+// u_bank3 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
+// the crossbar keeps requests for the line out of the bank until its last fill slot
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 509
 
 // fill_line[1:0] is the bank number, which already arrives as fill_bank
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_fill_route.v" -lines 11
