@@ -57,6 +57,37 @@ lane-rates:
 	grep '^RATE ' $(LANE_RATES_DIR)/run.log > $(LANE_RATES_DIR)/rates.txt \
 	    || { echo "lane-rates: the run printed no RATE line"; exit 1; }
 
+# The lane-rates run and the top bench's workload test over other generated tables: the model's image for
+# each seed in LANE_TABLE_SEEDS, in a folder of its own, read by the lane-rates build. Each seed's RATE
+# lines, lane window figure and verdicts go to build/lane_tables/summary.txt; a failed run is listed there
+# and fails the target.
+LANE_TABLES_DIR := build/lane_tables
+LANE_TABLE_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: lane-tables
+lane-tables: lane-rates
+	rm -rf $(LANE_TABLES_DIR)
+	mkdir -p $(LANE_TABLES_DIR)
+	root=$$(pwd); status=0; \
+	for seed in $(LANE_TABLE_SEEDS); do \
+	    dir=$(LANE_TABLES_DIR)/seed$$seed; mkdir -p $$dir/tests/cases; \
+	    $(PYTHON) model/l15i_model.py --out $$dir/tests/cases --seed $$seed > $$dir/model.log 2>&1 \
+	        || { echo "lane-tables: the model failed for seed $$seed"; exit 1; }; \
+	    for test in lane_rates workload; do \
+	        (cd $$dir && prlimit --fsize=50000000 --core=0 --stack=1000000000 $$root/$(LANE_RATES_DIR)/obj/bench \
+	            +verilator+seed+1 +test=$$test +seed=1 +period_ns=1.111 > $$test.log 2>&1); \
+	        verdict=$$(grep '^BENCH' $$dir/$$test.log | tail -1); \
+	        [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict"; \
+	        case "$$verdict" in "BENCH PASS") ;; *) status=1;; esac; \
+	        echo "seed $$seed $$test: $$verdict" >> $(LANE_TABLES_DIR)/summary.txt; \
+	        grep '^BENCH FAIL' $$dir/$$test.log | head -3 | sed "s/^/seed $$seed $$test: /" >> $(LANE_TABLES_DIR)/summary.txt; \
+	    done; \
+	    grep '^RATE ' $$dir/lane_rates.log | sed "s/^/seed $$seed /" >> $(LANE_TABLES_DIR)/summary.txt; \
+	    grep '^FIGURE lane_cycles_per_line' $$dir/workload.log | sed "s/^/seed $$seed /" >> $(LANE_TABLES_DIR)/summary.txt; \
+	done; \
+	cat $(LANE_TABLES_DIR)/summary.txt; \
+	[ $$status = 0 ] || { echo "lane-tables: some runs failed (listed above)"; exit 1; }
+
 include flow/Makefile.flow
 -include flow/Makefile.top
 -include flow/Makefile.handoff

@@ -90,26 +90,32 @@ hit accepted at edge 0 whose port takes it to its bank at once (every older requ
 gone to its bank, and the port does not wait for a miss) is therefore answered by edge 8 at the latest: 5
 cycles, plus at most one for each of the three other ports, whatever the other ports and the fills do. A
 request accepted behind an older one of its port that has not yet gone to its bank also waits for that one,
-and a request behind a miss is answered after the miss. A miss is answered once the line has been read,
-expanded and installed (typically the L2 latency plus about 30 cycles).
+and a request behind a miss is answered after the miss. A request for a line that its bank is being filled
+with waits until the fill's last write and is then answered as a hit. A miss is answered once the line has
+been read, expanded and installed (typically the L2 latency plus about 30 cycles).
 
 Misses are expanded by two lanes. Each lane expands one line in 8 cycles once the line's compressed beats have
 arrived, and accepts the next line's beats while it works. The rate at which misses are installed depends on
-the traffic. With an L2 that answers at once, misses always outstanding, lines whose blocks are in the block
-index and compressed lines of 4 units of 8 bytes on average, the block installs one line every 4.7 cycles when
-the lines' banks come in turn over all four banks (9.37 cycles a line a lane) and every 4.8 cycles with the
-banks at random (9.51 a lane). Lines of new blocks in random order, each of which waits for its own index entry
-read, give 10.92 a lane, and lines of 11 to 17 units give 10.6 to 12.5. Eight lines can be in flight, so for an
-L2 latency of L cycles the block installs about 8 / (L + 28) lines a cycle, for lines whose blocks are in the
-block index; a line whose entry must be read from the index table also waits for that read. These figures come
-from ``make lane-rates`` (run lane_rates_1).
+the traffic. The figures here hold for an L2 that answers at once and misses always outstanding, over 128
+blocks whose index entries are in the block index: one line of each block is fetched first, and then the other
+three lines of each block one after another, block by block. With the three lines in bank order after the
+first one and the fetches on the four ports in turn, the block installs one line every 4.6 to 4.8 cycles
+(9.20 to 9.51 cycles a line a lane); with the first line in a random bank, the other three in random order
+and each fetch on a random port, one every 4.5 to 4.8 cycles (9.02 to 9.68 a lane). Both ranges come from
+tables of 3.9 to 4.0 units of 8 bytes a line on average, and lines of 11 units on average give 9.7 to 10.7 a
+lane. Lines of new blocks in random order, each of which waits for its own index entry read, give 9.8 to 10.1
+a lane. Eight lines can be in flight, so for an L2 latency of L cycles the block installs between
+8 / (L + 29) and 8 / (L + 23) lines a cycle for lines whose blocks are in the block index; a line whose entry
+must be read from the index table also waits for that read. These figures come from ``make lane-rates`` and
+``make lane-tables`` (run lane_rates_2).
 
 ``req_ready`` is 0 while the port is closed. A port is closed from the moment ``rst_n`` is asserted until the
 configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a
 change of configuration is in progress. A closed port still answers the requests it has already accepted.
 ``req_ready`` is also 0 while the port holds eight requests that are not yet answered. And when a fill has not
-been written 16 cycles after its line reached the bank, ``req_ready`` is 0 at every port from two cycles later
-until three cycles after the fill's last write, so that the requests ahead of it drain.
+been written 16 cycles after its line reached the bank, ``req_ready`` is 0 at each port whose last accepted
+request addressed that bank, from two cycles later until three cycles after the fill's last write, so that the
+requests ahead of the fill drain. The other ports go on taking requests.
 
 Memory image
 ------------
@@ -194,7 +200,7 @@ because a lane takes its lines in order and starts each only once all its beats 
 line that a port accepted up to and including the edge at which the error reaches the ports is answered, in its
 turn, with ``rsp_error`` = 1 and ``rsp_data`` = 0, and the port goes on with its next request. This also holds
 for a younger request whose line fails while the port still waits for an older miss. The older request gets its
-instructions and the younger one the error. A port that waits for the line gives the error answer two edges
+instructions and the younger one the error. A port that waits for the line gives the error answer three edges
 after the error reaches the ports. A request for the line accepted at any later edge misses and reads the line
 again.
 
@@ -378,7 +384,7 @@ Where requests meet
      - Round robin. Both are answered, the loser one cycle later.
    * - A fill against requests
      - Requests accepted in the last three cycles go first. Older requests and replays wait while the fill is
-       written.
+       written, and requests for the line being written wait for its last write.
    * - Several misses of one port
      - Answered in request order. A line's error is reported only for the requests of that line, and for each
        of those that the port accepted until the error reached it, whatever their order.

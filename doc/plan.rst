@@ -272,9 +272,11 @@ Miss and fill
 -------------
 
 A bank reports a miss on its south edge with the line and the port. The miss unit merges reports to one line,
-so each line is read and filled once, and wakes each waiting port after the line is installed. An entry is kept
-for four cycles after the install so that a report already in the pipeline still merges. When no entry is free,
-an entry in that window is reused before a port is told to retry.
+so each line is read and filled once, and wakes each waiting port as soon as the line has reached its bank.
+The crossbar keeps every request for a line that its bank is being filled with out of the bank until the last
+write, so the woken replays find the new tag. An entry holds for four cycles from its line's start so that a
+report already in the pipeline still merges. When no entry is free, an entry in that window is reused before a
+port is told to retry.
 
 Each entry looks its block up in the block index. On an index miss it reads the entry from the index table in
 L2 (one beat), installs it and uses it at once. The line's start and size come from the entry. A size of 0 or
@@ -294,8 +296,10 @@ arbiter grants the oldest finished line whose bank's fill buffer is free, four b
 bank leave in the order they were finished, and a line that waits for its bank lets a line of another bank go
 first. When the first beat reaches the bank, the crossbar marks the bank's fill pending and grants its four
 write slots in order, in cycles without a young head, each no earlier than one cycle after its beat is in the
-fill buffer. The bank clears the victim's valid bit with the first write and sets the new tag with the last one,
-so a request between the writes misses on both the old and the new line. The bank's one credit goes back the
+fill buffer. A head for the pending line would miss between the writes, so the crossbar compares each head
+with the pending line and holds such a head back, without counting it as young. The bank clears the victim's
+valid bit with the first write and sets the new tag with the last one, so any other request between the writes
+misses on both the old and the new line. The bank's one credit goes back the
 cycle after the last slot's grant, because the next line's first beat overwrites the fill beat register that
 the last slot reads. With the slots back to back, the bank's next line can start nine cycles after the
 previous one, while the bus needs four for a line.
@@ -308,27 +312,32 @@ cycles. With the banks at random they make one every 4.05 to 4.07 cycles (8.10 t
 four line buffers at times hold only lines of a bank whose credit is still out. A single lane (``LANES`` = 1)
 makes one line every 8.0 cycles in any bank order.
 
-An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 24.8
+An entry's fixed turnaround, from allocation to the cycle in which it could be allocated again, is L + 21.8
 cycles for an L2 latency of L: two cycles to the block index and the setup register, one to the job and the
 read, one to the AR handshake, 0.8 for the beats after the first, three register stages to the lane, eight
-cycles of expansion, one to the fill grant, four beats, three more until the last slot sets the tag, and one
-from HOLD to the wake. The eight entries bound the rate at 8 / (L + 24.8) lines a cycle. Lines also wait for
-the fill bus and for their bank's credit, and for lines whose blocks are in the block index the measured rate
-is 0.139, 0.093 and 0.054 lines a cycle for L = 30, 60 and 120 (run lane_rates_1), that is 8 / (L + 26) to
-8 / (L + 28). A line whose entry must be read from the index table waits for that read as well: at L = 60 the
-rate is 0.073 with one index read for each block of four lines and 0.053 with one for each line.
+cycles of expansion, one to the fill grant, two until the first beat leaves the fill route, two more until
+the entry holds, and one from HOLD to the wake. The eight entries bound the rate at 8 / (L + 21.8) lines a
+cycle. Lines also wait for the fill bus and for their bank's credit, and for lines whose blocks are in the block
+index the measured rate is 0.137 to 0.143, 0.092 to 0.096 and 0.054 to 0.055 lines a cycle for L = 30, 60 and
+120 over seven tables (run lane_rates_2), that is between 8 / (L + 29) and 8 / (L + 23). A line whose entry
+must be read from the index table waits for that read as well: at L = 60 the rate is 0.072 to 0.076 with one
+index read for each block of four lines and 0.053 to 0.054 with one for each line.
 
-With L = 1 the entries allow a line every 3.2 cycles, more than the lanes' one every four, so at short
+With L = 1 the entries allow a line every 2.9 cycles, more than the lanes' one every four, so at short
 latencies the lanes and the bus set the rate. At the decompressor's ports two line buffers a lane and the
 oldest-first arbiter reach the lanes' peak of 8.000 cycles a line with the banks in turn (run decomp_lane_2).
-At the pins the lane window of the top bench reads 10.145 (run top_bench_fill_1). There the lines come in the
+At the pins the lane window of the top bench reads 9.657 cycles a line a lane, and 9.55 to 9.81 over seven
+tables (runs top_bench_43e3727 and lane_rates_2), where release 1.0 read 8.799. There the lines come in the
 order in which the ports miss, and a bank takes a line only every nine cycles, because its credit comes back
-after its last slot, so two lines in a row for one bank stall the bus. With the credit put back at the second
-beat, which is unsafe once slots can be delayed, the window reads 9.512 (trial top_lane_credit). The lanes also
-wait for the ports, since a waiting port issues nothing and only the requests already in its grant stages
-report their misses. A second fill buffer in each bank would let the credit go back at once, and ports that
-issue their younger requests as probes while they wait would keep the entries full. Neither is built, and the
-lane rate at the pins stays open in signoff/pending.
+after its last slot, so two lines in a row for one bank stall the bus. With the credit put back as the first
+beat reaches the bank, which is unsafe once slots can be delayed, the window reads 9.307 (trial
+top_lane_credit_2). The credit cannot come back earlier without a second fill buffer in the bank. Holding the
+last slot to the credit's spare cycles would let it delay a young head past edge 8 when all four ports meet in
+the bank, and the credit's path to the decompressor already takes 518 ps of its 570 ps budget from a register,
+so it cannot start from the slot logic. The lanes also wait for the ports, since a waiting port issues nothing
+and only the requests already in its grant stages report their misses. A second fill buffer in each bank would
+let the credit go back at once, and ports that issue their younger requests as probes while they wait would
+keep the entries full. Neither is built, and the lane rate at the pins stays open in signoff/pending.
 
 Miss protocol rules
 -------------------
@@ -354,19 +363,23 @@ the RTL follows them.
 4. A report merges with an entry of its line in any busy state. An error entry stays five cycles after its wake
    (it frees at W + 5) and absorbs late reports of its line. The last of them comes from a request granted at
    W + 2, the last request a port can issue before its marks are set, and reaches the miss unit at W + 4. Every
-   absorbed report therefore belongs to a marked request, which its port answers from the mark. An installed
-   entry in its hold window that has woken all its waiters is reused before a port is told to retry.
+   absorbed report therefore belongs to a marked request, which its port answers from the mark. An entry in
+   its hold window that has woken all its waiters is reused before a port is told to retry, even while its line
+   is still being written (rule 7).
 5. Misses of requests that the port later drops still merge or allocate entries. They act as prefetches.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
    victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
 7. The bank's fill slots follow the line's beats, slot k no earlier than the cycle after beat k is in the fill
    buffer, and may be spread out by young heads. The bank returns its one credit the cycle after the last slot's
    grant, and the decompressor's fixed path from credit to bus puts the next line's first beat at the bank four
-   cycles later at the earliest. The crossbar registers each line's last slot with the line's entry (one line a
-   cycle, lower banks first), and the miss unit takes the entry into HOLD at the edge at which that slot sets
-   the tag. A request that reads the tags before then misses, and its report arrives while the entry is busy or
-   in its first HOLD cycle, where it merges or is retried. The first replay after the wake reads the new tag.
-   The banks' ``fill_done`` outputs are not read.
+   cycles later at the earliest. From the cycle after the line's first beat is in the fill route register until
+   the last slot's grant, the crossbar grants no head for the line and does not count such a head as young. It
+   registers each line's start with the line's entry (one line a cycle, as the bus carries one beat a cycle), and
+   the miss unit takes the entry into HOLD, and wakes its waiters, at the third edge after the first beat was in
+   the route register. A request that read the tags before the slots, granted at the latest in the cycle in
+   which the first beat is in the route register, reports its miss by the first HOLD cycle, where it merges or
+   is retried. The woken replays, and any later request for the line, reach the bank only after the last slot
+   has set the tag. The banks' ``fill_done`` outputs are not read.
 
 The bank pipeline model reaches the report of rule 7 that meets the installed entry in its first hold cycle
 (its cover "a miss report meets an installed entry"), so merging does need the hold window. The window costs

@@ -2592,29 +2592,31 @@ module l15i_tb;
       set_l2(10, 30, 5, 15, 100, 100, 1);
     end
 
-    // Ports 0, 2 and 3 keep req_valid at 1 with hits of their own banks while port 1 misses a line of
-    // bank 0 every 60 cycles, so that each fill of bank 0 waits for port 0's hits. Ports 2 and 3, whose
-    // banks no other port and no fill uses, are never refused, and every miss is answered in bounded time.
-    begin
+    // Each port but one keeps req_valid at 1 with hits of its own bank while the next port misses a line of
+    // bank f every 60 cycles, so that each fill of bank f waits for port f's hits. The streaming ports whose
+    // banks no fill uses are never refused, and every miss is answered in bounded time. Every bank takes
+    // the fills in turn.
+    for (int fill_bank = 0; fill_bank < 4; fill_bank++) begin
       int misses [30];
       int worst = 0;
       int lines_before;
+      int miss_port = (fill_bank + 1) % 4;
       set_l2(1, 1, 1, 1, 100, 100, 0);
       for (int block = 0; block < 4; block++)
         for (int port = 0; port < PORTS; port++)
-          if (port != 1)
+          if (port != miss_port)
             fetch(port, make_addr('h2E2E, block, port, 0), 0, "own-bank stream warm-up", error);
-      fill_tag = 'h5D00;
+      fill_tag = 'h5D00 + 'h40 * fill_bank;
       lines_before = line_reads;
       for (int port = 0; port < PORTS; port++)
         refused[port] = 0;
       for (int i = 0; i < 1800; i++) begin
         for (int port = 0; port < PORTS; port++)
-          if (port != 1 && queue_tail[port] - queue_head[port] < 4)
+          if (port != miss_port && queue_tail[port] - queue_head[port] < 4)
             issue(port, make_addr('h2E2E, $urandom_range(3, 0), port, $urandom_range(3, 0)), 0, 0);
         if (i % 60 == 0) begin
           misses[i / 60] = new_note();
-          issue(1, fill_miss(0), 0, misses[i / 60]);
+          issue(miss_port, fill_miss(fill_bank), 0, misses[i / 60]);
         end
         @(posedge clk);
       end
@@ -2622,16 +2624,17 @@ module l15i_tb;
       for (int i = 0; i < 30; i++)
         if (note_answer[misses[i]] - note_accept[misses[i]] > longint'(worst))
           worst = int'(note_answer[misses[i]] - note_accept[misses[i]]);
-      $display("l15i_tb: own-bank streams beside fills: refused %0d, %0d, %0d, %0d cycles at ports 0 to 3, misses answered within %0d cycles",
-               refused[0], refused[1], refused[2], refused[3], worst);
-      if (refused[2] != 0 || refused[3] != 0)
-        fail($sformatf("ports 2 and 3 were refused %0d and %0d cycles beside fills of bank 0", refused[2], refused[3]));
+      $display("l15i_tb: own-bank streams beside fills of bank %0d: refused %0d, %0d, %0d, %0d cycles at ports 0 to 3, misses answered within %0d cycles",
+               fill_bank, refused[0], refused[1], refused[2], refused[3], worst);
+      for (int port = 0; port < PORTS; port++)
+        if (port != miss_port && port != fill_bank && refused[port] != 0)
+          fail($sformatf("port %0d was refused %0d cycles beside fills of bank %0d", port, refused[port], fill_bank));
       if (line_reads - lines_before != 30)
         fail($sformatf("30 misses beside own-bank streams made %0d line reads", line_reads - lines_before));
       if (worst > 100)
         fail($sformatf("a miss beside own-bank streams took %0d cycles", worst));
-      set_l2(10, 30, 5, 15, 100, 100, 1);
     end
+    set_l2(10, 30, 5, 15, 100, 100, 1);
 
     // Eight lines in flight and more misses behind them
     set_l2(10, 10, 3, 3, 100, 100, 1);
