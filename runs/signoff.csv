@@ -1,8 +1,8 @@
 name,figure,value
-l15i_bank,bench_cycles,16915
+l15i_bank,bench_cycles,16744
 l15i_bank,bench_hit_latency_max,8
 l15i_bank,bench_hits_per_cycle,4
-l15i_bank,bench_lane_cycles_per_line,10.145
+l15i_bank,bench_lane_cycles_per_line,9.657
 l15i_bank,cell_area_um2,1799
 l15i_bank,core_area_um2,8147.04
 l15i_bank,die_area_um2,8541.63
@@ -10,7 +10,7 @@ l15i_bank,excepted_endpoints,0
 l15i_bank,exceptions,4
 l15i_bank,hold_slack_ns,0.006159
 l15i_bank,period_ns,1.111
-l15i_bank,power_mw,15.272
+l15i_bank,power_mw,15.2703
 l15i_bank,setup_slack_ns,0.013127
 l15i_bank,synth_cells,8918
 l15i_bank,timed_endpoints,12436
