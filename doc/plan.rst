@@ -381,9 +381,10 @@ the RTL follows them.
    is retried. The woken replays, and any later request for the line, reach the bank only after the last slot
    has set the tag. The banks' ``fill_done`` outputs are not read.
 
-The bank pipeline model reaches the report of rule 7 that meets the installed entry in its first hold cycle
-(its cover "a miss report meets an installed entry"), so merging does need the hold window. The window costs
-little, since a held entry is reused at once when the table is full.
+The bank pipeline model reaches the report of rule 7 that meets the entry in its first hold cycle (its cover
+"a miss report meets an installed entry"), so merging does need the hold window, and a copy of the model that
+takes the entry into HOLD one edge earlier reads the line twice (run model_43e3727). The window costs little,
+since a held entry is reused at once when the table is full.
 
 Clocks, resets and modes
 ------------------------

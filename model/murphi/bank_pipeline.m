@@ -79,12 +79,10 @@ type
     data:  Line;
   end;
 
-  -- installing: the tags were read while this line's own fill slots ran
   Report: record
-    valid:      boolean;
-    port:       Port;
-    line:       Line;
-    installing: boolean;
+    valid: boolean;
+    port:  Port;
+    line:  Line;
   end;
 
   Beat: record
@@ -122,7 +120,8 @@ var
   fillchunk:   Chunk;
   slotline:    FillLine;
   fillfree:    boolean;
-  filled:      boolean;
+  started:     boolean;
+  fillstart:   boolean;
 
   -- bank tables and fill buffer
   valid:     array [Way] of boolean;
@@ -190,6 +189,31 @@ begin
   return a.line = b.line;
 end;
 
+-- the crossbar holds a fill line pending from the edge after its beat 0
+function PendingLine(l: Line): boolean;
+begin
+  if fillpending then
+    if !slotline.other then
+      return slotline.line = l;
+    end;
+  end;
+  return false;
+end;
+
+-- a head for the pending line is kept out of the bank
+function Held(p: Port): boolean;
+begin
+  if port[p].head then
+    return PendingLine(port[p].queue[port[p].load - 1].line);
+  end;
+  return false;
+end;
+
+function Eligible(p: Port): boolean;
+begin
+  return port[p].head & !Held(p);
+end;
+
 -- a head is young while its request is at most three cycles old
 function Young(p: Port): boolean;
 begin
@@ -199,9 +223,31 @@ begin
   return false;
 end;
 
+-- only an eligible young head holds the fill slots back
 function YoungHead(): boolean;
 begin
-  return exists p: Port do Young(p) end;
+  return exists p: Port do Young(p) & !Held(p) end;
+end;
+
+-- the line is between the fill arbiter and its tag
+function Filling(l: Line): boolean;
+begin
+  if arbout.valid & !arbout.line.other then
+    if arbout.line.line = l then
+      return true;
+    end;
+  end;
+  if route.valid & !route.line.other then
+    if route.line.line = l then
+      return true;
+    end;
+  end;
+  if !isundefined(fillline.other) then
+    if !fillline.other then
+      return fillline.line = l;
+    end;
+  end;
+  return false;
 end;
 
 -- lower bound on the edges until a fill line is pending
@@ -285,7 +331,8 @@ begin
   undefine fillchunk;
   undefine slotline;
   fillfree := false;
-  filled := false;
+  started := false;
+  fillstart := false;
 
   for w: Way do
     valid[w] := false;
@@ -439,8 +486,8 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     end;
     if !slot then
       for p: Port do
-        if port[p].head then
-          if first = p | !port[OtherPort(p)].head then
+        if Eligible(p) then
+          if first = p | !Eligible(OtherPort(p)) then
             grant[p] := true;
             granted := true;
             winner := p;
@@ -450,9 +497,10 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
       end;
     end;
     for p: Port do
-      if Young(p) & !grant[p] then
+      if Young(p) & !Held(p) & !grant[p] then
         assert granted "young head held back by a fill slot";
       end;
+      cover slot & Young(p) & Held(p) "a young head for the pending line lets a fill slot go";
     end;
 
     -- head refill
@@ -550,9 +598,9 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
           nextmiss.valid := true;
           nextmiss.port := s1.port;
           nextmiss.line := s1.line;
-          nextmiss.installing := false;
           if !isundefined(victim) then
-            nextmiss.installing := !fillline.other & fillline.line = s1.line;
+            assert fillline.other | fillline.line != s1.line
+              "tags read between the fill slots of their own line";
           end;
         end;
       end;
@@ -572,14 +620,19 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     if need then
       assert !(exists w: Way do valid[w] & tag[w] = report.line end)
         "miss report for an installed line without its entry";
+      assert !Filling(report.line) "miss report for a line being filled without its entry";
     end;
-    if report.valid & report.installing then
-      assert match & (entry.state = E_FILL | entry.state = E_HOLD)
-        "report of a line being installed without its entry";
+    if match & entry.state = E_HOLD then
+      assert entry.hold = 3 "miss report meets the holding entry after its first cycle";
     end;
+
+    -- A clean wake may leave before the last slot, since the crossbar keeps
+    -- the replays out until the slot has set the tag.
     if pick & !errorpick then
-      assert exists w: Way do valid[w] & tag[w] = entry.line end
-        "wake before the tag is set";
+      assert (exists w: Way do valid[w] & tag[w] = entry.line end)
+             | PendingLine(entry.line)
+        "wake before the crossbar holds its line";
+      cover PendingLine(entry.line) "a wake goes out before the last fill slot of its line";
     end;
     if report.valid then
       if exists i: Place do
@@ -613,9 +666,9 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     if route.valid & route.beat = CHUNKS - 1 & !route.line.other then
       assert entry.state = E_FILL & route.line.line = entry.line "fill beats without their entry";
     end;
-    fills := filled;
+    fills := fillstart;
     if fills then
-      assert entry.state = E_FILL "fill done without a filling entry";
+      assert entry.state = E_FILL "line start without a filling entry";
     end;
 
     -- ports: queue, marks, pointers and wake registers
@@ -896,8 +949,8 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     s2 := nexts2;
     bankmiss := nextmiss;
 
-    -- request crossbar: bank input register, fill pending and the last
-    -- slot's registered pulse
+    -- request crossbar: bank input register, fill pending, the credit pulse
+    -- and the line start, registered twice
     ClearSlot(nexts1);
     if slot then
       nexts1.valid := true;
@@ -914,7 +967,8 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     s1 := nexts1;
 
     fillfree := slot & fillchunk = CHUNKS - 1;
-    filled := fillfree & !slotline.other;
+    fillstart := started;
+    started := lineready & !readyline.other;
     if lineready then
       assert !fillpending | fillfree "fill line ready before the last slot of the line before";
       fillpending := true;
@@ -1064,11 +1118,12 @@ cover "a hit is granted between two fill slots of its bank"
   s1.valid & !s1.fill & fillpending & fillchunk > 0 & !slotline.other
   & exists w: Way do valid[w] & tag[w] = s1.line end;
 
-cover "a miss report from between the fill slots merges with the filling entry"
-  report.valid & report.installing & entry.state = E_FILL & entry.line = report.line;
+cover "a head for the pending line is held back"
+  exists p: Port do Held(p) end;
 
-cover "a miss report from between the fill slots meets the holding entry"
-  report.valid & report.installing & entry.state = E_HOLD & entry.line = report.line;
+cover "a head for the pending line waits while the line's entry holds"
+  entry.state = E_HOLD & PendingLine(entry.line)
+  & exists p: Port do Held(p) & !entry.waiter[p] end;
 
 cover "a young head goes ahead of a fill slot"
   fillpending & YoungHead();
