@@ -13,22 +13,26 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 The design is **not signed off**. The top's RTL changed after release 1.0, and its new layout, its sign-off,
 the final flat run and the hand-off views have not yet been made from it. The lane rate at the top's pins
-(10.145 cycles a line against 8.0) stays open in signoff/pending with its cause.
+(9.657 cycles a line against 8.0, and above release 1.0's 8.799) stays open in signoff/pending with its cause.
 
-What changed, at commits e7ba53a and 20ff23e: a fill of a bank used to take its four write slots in a row ahead
-of every waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots
-now take only bank cycles that no request accepted in the last three cycles wants, and a hit that reaches its
-bank at once is answered within 8 cycles whatever it meets (top bench: at most 8 in the new fill window, at
-most 7 in a sweep of hits around 164 fills; run top_bench_fill_1). The bank's credit comes back after its last
-slot, which costs lane rate (10.145 where release 1.0 read 8.799). The clock-domain crossing no longer changes
-a holding register that the other side may be copying when a reset starts (`make cdc-check`).
+What changed since release 1.0. A fill of a bank used to take its four write slots in a row ahead of every
+waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots now take
+only bank cycles that no request accepted in the last three cycles wants, and a hit that reaches its bank at
+once is answered within 8 cycles whatever it meets (commits e7ba53a and 20ff23e). A line that still waits 16
+cycles for its slots closes only the ports whose last accepted request went to its bank, so the other ports
+are never refused (commit 43e3727; the directed test's own-bank streams beside fills of each bank). The miss
+entry holds, and wakes its ports, two cycles after its line's first beat leaves the fill route, as in release
+1.0, and the crossbar keeps every request for a line that its bank is being filled with out of the bank until
+the last write (commit 43e3727). The bank's credit still comes back after its last slot, so the lane window of
+the top bench reads 9.657 where release 1.0 read 8.799 (9.55 to 9.81 over seven tables, run lane_rates_2).
+The clock-domain crossing no longer changes a holding register that the other side may be copying when a
+reset starts (`make cdc-check`).
 
-Where the new layout stands. The partitions' logic is unchanged. The bank, built again from synthesis at the
-head, gives **SIGNOFF PASS**, also under the release bars, with release 1.0's layout figures (runs bank_head and
-bank_head_rel, commit 9cdfb98); its bench figures follow the new top bench and were recorded again. The
-decompressor is being built again on the current build machine, whose eight-thread detailed route of it takes
-about five hours. The new top, taken to global route on early partition views as a trial, met setup with no
-overflow (run top_trial_early_views); it is not laid out on the final views yet.
+Where the new layout stands. The partitions' logic is unchanged. The bank, built again from synthesis on the
+current build machine at 43e3727, gives **SIGNOFF PASS**, also under the release bars, with release 1.0's
+layout figures (runs bank_43e3727 and bank_43e3727_rel); its bench figures follow the new top bench and were
+recorded again. The decompressor is being built again from synthesis on the same machine, and the top follows
+on the final partition views.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -44,12 +48,12 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_3 |
-| hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_fill_1 (commit 7131881) |
+| hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_3d3f808 |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
-| lane rate at the pins | at most 8.0 cycles a line | **10.145 (open)**; 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_fill_1 |
-| mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_m101, bench of commit 9a325fc), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_m101, release_3_decomp, release_3_bank |
-| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_m101, release_3_decomp, release_3_bank |
-| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2); the same at the head | runs release_3_bank and release_3_bank_rel; bank_head and bank_head_rel (commit 9cdfb98) |
+| lane rate at the pins | at most 8.0 cycles a line | **9.657 (open)**; 9.55 to 9.81 over seven tables (run lane_rates_2); 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_3d3f808 |
+| mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_3d3f808), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
+| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
+| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2); the same at 43e3727 | runs release_3_bank and release_3_bank_rel; bank_43e3727 and bank_43e3727_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
@@ -69,17 +73,19 @@ run does, each input at the partition's first cells and each output from the top
 run is the judge.
 
 Weaknesses that are known and left as they are: a line still pending 16 cycles after it reached its bank closes
-the ready of every port, not only of the ports that use that bank; a hit behind an older request of its own port
-that still waits for the bank waits for that request too, so the bound of 8 cycles is for a hit that reaches its
-bank at once; the protocol models leave the 16-cycle hold out, so that a fill ends while young requests keep
-arriving rests on the hold and on the tests; one mutant of the top's draw survives the top bench of 9a325fc (run
-top_bench_m101): 96 (the block index FIFO written at its tail in every cycle), equivalent while index reads return
-one beat each in order, as two proofs on copies of the miss unit outside the repository showed with the step
-between them taken by reading. Mutant 101 (lane 1's freed flag stuck at 1) is now caught by the directed test,
-which holds the L2 read of the middle one of three lines of a block so that the third line must wait for room in a
-lane. Mutant 102 (the status word copied in every `hclk` cycle) is now caught by the resets test, which reads the
-counters through `rst_n`. The top's ECO guards setup in its hold step with a slack scaled by 1e12, and its
-estimate of a partition output differs from the flat run's by up to 3.2 ps, inside its 15 ps margin.
+each port whose last accepted request went to that bank, even if its next request would go elsewhere; a hit
+behind an older request of its own port that still waits for the bank waits for that request too, so the bound of
+8 cycles is for a hit that reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a
+fill ends while young requests keep arriving rests on the hold and on the tests; one mutant of the top's draw
+survives the top bench (run top_bench_3d3f808): 97 (the block index FIFO written at its tail in every cycle,
+numbered 96 before 43e3727), equivalent while index reads return one beat each in order, as two proofs on
+copies of the miss unit outside the repository showed with the step between them taken by reading. The bench's
+L2 model names each read by its start beat, length and the lines still wanted, so the first burst of a line
+split at a 4 KB page can be named after another line that starts in the same beat; it then counts the second
+burst as a read that no request needs. The default table has no such line, while `make lane-tables` fails on
+it for the tables of seeds 7 and 8 (run lane_rates_2; a trace showed each line read once). The top's ECO guards
+setup in its hold step with a slack scaled by 1e12, and its estimate of a partition output differs from the
+flat run's by up to 3.2 ps, inside its 15 ps margin.
 
 RTL freeze. The RTL is frozen at commit b4ae525 (the top's ten scan ports). A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit message. These were made: 82dcd7c (the `clk`
@@ -92,7 +98,8 @@ the global-route overflow of runs decomp_v1d_1 to decomp_v1f_1) df59d9f (an elev
 stitch's FLW-0914 in run top_m1_1) and 2be45b3 (a tenth reset copy, the decompressor's own, from the
 535.2 ps `rst_n` of run flat_4), e7ba53a and 20ff23e (fill slots that give way to young requests, and the
 crossing's holding registers kept still across resets, from the faults found after release 1.0 and the review
-of e7ba53a). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
+of e7ba53a), 43e3727 (the 16-cycle hold per bank and port, and the entry's hold from its line's start with the
+crossbar holding back requests for the line, from the directed test's refused ports and the lane window). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
 d9cb058 after its review.
 
 ## Documents
@@ -144,3 +151,4 @@ the own target checks on their planted faults and the crossing check with its pl
 | `make xcheck` | four-state reset simulation in Icarus (`make xcheck-fault` must fail) |
 | `make cdc-check` | the clock-domain crossing alone in Icarus: every copy of a holding register takes a still word, also around 600 pulses of each reset, and the handshakes recover after each (`make cdc-check-fault` must pass) |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make lane-rates`, `make lane-tables` | the lane and miss rates of the top bench's rate windows, on the default table and then on the model's tables of eight more seeds (outside CI) |
