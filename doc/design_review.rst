@@ -73,7 +73,8 @@ First review
      - ``directed`` (lines placed across a 4 KB page)
    * - The fill bus has no spare beat at two lanes, and a fill can be starved by hits
      - medium
-     - A fill that has waited 16 cycles for its bank closes every port's ready until its last slot
+     - A fill that has waited 16 cycles for its bank closes, until its last slot, the ready of each port
+       whose last accepted request went to that bank
      - ``directed``, ``workload``
 
 Second review
@@ -415,16 +416,16 @@ through the same way, cycle by cycle and in simulations of the units concerned.
        edge 11
      - high
      - Fill slots take only bank cycles in which no young head (a request at most three cycles old) asks for
-       the bank; the credit goes back after the last slot and the entry holds from the edge at which that
-       slot sets the tag
+       the bank; the credit goes back after the last slot, the entry holds from its line's start, and the
+       crossbar keeps requests for the line out of the bank until that slot sets the tag
      - ``directed`` (a sweep of hits over every edge around 164 fills, one port and three ports; a port
        streaming behind a conflict beside a fill) and the fill window of ``workload``; both fail on the
        earlier RTL
    * - With every head ahead of the fill, ports that retried or replayed the line being filled kept its bank
        busy, and the fill never came (the workload test locked up)
      - high
-     - Replays are at least six cycles old and wait for the slots; a line pending 16 cycles closes every
-       port's ready until its last slot
+     - Replays are at least six cycles old and wait for the slots; a line pending 16 cycles closes the ready
+       of each port whose last accepted request went to its bank until its last slot
      - ``workload``, every run of the top bench; the bank pipeline model's liveness (every fill line is
        written)
    * - With only fresh heads (loaded from the pins at acceptance) ahead of the fill, a port streaming into a
@@ -451,8 +452,16 @@ through the same way, cycle by cycle and in simulations of the units concerned.
      - low
      - In ``hresetn`` the acknowledge follows only the ``clk``-domain reset
      - ``make cdc-check`` (status words checked after every reset)
-   * - The bank's credit now comes back after the last slot, so a bank takes a line every nine cycles at
-       best, and the entries stay busy three cycles longer: the lane window reads 10.145 cycles a line
+   * - A line pending 16 cycles closed every port's ready, so ports whose banks no fill used were refused
+       (260 of 1800 cycles at two such ports)
      - medium
-     - None in this change. A second fill buffer in each bank would let the credit go back at once
-     - the lane rate stays open in signoff/pending
+     - The hold is kept per bank, and it closes only the ports whose last accepted request went to that bank
+     - ``directed`` (own-bank streams beside the fills of each bank in turn; fails on the earlier RTL)
+   * - The entry held only from the last slot, three cycles later than at release 1.0, and so did the
+       bank's credit, so the lane window read 10.145 cycles a line
+     - medium
+     - The entry holds and wakes its ports from its line's start again, with the crossbar holding back
+       requests for the line (9.657). The credit still comes back after the last slot; a second fill buffer in
+       each bank would let it go back at once
+     - the lane window of ``workload``; the bank pipeline model (rule 7); the lane rate stays open in
+       signoff/pending

@@ -388,14 +388,15 @@ on it (run flat_release_2_eco) passes every item.
      - Figure
      - Run
    * - lane rate at the pins
-     - 10.145 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). A bank
+     - 9.657 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). A bank
        takes a line only every nine cycles, because its credit comes back after its last fill slot, and a
        waiting port holds back its younger requests; the design plan (Miss and fill) gives the figures
-     - top_bench_fill_1
+     - top_bench_3d3f808
 
 Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
 hand-off views come from its databases and its flat run (handoff_4). The top's RTL has changed since then: the
-fill slots give way to young requests, and the crossing keeps its holding registers still across resets. The
+fill slots give way to young requests, a waiting fill closes only the ports that last used its bank, a miss
+entry holds from its line's start, and the crossing keeps its holding registers still across resets. The
 top has not yet been laid out, signed off or handed off again from that RTL, so the top's figures and views
 here are release 1.0's. The partitions' logic is unchanged.
 
