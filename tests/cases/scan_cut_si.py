@@ -15,22 +15,32 @@ text = open(netlist).read()
 cell = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
 pin = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\(([^()]*)\)")
 flop_by_qn = {}
-driver_of_port = None
+buffer_input = {}
 for match in cell.finditer(text):
     pins = dict((name, net.strip()) for name, net in pin.findall(match.group(3)))
     if match.group(1).startswith("SDF"):
         flop_by_qn[pins.get("QN")] = (match, pins)
-    elif "scan_out[%d]" % chain in pins.values():
-        driver_of_port = pins
+    elif match.group(1).startswith("BUF") and "A" in pins and "Y" in pins:
+        buffer_input[pins["Y"]] = pins["A"]
+
+
+# Hold and repair buffers may stand between two flops of a chain or before the port
+def through_buffers(net):
+    seen = 0
+    while net in buffer_input and seen <= len(buffer_input):
+        net = buffer_input[net]
+        seen += 1
+    return net
+
 
 # Back from the output port to the middle of the chain
-if driver_of_port is None or driver_of_port.get("A") not in flop_by_qn:
-    sys.exit("scan_cut_si: scan_out[%d] is not driven through a buffer from a scan flop" % chain)
+net = through_buffers("scan_out[%d]" % chain)
+if net == "scan_out[%d]" % chain or net not in flop_by_qn:
+    sys.exit("scan_cut_si: scan_out[%d] is not driven through buffers from a scan flop" % chain)
 members = []
-net = driver_of_port["A"]
 while net in flop_by_qn and len(members) <= len(flop_by_qn):
     members.append(flop_by_qn[net])
-    net = flop_by_qn[net][1]["SI"]
+    net = through_buffers(flop_by_qn[net][1]["SI"])
 match, pins = members[len(members) // 2]
 if kind == "cut":
     source = ""
