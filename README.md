@@ -28,11 +28,16 @@ the top bench reads 9.657 where release 1.0 read 8.799 (9.55 to 9.81 over seven 
 The clock-domain crossing no longer changes a holding register that the other side may be copying when a
 reset starts (`make cdc-check`).
 
-Where the new layout stands. The partitions' logic is unchanged. The bank, built again from synthesis on the
-current build machine at 43e3727, gives **SIGNOFF PASS**, also under the release bars, with release 1.0's
-layout figures (runs bank_43e3727 and bank_43e3727_rel); its bench figures follow the new top bench and were
-recorded again. The decompressor is being built again from synthesis on the same machine, and the top follows
-on the final partition views.
+Where the new layout stands. The partitions' logic is unchanged, and both were built again from synthesis on the
+current build machine at 43e3727. The bank and the decompressor give **SIGNOFF PASS**, also under the release
+bars, with release 1.0's layout figures (runs bank_43e3727, bank_43e3727_rel, decomp_43e3727 and
+decomp_43e3727_rel); their bench figures follow the new top bench and were recorded again. The decompressor's
+detailed route took 2 h 43 min on eight threads here, ending with a stubborn-tile pass that cleared its last 10
+violations. The top is being built on the final partition views: at global route it met setup (+1.9 ps at SS)
+with fast hold at -13.9 ps before the routed ECO and no overflow (run top_43e3727, not finished), and its sign-off,
+the final flat run and the hand-off views are still to come. Every ECO of the top is a scripted stage of
+`make top-final` that runs on each new route, so no ECO script or metal patch of release 1.0's layout is left
+outside the build.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -54,7 +59,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_3d3f808), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
 | coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
 | bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2); the same at 43e3727 | runs release_3_bank and release_3_bank_rel; bank_43e3727 and bank_43e3727_rel |
-| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2) | runs release_3_decomp and release_3_decomp_rel |
+| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 (release 1.0) |
