@@ -33,9 +33,12 @@ current build machine at 43e3727. The bank and the decompressor give **SIGNOFF P
 bars, with release 1.0's layout figures (runs bank_43e3727, bank_43e3727_rel, decomp_43e3727 and
 decomp_43e3727_rel); their bench figures follow the new top bench and were recorded again. The decompressor's
 detailed route took 2 h 43 min on eight threads here, ending with a stubborn-tile pass that cleared its last 10
-violations. The top is being built on the final partition views: at global route it met setup (+1.9 ps at SS)
-with fast hold at -13.9 ps before the routed ECO and no overflow (run top_43e3727, not finished), and its sign-off,
-the final flat run and the hand-off views are still to come. Every ECO of the top is a scripted stage of
+violations. The top was built on the final partition views and routed with no violation, and after its ECO the
+flow reads setup +19.5 ps at SS and hold +1.6 ps at FF (run top_43e3727). It is not signed off: by the ECO's own
+count 28 inputs of u_bank2 and u_bank3 (req_tag, req_set) arrive after their version 2 budget, by up to 48 ps
+(818.3 ps against 770 ps), because the crossbar's new compare of each head with the pending line lengthens the
+grant that drives the request mux. That path needs an RTL change before the top's sign-off, the final flat run
+and the hand-off views are made. Every ECO of the top is a scripted stage of
 `make top-final` that runs on each new route, so no ECO script or metal patch of release 1.0's layout is left
 outside the build.
 
