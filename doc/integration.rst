@@ -397,7 +397,8 @@ Release run release_3 built and checked all of it in one ``make signoff`` from a
 hand-off views come from its databases and its flat run (handoff_4). The top's RTL has changed since then: the
 fill slots give way to young requests, a waiting fill closes only the ports that last used its bank, a miss
 entry holds from its line's start, and the crossing keeps its holding registers still across resets. The
-top has not yet been laid out, signed off or handed off again from that RTL, so the top's figures and views
+top has been laid out from that RTL but not yet signed off or handed off again, since its bank request inputs
+miss their budgets (run top_43e3727), so the top's figures and views
 here are release 1.0's. The partitions' logic is unchanged.
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
