@@ -96,10 +96,11 @@ include flow/Makefile.flow
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
 include tests/cdc/cdc.mk
+include tests/formal/formal.mk
 -include tests/scan/scan.mk
 
 # What CI runs on every landing: three lanes side by side, one logged step each
-CI_LANES := "bench-top" "bench-bank bench-decomp targets-fault cdc-check cdc-check-fault" \
+CI_LANES := "bench-top" "bench-bank bench-decomp targets-fault cdc-check cdc-check-fault head-match head-match-fault" \
     "bank-place bank-check bank-early check-floorplan-case route-fix-case decomp-place decomp-check decomp-early top-early-synth"
 
 ci:

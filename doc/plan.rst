@@ -296,8 +296,10 @@ arbiter grants the oldest finished line whose bank's fill buffer is free, four b
 bank leave in the order they were finished, and a line that waits for its bank lets a line of another bank go
 first. When the first beat reaches the bank, the crossbar marks the bank's fill pending and grants its four
 write slots in order, in cycles without a young head, each no earlier than one cycle after its beat is in the
-fill buffer. A head for the pending line would miss between the writes, so the crossbar compares each head
-with the pending line and holds such a head back, without counting it as young. The bank clears the victim's
+fill buffer. A head for the pending line would miss between the writes, so the crossbar holds such a head back,
+without counting it as young. The compare of each head with its bank's line is registered in the port, with the
+head, against the line that the bank holds from that edge on, so it adds no gates to the grant that drives the
+bank's request mux (``make head-match`` proves the two equal). The bank clears the victim's
 valid bit with the first write and sets the new tag with the last one, so any other request between the writes
 misses on both the old and the new line. The bank's one credit goes back the
 cycle after the last slot's grant, because the next line's first beat overwrites the fill beat register that

@@ -24,7 +24,11 @@ module l15i_port (
     output reg  [3:0]   head_set,
     output reg  [1:0]   head_chunk,
     output wire         head_young,
+    output reg          head_line_match,
     input  wire         grant,
+
+    // Line that each bank holds from the next edge on, 23 bits a bank
+    input  wire [91:0]  bank_line,
 
     // Bank answer through the return crossbar
     output reg  [3:0]   answer_select,
@@ -115,6 +119,13 @@ module l15i_port (
 
     wire         fills_up = (held == 4'd8) | ((held == 4'd7) & accept);
 
+    // The head's line against its bank's line, registered with the head so that the compare stays off
+    // the arbiters' path. Each source of the next head is compared with the line its bank will hold.
+    wire [1:0]   head_bank = {head_request[3] | head_request[2], head_request[3] | head_request[1]};
+    wire         stay_match = {head_tag, head_set} == bank_line[23 * head_bank +: 23];
+    wire         queue_match = next_addr[26:4] == bank_line[23 * next_addr[3:2] +: 23];
+    wire         core_match = req_addr[31:9] == bank_line[23 * req_addr[8:7] +: 23];
+
     // A head accepted at most three cycles ago can still be answered by the eighth edge, so it goes ahead
     // of fills in its bank. Replays come later than that.
     assign head_young = ~head_age[2];
@@ -180,6 +191,7 @@ module l15i_port (
             head_tag <= 19'd0;
             head_set <= 4'd0;
             head_chunk <= 2'd0;
+            head_line_match <= 1'b0;
         end else begin
             if (missed)
                 head_request <= 4'd0;
@@ -215,10 +227,14 @@ module l15i_port (
                 head_tag <= next_addr[26:8];
                 head_set <= next_addr[7:4];
                 head_chunk <= next_addr[1:0];
+                head_line_match <= queue_match;
             end else if (load_core) begin
                 head_tag <= req_addr[31:13];
                 head_set <= req_addr[12:9];
                 head_chunk <= req_addr[6:5];
+                head_line_match <= core_match;
+            end else begin
+                head_line_match <= stay_match;
             end
         end
     end

@@ -2,7 +2,8 @@
 // takes the bank one slot at a time (chunks 0 to 3) in cycles where no young head asks for it. A young
 // head holds a request accepted at most three cycles ago, which a fill therefore never delays, while
 // older requests and replays wait for the slot. A head for the line that its bank is filling waits
-// until the last slot has set the line's tag, and it does not hold the slots back. The winner is
+// until the last slot has set the line's tag, and it does not hold the slots back (the ports register
+// the compare of each head with the line that its bank holds from the next edge). The winner is
 // driven onto the bank's req_* inputs, which the bank registers. Port p's head sits at bits
 // [4p+3:4p] of port_request (one bit per bank, all zero when empty).
 module l15i_req_xbar (
@@ -15,6 +16,7 @@ module l15i_req_xbar (
     input  wire [15:0] port_set,
     input  wire [7:0]  port_chunk,
     input  wire [3:0]  port_young,
+    input  wire [3:0]  port_line_match,
     output wire [3:0]  port_grant,
 
     // Fill buffers
@@ -26,6 +28,7 @@ module l15i_req_xbar (
     output reg         fill_start_valid,
     output reg  [2:0]  fill_start_entry,
     output reg  [3:0]  fill_hold,
+    output wire [91:0] bank_line_next,
 
     // Bank requests
     output wire [3:0]  bank_req_valid,
@@ -60,15 +63,14 @@ module l15i_req_xbar (
             reg  [1:0] chunk;
             reg  [3:0] first;
             reg  [22:0] line;
+            wire [22:0] line_next;
             reg  [3:0] wait_count;
             reg        urgent;
 
             assign request = {port_request[12 + b], port_request[8 + b],
                               port_request[4 + b], port_request[b]};
             // Heads for the pending line, which would miss before its last slot
-            for (p = 0; p < 4; p = p + 1) begin : g_filling
-                assign filling[p] = pending & ({port_tag[19 * p +: 19], port_set[4 * p +: 4]} == line);
-            end
+            assign filling = {4{pending}} & port_line_match;
 
             assign eligible = request & ~filling;
             assign young = eligible & port_young;
@@ -96,15 +98,20 @@ module l15i_req_xbar (
             assign last_ready[b] = pending & (chunk == 2'd3) & ~(|young);
             assign slot = pending & ~(|young) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
 
+            // The ports compare their next heads with line_next, so line takes nothing else
+            assign line_next = ~rst_n ? 23'd0 : fill_line_ready[b] ? fill_line : line;
+            assign bank_line_next[23 * b +: 23] = line_next;
+
+            always @(posedge clk)
+                line <= line_next;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pending <= 1'b0;
                     chunk <= 2'd0;
-                    line <= 23'd0;
                 end else begin
                     if (fill_line_ready[b]) begin
                         pending <= 1'b1;
-                        line <= fill_line;
                     end else if (slot & (chunk == 2'd3)) begin
                         pending <= 1'b0;
                     end

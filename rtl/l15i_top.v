@@ -123,6 +123,8 @@ module l15i_top (
     wire [7:0]    head_chunk;
     wire [3:0]    head_young;
     wire [3:0]    port_grant;
+    wire [3:0]    head_line_match;
+    wire [91:0]   bank_line_next;
     wire [15:0]   answer_select;
     wire [3:0]    answer_hit;
     wire [1023:0] answer_data;
@@ -258,7 +260,9 @@ module l15i_top (
         .head_set      (head_set[3:0]),
         .head_chunk    (head_chunk[1:0]),
         .head_young    (head_young[0]),
+        .head_line_match (head_line_match[0]),
         .grant         (port_grant[0]),
+        .bank_line     (bank_line_next),
         .answer_select (answer_select[3:0]),
         .answer_hit    (answer_hit[0]),
         .answer_data   (answer_data[255:0]),
@@ -285,7 +289,9 @@ module l15i_top (
         .head_set      (head_set[7:4]),
         .head_chunk    (head_chunk[3:2]),
         .head_young    (head_young[1]),
+        .head_line_match (head_line_match[1]),
         .grant         (port_grant[1]),
+        .bank_line     (bank_line_next),
         .answer_select (answer_select[7:4]),
         .answer_hit    (answer_hit[1]),
         .answer_data   (answer_data[511:256]),
@@ -312,7 +318,9 @@ module l15i_top (
         .head_set      (head_set[11:8]),
         .head_chunk    (head_chunk[5:4]),
         .head_young    (head_young[2]),
+        .head_line_match (head_line_match[2]),
         .grant         (port_grant[2]),
+        .bank_line     (bank_line_next),
         .answer_select (answer_select[11:8]),
         .answer_hit    (answer_hit[2]),
         .answer_data   (answer_data[767:512]),
@@ -339,7 +347,9 @@ module l15i_top (
         .head_set      (head_set[15:12]),
         .head_chunk    (head_chunk[7:6]),
         .head_young    (head_young[3]),
+        .head_line_match (head_line_match[3]),
         .grant         (port_grant[3]),
+        .bank_line     (bank_line_next),
         .answer_select (answer_select[15:12]),
         .answer_hit    (answer_hit[3]),
         .answer_data   (answer_data[1023:768]),
@@ -370,6 +380,7 @@ module l15i_top (
         .port_set        (head_set),
         .port_chunk      (head_chunk),
         .port_young      (head_young),
+        .port_line_match (head_line_match),
         .port_grant      (port_grant),
         .fill_line_ready  (fill_line_ready),
         .fill_entry       (route_fill_entry),
@@ -379,6 +390,7 @@ module l15i_top (
         .fill_start_valid (fill_start_valid),
         .fill_start_entry (fill_start_entry),
         .fill_hold        (fill_hold),
+        .bank_line_next   (bank_line_next),
         .bank_req_valid  (bank_req_valid),
         .bank_req_fill   (bank_req_fill),
         .bank_req_port   (bank_req_port),

@@ -30,7 +30,7 @@ for lane in "$@"; do
         read -r verdict seconds < "build/ci/$step.verdict" 2>/dev/null || verdict=FAIL
         if [ "$verdict" = PASS ]; then
             passed=$((passed + 1))
-            grep -h "^PASS\|^SIGNOFF\|check_floorplan:\|FIGURE\|^cdc: [0-9P]\|^cdc-check-fault:" "build/ci/$step.log" | tail -n 12 | sed "s/^/$step: /"
+            grep -h "^PASS\|^SIGNOFF\|check_floorplan:\|FIGURE\|^cdc: [0-9P]\|^cdc-check-fault:\|^head-match" "build/ci/$step.log" | tail -n 12 | sed "s/^/$step: /"
         else
             failed=$((failed + 1))
             echo "== $step failed; the end of its log:"

@@ -21,19 +21,19 @@ lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 97
 // Scan chains, which the flow stitches after placement
 
 // u_bank0 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 405
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 417
 
 // u_bank1 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 435
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 447
 
 // u_bank2 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 465
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 477
 
 // u_bank3 scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 495
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 507
 
 // u_decomp scan_out is tied to 0 until the stitch
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 647
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 659
 
 // The top's scan_in reaches the chains only through the stitch
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_top.v" -lines 9
@@ -47,34 +47,34 @@ lint_off -rule UNUSEDSIGNAL -file "*/l15i_decomp.v" -lines 12
 // Bank responses
 
 // u_bank0 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 412
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 424
 
 // u_bank1 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 442
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 454
 
 // u_bank2 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 472
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 484
 
 // u_bank3 rsp_valid is not read because each port times its answers from its own grants (answer_select)
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 502
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 514
 
 // Bank fills
 
 // u_bank0 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
 // the crossbar keeps requests for the line out of the bank until its last fill slot
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 419
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 431
 
 // u_bank1 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
 // the crossbar keeps requests for the line out of the bank until its last fill slot
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 449
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 461
 
 // u_bank2 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
 // the crossbar keeps requests for the line out of the bank until its last fill slot
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 479
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 491
 
 // u_bank3 fill_done is not read because the miss unit holds an entry from the request crossbar's line start, and
 // the crossbar keeps requests for the line out of the bank until its last fill slot
-lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 509
+lint_off -rule PINCONNECTEMPTY -file "*/l15i_top.v" -lines 521
 
 // fill_line[1:0] is the bank number, which already arrives as fill_bank
 lint_off -rule UNUSEDSIGNAL -file "*/l15i_fill_route.v" -lines 11
