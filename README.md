@@ -125,8 +125,8 @@ d9cb058 after its review.
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d was used), OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout
-and Python 3 (standard library only); ImageMagick scales the README picture. `make model` also needs Debian's `rumur` and a C compiler.
+platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`, SymbiYosys (`sby`) with Yices 2,
+Verilator 5, Icarus Verilog, KLayout and Python 3 (standard library only); ImageMagick scales the README picture. `make model` also needs Debian's `rumur` and a C compiler.
 
 ## Test command
 
@@ -134,7 +134,8 @@ and Python 3 (standard library only); ImageMagick scales the README picture. `ma
 
 This is what `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the partitions through placement, `signoff run --early` at every level, the floorplan check, the routing repair's report cases,
-the own target checks on their planted faults and the crossing check with its planted fault, and closes with a line `N passed, N failed`.
+the own target checks on their planted faults, the crossing check and the proof of the ports' registered line match, each with its
+planted fault, and closes with a line `N passed, N failed`.
 
 ## Make targets
 
@@ -158,5 +159,6 @@ the own target checks on their planted faults and the crossing check with its pl
 | `make early` | `signoff run --early` on the placed levels |
 | `make xcheck` | four-state reset simulation in Icarus (`make xcheck-fault` must fail) |
 | `make cdc-check` | the clock-domain crossing alone in Icarus: every copy of a holding register takes a still word, also around 600 pulses of each reset, and the handshakes recover after each (`make cdc-check-fault` must pass) |
+| `make head-match` | proof in SymbiYosys that each port's registered match of its head with its bank's line equals the compare with the crossbar's line register (`make head-match-fault` must pass) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make lane-rates`, `make lane-tables` | the lane and miss rates of the top bench's rate windows, on the default table and then on the model's tables of eight more seeds (outside CI) |
