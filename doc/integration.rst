@@ -396,10 +396,13 @@ on it (run flat_release_2_eco) passes every item.
 Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
 hand-off views come from its databases and its flat run (handoff_4). The top's RTL has changed since then: the
 fill slots give way to young requests, a waiting fill closes only the ports that last used its bank, a miss
-entry holds from its line's start, and the crossing keeps its holding registers still across resets. The
-top has been laid out from that RTL but not yet signed off or handed off again, since its bank request inputs
-miss their budgets (run top_43e3727), so the top's figures and views
-here are release 1.0's. The partitions' logic is unchanged.
+entry holds from its line's start, the crossing keeps its holding registers still across resets, and each
+port registers the compare of its head with its bank's line. The top has been laid out from that RTL (run
+top_d402adc) but not signed off or handed off again: four request inputs of ``u_bank3`` arrive up to 34 ps
+after their 770 ps budget (``req_chunk[1]``, ``req_tag[2]``, ``req_set[1]`` and ``req_set[3]``), one pin
+is 0.4 ps over the slew limit and one scan input misses hold by 1.8 ps at SS. So the top's figures and views
+here are release 1.0's. The partitions' logic is unchanged, and their views were written again from their
+final databases (run handoff_5_partitions).
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does

@@ -435,3 +435,53 @@ The stage's own route moved the west branches some 30 ps later than the trial ro
 padding at global route helped little, and the clock ECO did the work. By the project's clock check on the
 routed database, the top's registers are 40.7 ps apart (target 50 ps) with a mean of 510.9 ps, and every
 partition's register mean lies within 1.0 ps of it (509.9 to 511.9 ps; target 20 ps).
+
+Bank request inputs and the buffer stage
+----------------------------------------
+
+The top built at 43e3727 routed clean, but 28 request inputs of ``u_bank2`` and ``u_bank3`` arrived after
+their 770 ps budget, the worst ``u_bank3/req_tag[9]`` at 818.3 ps (run top_43e3727). The crossbar compared
+each head with the pending line (23 bits) on the way to the grant that selects the bank's request mux. At
+d402adc each port registers that compare with its head, against the line that its bank holds from the next
+edge, so the grant starts from registers again (``make head-match`` proves the two equal).
+
+The new compare itself sits behind the core's address pins (500 ps input delay), and after the tree it met
+setup by 0.8 ps (``u_port3.head_line_match``, from ``core3_req_addr[8]``). The stage's route took 1 h 46 min on
+eight threads (19,600, 4,101, 3,202, about 900, 1 and 0 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Late bank inputs (ECO count)
+     - Worst
+     - Setup, SS
+     - Hold, SS and FF
+   * - top_43e3727, after the swaps
+     - 28 (u_bank2, u_bank3)
+     - req_tag[9] 818.3 ps
+     - +19.5 ps
+     - FF +1.6 ps
+   * - top_d402adc, after the swaps
+     - 4 (u_bank3)
+     - req_chunk[1] 806.6 ps
+     - +9.1 ps
+     - SS -1.8 ps, FF +3.0 ps
+
+The four late inputs are driven each by the last gate of the request mux (AO221x2) over some 150 um of wire
+to ``u_bank3``, which reaches the pin at 480 ps of slew: no threshold twin mends that. Sign-off on that
+database (stopped after its first checks) failed two more items, one pin 0.4 ps over the 320 ps slew
+limit (``_51815_/A``) and hold -1.8 ps at SS on a scan input (``u_port3.g_entry[3].entry_addr[2]/SI``),
+which the swaps judge at FF only. The flat run there gave the same budget miss (-34.2 ps at
+``u_bank3/req_chunk[1]``).
+
+The buffer stage (``flow/l15i_top/buffer_eco.tcl``, ``make top-eco-buffers``) drives each late input and
+each net over the slew limit from a BUFx12f SLVT buffer beside the old driver, puts a BUFx2 RVT buffer in
+front of each endpoint that misses hold at either corner (where setup leaves 60 ps), legalises only the
+new cells, and routes their nets and every signal net of a cell within 2 um again. The swaps then run once
+more. On the database of top_d402adc it chose exactly the items above: the four late inputs, the slew pin
+and the scan input, with two more endpoints at a hold margin of 3 ps. Both tries stopped in detailed route
+on DRT-1231, no access point on the SE pin of ``u_port1.head_select[6]``, first with only the buffers' nets
+routed again (7 min) and then with the 806 nets of 491 cells near them (9 min). That flop stands beside the
+buffer for ``u_port1.rsp_data[93]/SI``, which held +0.6 ps and came in only through the 3 ps margin, so a
+third try takes endpoints that miss hold only. The stage stays outside ``make top-final`` until it routes.

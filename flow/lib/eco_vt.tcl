@@ -789,6 +789,12 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
     puts "ECO budget outputs within $output_margin ps after the swaps:"
     eco_output_excess 1
     lassign [eco_budget_misses] late early
+    # The late inputs go to the buffer stage that follows (flow/l15i_top/buffer_eco.tcl)
+    set left_file [open $::env(REPORTS_DIR)/6_eco_budget_left.txt w]
+    foreach name $late {
+        puts $left_file $name
+    }
+    close $left_file
     dict for {name sides} $budget_pins {
         if {$name in $late || $name in $early} {
             set mean [dict get $instance_mean [file dirname $name]]

@@ -11,8 +11,9 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. The top's RTL changed after release 1.0, and its new layout, its sign-off,
-the final flat run and the hand-off views have not yet been made from it. The lane rate at the top's pins
+The design is **not signed off**. The top's RTL changed after release 1.0. Its new layout misses four bank
+input budgets and is not signed off, and the final flat run and the top's hand-off views have not been made
+from it. The lane rate at the top's pins
 (9.657 cycles a line against 8.0, and above release 1.0's 8.799) stays open in signoff/pending with its cause.
 
 What changed since release 1.0. A fill of a bank used to take its four write slots in a row ahead of every
@@ -33,14 +34,25 @@ current build machine at 43e3727. The bank and the decompressor give **SIGNOFF P
 bars, with release 1.0's layout figures (runs bank_43e3727, bank_43e3727_rel, decomp_43e3727 and
 decomp_43e3727_rel); their bench figures follow the new top bench and were recorded again. The decompressor's
 detailed route took 2 h 43 min on eight threads here, ending with a stubborn-tile pass that cleared its last 10
-violations. The top was built on the final partition views and routed with no violation, and after its ECO the
-flow reads setup +19.5 ps at SS and hold +1.6 ps at FF (run top_43e3727). It is not signed off: by the ECO's own
-count 28 inputs of u_bank2 and u_bank3 (req_tag, req_set) arrive after their version 2 budget, by up to 48 ps
-(818.3 ps against 770 ps), because the crossbar's new compare of each head with the pending line lengthens the
-grant that drives the request mux. That path needs an RTL change before the top's sign-off, the final flat run
-and the hand-off views are made. Every ECO of the top is a scripted stage of
-`make top-final` that runs on each new route, so no ECO script or metal patch of release 1.0's layout is left
-outside the build.
+violations.
+
+The top is laid out at d402adc but not signed off. At 43e3727 its bank request inputs missed their version 2
+budget (28 inputs of u_bank2 and u_bank3, up to 818.3 ps against 770 ps, run top_43e3727), because the
+crossbar compared each head with the pending line on the way to the grant that drives the request mux. At
+d402adc the ports register that compare with their heads (`make head-match` proves the two equal), and the
+bench figures are unchanged (run top_bench_d402adc; `make lane-tables` gives the same lines as at 43e3727,
+run lane_tables_d402adc). `make top-final` on the final partition views routed with no violation, and after
+its swaps 4 inputs of u_bank3 stay late, the worst `req_chunk[1]` at 806.6 ps, since the mux's last gate drives
+some 150 um of wire to the bank (run top_d402adc; the flat run gives -34.2 ps there and passes every other
+item, run flat_d402adc_pre). Sign-off on that database, stopped after its first checks, also failed one pin
+0.4 ps over the slew limit and hold -1.8 ps at SS on one scan input, both of which the swaps do not judge (run
+top_signoff_d402adc_pre). A buffer stage for these (`make top-eco-buffers`, `flow/l15i_top/buffer_eco.tcl`) is
+written but has not completed: its incremental route stopped twice on DRT-1231, a neighbouring flop's SE pin
+without an access point (runs/top_route.rst). It stays outside `make top-final` until it routes, so the
+committed flow rebuilds run top_d402adc. Not made from d402adc: the top's sign-off in full, its own checks
+with the final flat run, and the top's hand-off views (the partitions' views were written again, run
+handoff_5_partitions). Every ECO of the top is a scripted stage of `make top-final` or of the buffer target, so
+no ECO script or metal patch of release 1.0's layout is left outside the build.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -73,7 +85,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version, and has not been run since | run handoff_4 (checkout 0efec78, no uncommitted changes) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again (run handoff_5_partitions), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
 partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
@@ -107,7 +119,9 @@ stitch's FLW-0914 in run top_m1_1) and 2be45b3 (a tenth reset copy, the decompre
 535.2 ps `rst_n` of run flat_4), e7ba53a and 20ff23e (fill slots that give way to young requests, and the
 crossing's holding registers kept still across resets, from the faults found after release 1.0 and the review
 of e7ba53a), 43e3727 (the 16-cycle hold per bank and port, and the entry's hold from its line's start with the
-crossbar holding back requests for the line, from the directed test's refused ports and the lane window). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
+crossbar holding back requests for the line, from the directed test's refused ports and the lane window),
+d402adc (the ports register the compare of their head with its bank's line, from the late bank request inputs
+of run top_43e3727). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
 d9cb058 after its review.
 
 ## Documents
@@ -144,6 +158,7 @@ planted fault, and closes with a line `N passed, N failed`.
 | `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
 | `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first repairs the route's last violations (`flow/lib/route_fix.tcl`), lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' budgets as the flat run counts them (each input past the partition's own wire, timed by `flow/lib/port_stubs.tcl`) and hold by clock buffers |
+| `make top-eco-buffers` | buffers for what the swaps leave, placed beside the fixed cells and routed incrementally (`flow/l15i_top/buffer_eco.tcl`), then the swaps again and the GDS; outside `make top-final` until its route completes (below) |
 | `make top-eco-again` | the top's swaps again from its repaired route (6_final_route), after a change to the ECO |
 | `make route-fix-case` | the top's routing repair (`flow/lib/route_fix.tcl`, the first step of `make top-eco`) reads the router's report on cases in tests/cases/route_fix, and stops on the four bad ones |
 | `make targets` | own checks of the targets that sign-off does not measure (`make targets-fault` must pass) |
