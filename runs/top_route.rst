@@ -482,6 +482,9 @@ new cells, and routes their nets and every signal net of a cell within 2 um agai
 more. On the database of top_d402adc it chose exactly the items above: the four late inputs, the slew pin
 and the scan input, with two more endpoints at a hold margin of 3 ps. Both tries stopped in detailed route
 on DRT-1231, no access point on the SE pin of ``u_port1.head_select[6]``, first with only the buffers' nets
-routed again (7 min) and then with the 806 nets of 491 cells near them (9 min). That flop stands beside the
-buffer for ``u_port1.rsp_data[93]/SI``, which held +0.6 ps and came in only through the 3 ps margin, so a
-third try takes endpoints that miss hold only. The stage stays outside ``make top-final`` until it routes.
+routed again (7 min) and then with the 806 nets of 491 cells near them (9 min). A third try without the 3 ps
+margin (so without the buffer for ``u_port1.rsp_data[93]/SI``, which held +0.6 ps) stopped on the same pin,
+so that flop is not crowded by a new cell. A fourth try also routes that flop's nets again (its name as a
+pattern in ``L15I_BUFFER_ECO_REROUTE_CELLS``), as the tool notes advise for DRT-1231. It passed pin access and
+was in the router's first pass (1,281 violations at 40%, 9 min in) when the session had to end, so its result
+is not known. The stage stays outside ``make top-final`` until it routes.

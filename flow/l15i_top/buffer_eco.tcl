@@ -235,6 +235,28 @@ foreach inst [$block getInsts] {
         break
     }
 }
+# Cells named by an earlier DRT-1231 of this stage have their nets routed again too
+if {[info exists ::env(L15I_BUFFER_ECO_REROUTE_CELLS)]} {
+    # Glob patterns, since the names' brackets and dollar signs do not pass through make
+    foreach pattern $::env(L15I_BUFFER_ECO_REROUTE_CELLS) {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            incr found
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    lappend touched $net
+                }
+            }
+        }
+        if {$found != 1} {
+            error "buffer ECO: $found cells match $pattern of L15I_BUFFER_ECO_REROUTE_CELLS"
+        }
+    }
+}
 puts "Buffer ECO: [llength [lsort -unique $touched]] nets routed again, on $neighbours cells near the buffers"
 
 foreach net [lsort -unique $touched] {

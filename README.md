@@ -47,8 +47,9 @@ some 150 um of wire to the bank (run top_d402adc; the flat run gives -34.2 ps th
 item, run flat_d402adc_pre). Sign-off on that database, stopped after its first checks, also failed one pin
 0.4 ps over the slew limit and hold -1.8 ps at SS on one scan input, both of which the swaps do not judge (run
 top_signoff_d402adc_pre). A buffer stage for these (`make top-eco-buffers`, `flow/l15i_top/buffer_eco.tcl`) is
-written but has not completed: its incremental route stopped twice on DRT-1231, a neighbouring flop's SE pin
-without an access point (runs/top_route.rst). It stays outside `make top-final` until it routes, so the
+written but has not completed: its incremental route stopped three times on DRT-1231, the SE pin of
+`u_port1.head_select[6]` without an access point, and a fourth try that also routes that flop's nets again was
+cut off in the router's first pass (runs/top_route.rst). It stays outside `make top-final` until it routes, so the
 committed flow rebuilds run top_d402adc. Not made from d402adc: the top's sign-off in full, its own checks
 with the final flat run, and the top's hand-off views (the partitions' views were written again, run
 handoff_5_partitions). Every ECO of the top is a scripted stage of `make top-final` or of the buffer target, so
