@@ -486,5 +486,5 @@ routed again (7 min) and then with the 806 nets of 491 cells near them (9 min). 
 margin (so without the buffer for ``u_port1.rsp_data[93]/SI``, which held +0.6 ps) stopped on the same pin,
 so that flop is not crowded by a new cell. A fourth try also routes that flop's nets again (its name as a
 pattern in ``L15I_BUFFER_ECO_REROUTE_CELLS``), as the tool notes advise for DRT-1231. It passed pin access and
-was in the router's first pass (1,281 violations at 40%, 9 min in) when the session had to end, so its result
+was in the router's first pass (3,038 violations at 80%, 19 min in) when the session had to end, so its result
 is not known. The stage stays outside ``make top-final`` until it routes.
