@@ -60,8 +60,9 @@ lane-rates:
 # The lane-rates run and the top bench's workload test over other generated tables: the model's image for
 # each seed in LANE_TABLE_SEEDS, in a folder of its own, read by the lane-rates build. Each seed's RATE
 # lines, lane window figure and verdicts go to build/lane_tables/summary.txt; a failed run is listed there
-# and fails the target.
+# and fails the target. Each table's lane window is held to release 1.0's figure on that table.
 LANE_TABLES_DIR := build/lane_tables
+LANE_TABLE_BOUNDS := tests/cases/lane_table_bounds.txt
 LANE_TABLE_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: lane-tables
@@ -73,9 +74,11 @@ lane-tables: lane-rates
 	    dir=$(LANE_TABLES_DIR)/seed$$seed; mkdir -p $$dir/tests/cases; \
 	    $(PYTHON) model/l15i_model.py --out $$dir/tests/cases --seed $$seed > $$dir/model.log 2>&1 \
 	        || { echo "lane-tables: the model failed for seed $$seed"; exit 1; }; \
+	    bound=$$(awk -v seed=$$seed '$$1 == seed {print $$2}' $(LANE_TABLE_BOUNDS)); \
+	    [ -n "$$bound" ] || { echo "lane-tables: no lane bound for seed $$seed in $(LANE_TABLE_BOUNDS)"; exit 1; }; \
 	    for test in lane_rates workload; do \
 	        (cd $$dir && prlimit --fsize=50000000 --core=0 --stack=1000000000 $$root/$(LANE_RATES_DIR)/obj/bench \
-	            +verilator+seed+1 +test=$$test +seed=1 +period_ns=1.111 > $$test.log 2>&1); \
+	            +verilator+seed+1 +test=$$test +seed=1 +period_ns=1.111 +lane_max=$$bound > $$test.log 2>&1); \
 	        verdict=$$(grep '^BENCH' $$dir/$$test.log | tail -1); \
 	        [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict"; \
 	        case "$$verdict" in "BENCH PASS") ;; *) status=1;; esac; \

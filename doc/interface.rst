@@ -99,15 +99,15 @@ arrived, and accepts the next line's beats while it works. The rate at which mis
 the traffic. The figures here hold for an L2 that answers at once and misses always outstanding, over 128
 blocks whose index entries are in the block index: one line of each block is fetched first, and then the other
 three lines of each block one after another, block by block. With the three lines in bank order after the
-first one and the fetches on the four ports in turn, the block installs one line every 4.6 to 4.8 cycles
-(9.20 to 9.51 cycles a line a lane); with the first line in a random bank, the other three in random order
-and each fetch on a random port, one every 4.5 to 4.8 cycles (9.02 to 9.68 a lane). Both ranges come from
-tables of 3.9 to 4.0 units of 8 bytes a line on average, and lines of 11 units on average give 9.7 to 10.7 a
-lane. Lines of new blocks in random order, each of which waits for its own index entry read, give 9.8 to 10.1
-a lane. Eight lines can be in flight, so for an L2 latency of L cycles the block installs between
-8 / (L + 29) and 8 / (L + 23) lines a cycle for lines whose blocks are in the block index; a line whose entry
+first one and the fetches on the four ports in turn, the block installs one line every 4.15 to 4.26 cycles
+(8.30 to 8.53 cycles a line a lane); with the first line in a random bank, the other three in random order
+and each fetch on a random port, one every 4.27 to 4.38 cycles (8.55 to 8.77 a lane). Both ranges come from
+eight tables of 3.9 to 4.0 units of 8 bytes a line on average, and lines of 11 units on average give 9.8 to
+10.5 a lane. Lines of new blocks in random order, each of which waits for its own index entry read, give 9.3
+to 10.0 a lane. Eight lines can be in flight, so for an L2 latency of L cycles the block installs between
+8 / (L + 28) and 8 / (L + 22) lines a cycle for lines whose blocks are in the block index; a line whose entry
 must be read from the index table also waits for that read. These figures come from ``make lane-rates`` and
-``make lane-tables`` (run lane_rates_2).
+``make lane-tables`` (run lane_tables_dbuf).
 
 ``req_ready`` is 0 while the port is closed. A port is closed from the moment ``rst_n`` is asserted until the
 configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a

@@ -54,7 +54,7 @@ once on its way to the banks. The AHB-Lite slave and register file (``l15i_ahb``
 carries out each transfer on the ``clk`` side.
 
 Bank. It contains an input register, the tag array (16 sets of 4 ways, 19-bit tags with valid and parity, in
-flops), the 4-way compare, a tree pseudo-LRU, the two data SRAMs, a one-line fill buffer with its writer, the
+flops), the 4-way compare, a tree pseudo-LRU, the two data SRAMs, two one-line fill buffers with their writer, the
 response register and the miss report register.
 
 Decompressor. It contains job intake and, per lane, an eight-slot beat buffer, the token aligner, the two
@@ -216,7 +216,7 @@ straight from a register.
    * - ``fill_free``
      - in
      - 4
-     - ``fill_free[b]`` is a one-cycle pulse that returns bank b's one credit. Each bank has
+     - ``fill_free[b]`` is a one-cycle pulse that returns bank b's credit. Each bank has
        one credit after reset
 
 Hit pipeline
@@ -292,19 +292,23 @@ pointer update is a one-cycle loop. The first tag selects its length, the second
 offsets, and the offset register moves by the sum. The decoded tokens address the two dictionary copies (one for
 each token of a cycle), and a repeat in the second token forwards the first token's result. A lane expands into
 its two line buffers in turn, so it goes on with the next line while a finished one waits for the bus. The fill
-arbiter grants the oldest finished line whose bank's fill buffer is free, four beats in four cycles. Lines of one
+arbiter grants the oldest finished line whose bank holds its credit, four beats in four cycles. Lines of one
 bank leave in the order they were finished, and a line that waits for its bank lets a line of another bank go
-first. When the first beat reaches the bank, the crossbar marks the bank's fill pending and grants its four
-write slots in order, in cycles without a young head, each no earlier than one cycle after its beat is in the
-fill buffer. A head for the pending line would miss between the writes, so the crossbar holds such a head back,
+first. A bank has two fill buffers, which take its lines in turn. The beats are written straight from the pins
+into one, and the four write slots read them from it. When the first beat reaches an idle bank, the crossbar marks the bank's
+fill pending and grants its four write slots in order, in cycles without a young head, each no earlier than
+one cycle after its beat is in the fill buffer. A line that reaches a pending bank waits queued in the second
+buffer and becomes pending after the last slot of the line ahead, in a cycle in which no other line starts.
+A head for the pending line would miss between the writes, so the crossbar holds such a head back,
 without counting it as young. The compare of each head with its bank's line is registered in the port, with the
 head, against the line that the bank holds from that edge on, so it adds no gates to the grant that drives the
 bank's request mux (``make head-match`` proves the two equal). The bank clears the victim's
 valid bit with the first write and sets the new tag with the last one, so any other request between the writes
-misses on both the old and the new line. The bank's one credit goes back the
-cycle after the last slot's grant, because the next line's first beat overwrites the fill beat register that
-the last slot reads. With the slots back to back, the bank's next line can start nine cycles after the
-previous one, while the bus needs four for a line.
+misses on both the old and the new line. The bank's credit goes back as a line starts, when it reaches an idle
+bank or leaves the queue, since the other buffer is then free. It must not come back earlier, at the last slot
+of the line ahead, because the queued line's start can be held back by other banks' starts, and a third line
+would then find no buffer (the bank pipeline model's counterexample). A bank can so take a line every five
+cycles, while the bus needs four for a line.
 
 Two lanes make one line every four cycles, which matches the 256-bit fill bus (four beats a line). A third lane
 would therefore be held back by the bus. The lane rate is measured with the L2 answering at once, at the
@@ -328,18 +332,12 @@ index read for each block of four lines and 0.053 to 0.054 with one for each lin
 With L = 1 the entries allow a line every 2.9 cycles, more than the lanes' one every four, so at short
 latencies the lanes and the bus set the rate. At the decompressor's ports two line buffers a lane and the
 oldest-first arbiter reach the lanes' peak of 8.000 cycles a line with the banks in turn (run decomp_lane_2).
-At the pins the lane window of the top bench reads 9.657 cycles a line a lane, and 9.55 to 9.81 over seven
-tables (runs top_bench_43e3727 and lane_rates_2), where release 1.0 read 8.799. There the lines come in the
-order in which the ports miss, and a bank takes a line only every nine cycles, because its credit comes back
-after its last slot, so two lines in a row for one bank stall the bus. With the credit put back as the first
-beat reaches the bank, which is unsafe once slots can be delayed, the window reads 9.307 (trial
-top_lane_credit_2). The credit cannot come back earlier without a second fill buffer in the bank. Holding the
-last slot to the credit's spare cycles would let it delay a young head past edge 8 when all four ports meet in
-the bank, and the credit's path to the decompressor already takes 518 ps of its 570 ps budget from a register,
-so it cannot start from the slot logic. The lanes also wait for the ports, since a waiting port issues nothing
-and only the requests already in its grant stages report their misses. A second fill buffer in each bank would
-let the credit go back at once, and ports that issue their younger requests as probes while they wait would
-keep the entries full. Neither is built, and the lane rate at the pins stays open in signoff/pending.
+At the pins the lane window of the top bench reads 8.799 cycles a line a lane, the figure of release 1.0, and
+8.87 to 9.02 over seven other tables (runs top_bench_dbuf and lane_tables_dbuf). There the lines come in the
+order in which the ports miss, and the lanes also wait for the ports, since a waiting port issues nothing and
+only the requests already in its grant stages report their misses. With one fill buffer a bank, whose credit
+could come back only after its last slot, the window read 9.657, because two lines in a row for one bank then
+stalled the bus. The lane rate at the pins stays above the requirement's 8.0 and open in signoff/pending.
 
 Miss protocol rules
 -------------------
@@ -372,16 +370,18 @@ the RTL follows them.
 6. The way that already holds a line (valid with a matching tag, whatever its parity) is checked first in the
    victim choice. A late refill thus rewrites the line in place and cannot put it in two ways.
 7. The bank's fill slots follow the line's beats, slot k no earlier than the cycle after beat k is in the fill
-   buffer, and may be spread out by young heads. The bank returns its one credit the cycle after the last slot's
-   grant, and the decompressor's fixed path from credit to bus puts the next line's first beat at the bank four
-   cycles later at the earliest. From the cycle after the line's first beat is in the fill route register until
-   the last slot's grant, the crossbar grants no head for the line and does not count such a head as young. It
-   registers each line's start with the line's entry (one line a cycle, as the bus carries one beat a cycle), and
-   the miss unit takes the entry into HOLD, and wakes its waiters, at the third edge after the first beat was in
-   the route register. A request that read the tags before the slots, granted at the latest in the cycle in
-   which the first beat is in the route register, reports its miss by the first HOLD cycle, where it merges or
-   is retried. The woken replays, and any later request for the line, reach the bank only after the last slot
-   has set the tag. The banks' ``fill_done`` outputs are not read.
+   buffer, and may be spread out by young heads. A line that reaches a bank whose last line is still in its
+   slots is queued in the second buffer. The bank returns its credit as a line starts, and the decompressor's
+   fixed path from credit to bus puts the next line's first beat at the bank four cycles later at the
+   earliest. A line starts in the
+   cycle after its first beat is in the fill route register or, when queued, in a cycle after the line ahead's
+   last slot, and from then until its last slot's grant the crossbar grants no head for the line and does not
+   count such a head as young. The crossbar registers each line's start with the line's entry (one line a
+   cycle, since a queued line starts only in a cycle without a new one), and the miss unit takes the entry
+   into HOLD, and wakes its waiters, at the third edge after the start. A request that read the tags before
+   the start reports its miss by the first HOLD cycle, where it merges or is retried. The woken replays, and
+   any later request for the line, reach the bank only after the last slot has set the tag. The banks'
+   ``fill_done`` outputs are not read.
 
 The bank pipeline model reaches the report of rule 7 that meets the entry in its first hold cycle (its cover
 "a miss report meets an installed entry"), so merging does need the hold window, and a copy of the model that
@@ -489,10 +489,11 @@ The die is a rectangle about twice as wide as tall. North to south:
    at the band's east end. The fill bus leaves the decompressor's north edge beside its middle SRAM pair and
    crosses the fill channel to the banks.
 
-Outline. The bank row fixes the width at 402.732 um: four banks of 92.502 um, three 10 um channels and the
-core 1.296 um in from each side. An outline at least 1.8 times as wide as tall may then be 223.7 um tall, and
-the die is 223.56 um (828 rows), an aspect of 1.801. The 2:1 of the requirement would need 201.4 um, which the
-SRAM heights (84 um in the banks, 42 um in the decompressor) leave out of reach. Heights, south to north:
+Outline. The die is 223.56 um (828 rows) tall, from the heights below, and the bank row fixes its width at
+433.836 um: four banks of 100.278 um, three 10 um channels and the core 1.296 um in from each side. That is an
+aspect of 1.94 and 96,988 um2, just inside the 97,000 um2 of the outline at RTL freeze, which is what sets the
+bank's width. The 2:1 of the requirement would need 216.9 um of height, which the SRAM heights (84 um in the
+banks, 42 um in the decompressor) leave out of reach. Heights, south to north:
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +527,7 @@ The north region, the bank row, the fill channel and the margins take 151.47 um,
 decompressor and the band under it. The decompressor with two line buffers a lane placed at 9,962 um2 with its
 SRAMs (run decomp_v1d_1), and its tree, hold buffers and repair add about 900 um2, so at 58% it needs a core of
 about 18,800 um2. At 60.75 um tall (a core of 58.59 um) it is 323.298 um wide, which leaves 78.1 um of the core's
-width beside it. Centred, that gave each south column 38.4 um. The block index SRAM with its halos takes 20.7 x
+width beside it in the first outline, 402.732 um wide. Centred, that gave each south column 38.4 um. The block index SRAM with its halos takes 20.7 x
 46.0 um of the west column, and the miss unit, the block index logic and the read address side (1,134 um2 of
 cells after the tree in run top_r4) would have filled about half of the rest. Area was not the whole story. With
 a 302.562 um decompressor centred, the placer spread the miss unit out of the column into the band and the bank
@@ -534,7 +535,8 @@ channels, because it reads the banks' reports, wakes the ports and feeds the rea
 decompressor. Its merge compare (the report's line against every entry's line) then missed setup by about 300 ps
 after the tree (runs top_t2c_1 and top_t2h_1), where it had met with 189 ps to spare in the earlier 79.8 um
 column. Hence the decompressor now sits 11 um from the core's east edge, the widest gap that still counts as a
-channel, and the south-west column is 63.9 um wide. The miss unit then stays there. Its registers lie within x 18
+channel, and the south-west column was 63.9 um wide, and is 96.9 um in the present outline. The miss unit
+then stays there. Its registers lie within x 18
 to 66 um, with its report registers along the column's top by the fill channel, and the merge compare meets with
 111 ps to spare at placement (run top_m1_2). The AHB slave and the crossing moved to the band's east end. The
 band keeps the R channel registers, 290 flops, under the read data pins.
@@ -573,14 +575,14 @@ floorplan.
      - SRAM area
      - Core at 54%
      - Outline
-   * - bank
-     - 8,920
-     - 2,765
+   * - bank (two fill buffers)
+     - 11,191
+     - 3,811
      - 18,000
-     - 1,578 um2
+     - 2,088 um2
      - 2,809 um2
-     - 8,124 um2
-     - 92.5 x 92.3 um
+     - 9,069 um2
+     - 100.3 x 92.3 um
    * - decompressor (``LANES = 2``)
      - 34,743
      - 9,664
@@ -603,8 +605,10 @@ planned 106,000. The bank is half its planned count, because its tags and fill b
 gate each, and the decompressor is two thirds over, because each lane holds its window in registers to keep
 the pointer loop short. ``LANES`` stays at 2. One lane would give 21,300 cells in the decompressor and three
 58,400, and either moves the total further from the plan than two (three would also be held back by the fill
-bus). The planned sizes above are corrected to these counts. The bank keeps the plan's height of about 92 um,
-so its width follows from the area (92.5 um instead of 104 um). The decompressor keeps the south band's height
+bus). The planned sizes above are corrected to these counts. The bank keeps the plan's height of about 92 um.
+With one fill buffer (8,920 cells, 2,765 flops) its width followed from the area, 92.5 um instead of 104 um.
+The second fill buffer brings it to 11,191 cells and the total to about 106,000, and the outline at RTL freeze
+then leaves it 100.3 um, so the bank is 55.3% full at synthesis instead of 54%. The decompressor keeps the south band's height
 of 68 um of core, so it is 240.6 um wide instead of 170 um, which still leaves about 105 um on each side of it
 in a 452 um die for the south-west and south-east units.
 

@@ -2,9 +2,9 @@
 //
 // Every slot that the request crossbar grants is registered at edge 1, looks its set up in the tag flops
 // in S1 and, on a hit, addresses both SRAMs, whose data reach the response register at edge 3. A fill line
-// collects in the fill buffer and is written by four fill slots, which the crossbar grants in order. Slot 0
-// picks the victim way and clears its valid bit, slot 3 writes the last chunk and sets the new tag, so a
-// half-written line never hits.
+// collects in one of two fill buffers and is written by four fill slots, which the crossbar grants in order.
+// Slot 0 picks the victim way and clears its valid bit, slot 3 writes the last chunk and sets the new tag, so
+// a half-written line never hits.
 module l15i_bank (
     input  wire         clk,
     input  wire         rst_n,
@@ -45,6 +45,9 @@ module l15i_bank (
     assign scan_out = 4'b0000;
 
     // Input register
+    // A fill slot takes its line's set and tag here, from the buffer that it will read, so that the tag
+    // lookup in S1 starts from these flops alike for requests and slots.
+    wire [22:0] fill_slot_line;
     reg        s1_valid;
     reg        s1_fill;
     reg [1:0]  s1_port;
@@ -64,8 +67,8 @@ module l15i_bank (
             s1_valid <= req_valid;
             s1_fill <= req_fill;
             s1_port <= req_port;
-            s1_tag <= req_tag;
-            s1_set <= req_set;
+            s1_tag <= req_fill ? fill_slot_line[22:4] : req_tag;
+            s1_set <= req_fill ? fill_slot_line[3:0] : req_set;
             s1_chunk <= req_chunk;
         end
     end
@@ -84,78 +87,85 @@ module l15i_bank (
         end
     end
 
-    // Fill beat register
-    // It keeps the last beat after the line is in, so it serves as chunk 3 of the fill buffer. The fill
-    // credit goes back only after slot 3, so the next line's beat 0 cannot overwrite it early.
-    wire        fill_clk;
-    reg         fill_valid_q;
-    reg [1:0]   fill_beat_q;
-    reg [22:0]  fill_line_q;
-    reg [255:0] fill_last_beat;
+    // Fill buffers
+    // Two lines, so the next line's beats can arrive while the slots of the last are held back by
+    // requests. Beats are written from the pins into the write buffer, whose pointer turns after chunk 3,
+    // and the slots read the read buffer, whose pointer turns after slot 3. The chunks take no reset,
+    // since a slot reads only a chunk that its line has written.
+    reg         fill_write_buffer;
+    reg         fill_read_buffer;
+    wire [2047:0] fill_buffer;
+    wire [45:0]   fill_buffer_line_next;
+    wire          fill_read_next = fill_read_buffer ^ (s1_valid & s1_fill & (s1_chunk == 2'd3));
 
-    l15i_clock_gate u_fill_gate (
-        .clk         (clk),
-        .enable      (fill_valid),
-        .reset_n     (rst_n),
-        .test_enable (test_enable),
-        .gclk        (fill_clk)
-    );
-
-    always @(posedge fill_clk) begin
-        if (!rst_n) begin
-            fill_beat_q <= 2'd0;
-            fill_line_q <= 23'd0;
-            fill_last_beat <= 256'd0;
-        end else begin
-            fill_beat_q <= fill_beat;
-            fill_line_q <= fill_line;
-            fill_last_beat <= fill_data;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n)
-            fill_valid_q <= 1'b0;
-        else
-            fill_valid_q <= fill_valid;
-    end
-
-    // Fill buffer chunks 0 to 2
-    wire [767:0] fill_buffer;
-
+    genvar buffer;
     genvar beat;
     generate
-        for (beat = 0; beat < 3; beat = beat + 1) begin : gen_beat
-            wire        beat_clk;
-            reg [255:0] data;
+        for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : gen_buffer
+            wire       line_clk;
+            wire       line_load = fill_valid & (fill_beat == 2'd0) & (fill_write_buffer == buffer);
+            reg [22:0] line;
 
-            l15i_clock_gate u_gate (
+            l15i_clock_gate u_line_gate (
                 .clk         (clk),
-                .enable      (fill_valid_q & (fill_beat_q == beat)),
+                .enable      (line_load),
                 .reset_n     (rst_n),
                 .test_enable (test_enable),
-                .gclk        (beat_clk)
+                .gclk        (line_clk)
             );
 
-            always @(posedge beat_clk) begin
+            always @(posedge line_clk) begin
                 if (!rst_n)
-                    data <= 256'd0;
+                    line <= 23'd0;
                 else
-                    data <= fill_last_beat;
+                    line <= fill_line;
             end
 
-            assign fill_buffer[256*beat +: 256] = data;
+            assign fill_buffer_line_next[23*buffer +: 23] = line_load ? fill_line : line;
+
+            for (beat = 0; beat < 4; beat = beat + 1) begin : gen_beat
+                wire        beat_clk;
+                reg [255:0] data;
+
+                l15i_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (fill_valid & (fill_beat == beat) & (fill_write_buffer == buffer)),
+                    .reset_n     (1'b1),
+                    .test_enable (test_enable),
+                    .gclk        (beat_clk)
+                );
+
+                always @(posedge beat_clk)
+                    data <= fill_data;
+
+                assign fill_buffer[1024*buffer + 256*beat +: 256] = data;
+            end
         end
     endgenerate
 
-    reg [255:0] fill_chunk;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_write_buffer <= 1'b0;
+            fill_read_buffer <= 1'b0;
+        end else begin
+            if (fill_valid & (fill_beat == 2'd3))
+                fill_write_buffer <= ~fill_write_buffer;
+            fill_read_buffer <= fill_read_next;
+        end
+    end
+
+    // Line of the read buffer at the next edge
+    assign fill_slot_line = fill_read_next ? fill_buffer_line_next[45:23] : fill_buffer_line_next[22:0];
+
+    wire [1023:0] fill_read_line = fill_read_buffer ? fill_buffer[2047:1024] : fill_buffer[1023:0];
+    reg  [255:0]  fill_chunk;
 
     always @* begin
         case (s1_chunk)
-            2'd0: fill_chunk = fill_buffer[255:0];
-            2'd1: fill_chunk = fill_buffer[511:256];
-            2'd2: fill_chunk = fill_buffer[767:512];
-            default: fill_chunk = fill_last_beat;
+            2'd0: fill_chunk = fill_read_line[255:0];
+            2'd1: fill_chunk = fill_read_line[511:256];
+            2'd2: fill_chunk = fill_read_line[767:512];
+            default: fill_chunk = fill_read_line[1023:768];
         endcase
     end
 
@@ -167,8 +177,8 @@ module l15i_bank (
 
     // Tag lookup
     // A fill slot looks up its own line, which finds the way that already holds it.
-    wire [3:0]  lookup_set = s1_fill ? fill_line_q[3:0] : s1_set;
-    wire [18:0] lookup_tag = s1_fill ? fill_line_q[22:4] : s1_tag;
+    wire [3:0]  lookup_set = s1_set;
+    wire [18:0] lookup_tag = s1_tag;
     wire [3:0]  way_match;
     wire [1:0]  match_way;
     wire [1:0]  victim_way;

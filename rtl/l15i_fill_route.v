@@ -41,7 +41,7 @@ module l15i_fill_route (
         end
     end
 
-    // The bank's fill slots may start with beat 0, which is in the bank's fill beat register one edge later
+    // The bank's fill slots may start with beat 0, which is in the bank's fill buffer one edge later
     assign fill_line_ready = bank_fill_valid & {4{bank_fill_beat == 2'd0}};
 
 endmodule

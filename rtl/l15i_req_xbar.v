@@ -3,9 +3,10 @@
 // head holds a request accepted at most three cycles ago, which a fill therefore never delays, while
 // older requests and replays wait for the slot. A head for the line that its bank is filling waits
 // until the last slot has set the line's tag, and it does not hold the slots back (the ports register
-// the compare of each head with the line that its bank holds from the next edge). The winner is
-// driven onto the bank's req_* inputs, which the bank registers. Port p's head sits at bits
-// [4p+3:4p] of port_request (one bit per bank, all zero when empty).
+// the compare of each head with the line that its bank holds from the next edge). A bank has two fill
+// buffers, so a second line can arrive while the first is in its slots; it waits queued and starts
+// after the first. The winner is driven onto the bank's req_* inputs, which the bank registers. Port
+// p's head sits at bits [4p+3:4p] of port_request (one bit per bank, all zero when empty).
 module l15i_req_xbar (
     input  wire        clk,
     input  wire        rst_n,
@@ -46,8 +47,13 @@ module l15i_req_xbar (
     wire [15:0] bank_grant;
     wire [3:0]  fill_pending;
     wire [3:0]  last_ready;
-    wire [3:0]  fill_last;
     wire [3:0]  fill_urgent;
+    wire [3:0]  fill_fresh;
+    wire [3:0]  fill_queued;
+    wire [3:0]  promote_ready;
+    wire [3:0]  fill_promote;
+    wire [3:0]  fill_release;
+    wire [11:0] queued_entry;
 
     genvar b;
     genvar p;
@@ -66,6 +72,11 @@ module l15i_req_xbar (
             wire [22:0] line_next;
             reg  [3:0] wait_count;
             reg        urgent;
+            reg        queued;
+            reg  [22:0] queued_line;
+            reg  [2:0] queued_entry_q;
+            wire       fresh;
+            wire       promote;
 
             assign request = {port_request[12 + b], port_request[8 + b],
                               port_request[4 + b], port_request[b]};
@@ -98,8 +109,31 @@ module l15i_req_xbar (
             assign last_ready[b] = pending & (chunk == 2'd3) & ~(|young);
             assign slot = pending & ~(|young) & ~((chunk == 2'd3) & (|(last_ready & ((4'd1 << b) - 4'd1))));
 
+            // A line that arrives while the bank is filling waits queued in the other buffer. It starts
+            // after the last slot, in a cycle without a new line and without a lower bank's start, so
+            // that the miss unit hears of one started line a cycle.
+            assign fresh = fill_line_ready[b] & ~pending & ~queued;
+            assign promote_ready[b] = queued & ~pending;
+            assign promote = promote_ready[b] & ~(|fill_line_ready) & ~(|(promote_ready & ((4'd1 << b) - 4'd1)));
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    queued <= 1'b0;
+                else if (fill_line_ready[b] & pending)
+                    queued <= 1'b1;
+                else if (promote)
+                    queued <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (fill_line_ready[b] & pending) begin
+                    queued_line <= fill_line;
+                    queued_entry_q <= fill_entry;
+                end
+            end
+
             // The ports compare their next heads with line_next, so line takes nothing else
-            assign line_next = ~rst_n ? 23'd0 : fill_line_ready[b] ? fill_line : line;
+            assign line_next = ~rst_n ? 23'd0 : fresh ? fill_line : promote ? queued_line : line;
             assign bank_line_next[23 * b +: 23] = line_next;
 
             always @(posedge clk)
@@ -110,7 +144,7 @@ module l15i_req_xbar (
                     pending <= 1'b0;
                     chunk <= 2'd0;
                 end else begin
-                    if (fill_line_ready[b]) begin
+                    if (fresh | promote) begin
                         pending <= 1'b1;
                     end else if (slot & (chunk == 2'd3)) begin
                         pending <= 1'b0;
@@ -155,8 +189,14 @@ module l15i_req_xbar (
 
             assign bank_grant[4 * b +: 4] = grant;
             assign fill_pending[b] = pending;
-            assign fill_last[b] = slot & (chunk == 2'd3);
             assign fill_urgent[b] = urgent;
+            assign fill_fresh[b] = fresh;
+            assign fill_queued[b] = queued;
+            assign fill_promote[b] = promote;
+            assign queued_entry[3 * b +: 3] = queued_entry_q;
+            // The credit goes back as a line starts, when the other buffer is free. It must wait for a
+            // queued line's start, since a third line would find the bank with no place for it.
+            assign fill_release[b] = fresh | promote;
         end
 
         // A head asks one bank only, so its grant is the OR over banks
@@ -165,15 +205,21 @@ module l15i_req_xbar (
         end
     endgenerate
 
-    assign fill_busy = |fill_pending;
+    assign fill_busy = |(fill_pending | fill_queued);
 
-    // Credit, started line and port hold, registered. The credit goes back only after the last slot,
-    // since the next line's beat 0 overwrites the fill beat register that slot 3 reads. A line starts
-    // two cycles after its beat 0 leaves the route, one line at a time since the fill bus carries one
-    // beat a cycle: by then every head for the line that reached the bank before the slots has read the
-    // tags, and later ones wait here.
+    // Credit, started line and port hold, registered. A line starts two cycles after its beat 0 leaves
+    // the route or after it leaves the queue: by then every head for the line that reached the bank
+    // before the slots has read the tags, and later ones wait here.
     reg       start_valid;
     reg [2:0] start_entry;
+    reg [2:0] promote_entry;
+    integer   bank;
+
+    always @* begin
+        promote_entry = 3'd0;
+        for (bank = 0; bank < 4; bank = bank + 1)
+            promote_entry = promote_entry | (queued_entry[3 * bank +: 3] & {3{fill_promote[bank]}});
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -184,9 +230,9 @@ module l15i_req_xbar (
             fill_start_entry <= 3'd0;
             fill_hold <= 4'd0;
         end else begin
-            fill_free <= fill_last;
-            start_valid <= |fill_line_ready;
-            start_entry <= fill_entry;
+            fill_free <= fill_release;
+            start_valid <= |(fill_fresh | fill_promote);
+            start_entry <= (|fill_fresh) ? fill_entry : promote_entry;
             fill_start_valid <= start_valid;
             fill_start_entry <= start_entry;
             fill_hold <= fill_urgent;

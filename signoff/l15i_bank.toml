@@ -73,4 +73,4 @@ name = "fakeram_256x64"
 [[extra_bench]]
 top = "l15i_bank_tb"
 files = ["tb/l15i_bank_tb.sv"]
-plusargs = ["+test=basic +seed=1", "+test=resets +seed=2", "+test=victims +seed=3"]
+plusargs = ["+test=basic +seed=1", "+test=resets +seed=2", "+test=victims +seed=3", "+test=overlap +seed=4"]

@@ -125,8 +125,9 @@ module l15i_bank_tb;
   // Reference model at the pins
   //
   // A request registered at edge E is looked up before E+1, reports a miss at E+1 and answers at E+2. Fill
-  // beat c is registered at edge F+c and its write slot at F+c+1. Slot 0 picks the victim and clears its
-  // valid bit, slot 3 sets the tag, and fill_done follows two edges after slot 3.
+  // beat c is registered at edge F+c and its write slot at F+c+1 or later. Slot 0 picks the victim and clears
+  // its valid bit, slot 3 sets the tag, and fill_done follows two edges after slot 3. The bank holds two
+  // lines, so the next line's beats may come while the slots of the oldest wait.
 
   bit known = 0;
 
@@ -144,8 +145,10 @@ module l15i_bank_tb;
   logic [3:0] s1_set;
   bit s2_valid, s2_hit, s2_final;
   logic [255:0] s2_data;
-  logic [255:0] beats [4];
-  logic [22:0] beats_line;
+  logic [22:0] fill_lines [2];
+  logic [255:0] fill_beats [2][4];
+  int fill_count [2];
+  int lines_in = 0;
   int victim = 0;
   bit invalidate_q, inject_q, inject_armed;
 
@@ -216,6 +219,7 @@ module l15i_bank_tb;
     exp_miss_port = 0;
     exp_miss_tag = 0;
     exp_miss_set = 0;
+    lines_in = 0;
     expect_queue.delete();
   endfunction
 
@@ -225,8 +229,8 @@ module l15i_bank_tb;
     bit write_victim = 0;
     bit next_hit = 0;
     logic [255:0] next_data = 0;
-    logic [3:0] fill_set = beats_line[3:0];
-    logic [18:0] fill_tag = beats_line[22:4];
+    logic [3:0] fill_set = fill_lines[0][3:0];
+    logic [18:0] fill_tag = fill_lines[0][22:4];
 
     // Registered outputs
     exp_rsp_valid = s2_valid;
@@ -252,16 +256,25 @@ module l15i_bank_tb;
       end
     end
     if (s1_valid && s1_fill) begin
+      if (lines_in == 0 || s1_chunk >= fill_count[0])
+        fail($sformatf("test drives fill slot %0d before its beat", s1_chunk));
       if (s1_chunk == 0) begin
         victim = choose_victim(fill_set, fill_tag);
         clear_victim = 1;
       end
-      lines[fill_set][victim][s1_chunk] = beats[s1_chunk];
+      lines[fill_set][victim][s1_chunk] = fill_beats[0][s1_chunk];
       if (s1_chunk == 3) begin
         write_victim = 1;
         way_tag[fill_set][victim] = fill_tag;
         way_bad[fill_set][victim] = inject_armed;
         touch(fill_set, victim);
+
+        // Oldest line out
+        fill_lines[0] = fill_lines[1];
+        fill_beats[0] = fill_beats[1];
+        fill_count[0] = fill_count[1];
+        if (lines_in > 0)
+          lines_in--;
       end
     end
     if (invalidate_q) begin
@@ -293,9 +306,17 @@ module l15i_bank_tb;
     s1_chunk = req_chunk;
     if (req_valid && !req_fill)
       expect_queue.push_back(drive_expect);
-    if (fill_valid) begin
-      beats[fill_beat] = fill_data;
-      beats_line = fill_line;
+    if (fill_valid && fill_beat == 0) begin
+      if (lines_in == 2)
+        fail("test sends a third line into the bank");
+      else
+        lines_in++;
+      fill_lines[lines_in - 1] = fill_line;
+      fill_count[lines_in - 1] = 0;
+    end
+    if (fill_valid && lines_in > 0) begin
+      fill_beats[lines_in - 1][fill_beat] = fill_data;
+      fill_count[lines_in - 1] = int'(fill_beat) + 1;
     end
   endfunction
 
@@ -452,6 +473,40 @@ module l15i_bank_tb;
     idle(1);
     fill(line);
     request(line, port, 2, HIT);
+  endtask
+
+  // Fill pins and request pins apart, for a test that drives them from two threads
+
+  task automatic send_line(line_t line, int delay = 0);
+    repeat (delay) @(negedge clk);
+    for (int beat = 0; beat < 4; beat++) begin
+      fill_valid = 1;
+      fill_beat = 2'(beat);
+      fill_line = {line.tag, line.set};
+      fill_data = random_beat();
+      @(negedge clk);
+    end
+    fill_valid = 0;
+  endtask
+
+  task automatic slot(line_t line, int chunk);
+    req_valid = 1;
+    req_fill = 1;
+    req_port = 0;
+    req_tag = line.tag;
+    req_set = line.set;
+    req_chunk = 2'(chunk);
+    drive_expect = ANY;
+    @(negedge clk);
+    req_valid = 0;
+    req_fill = 0;
+  endtask
+
+  task automatic hold(line_t line, int chunk, int expect_hit = HIT);
+    drive_request('{1, line, 2'(chunk + 1), 2'(chunk), expect_hit});
+    @(negedge clk);
+    req_valid = 0;
+    drive_expect = ANY;
   endtask
 
   // Reset for some cycles, asserted and released at a falling edge or a quarter cycle after a rising one.
@@ -663,6 +718,169 @@ module l15i_bank_tb;
                      fills_done));
   endtask
 
+  // Two lines in the bank, with the slots of the first held back by hits and requests between them.
+  // Every slot k comes at least a cycle after beat k, and a line's slots only after the last slot of the
+  // line ahead of it. The victims follow the hits made while the lines wait.
+  task automatic test_overlap();
+    line_t ways [4];
+    line_t h, g, p, q, p2, q2, a, b, c;
+    int hits_before, misses_before, fills_before;
+    reset(16);
+    idle(2);
+    hits_before = hits;
+    misses_before = misses;
+    fills_before = fills_done;
+
+    for (int way = 0; way < 4; way++) begin
+      ways[way] = random_line(8, way);
+      install(ways[way], way);
+    end
+    h = random_line(3, 4);
+    g = random_line(3, 5);
+    install(h, 1);
+    install(g, 2);
+
+    // Second line in before the first line's slot 0. Hits on ways 0, 3 and 1 turn the victim to way 2, the
+    // miss on way 2 shows it cleared, and the hit on way 3 sends the second line to way 0.
+    p = random_line(8, 5);
+    q = random_line(8, 6);
+    fork
+      begin
+        send_line(p);
+        send_line(q);
+      end
+      begin
+        hold(h, 0);
+        hold(g, 1);
+        hold(ways[0], 2);
+        hold(h, 2);
+        hold(g, 3);
+        hold(ways[3], 1);
+        hold(h, 0);
+        hold(ways[1], 3);
+        hold(g, 1);
+        slot(p, 0);
+        hold(ways[2], 0, MISS);
+        slot(p, 1);
+        slot(p, 2);
+        hold(ways[3], 2);
+        hold(h, 2);
+        slot(p, 3);
+        slot(q, 0);
+        slot(q, 1);
+        hold(ways[1], 0);
+        slot(q, 2);
+        slot(q, 3);
+      end
+    join
+    quiet();
+    fetch_line(p, HIT);
+    fetch_line(q, HIT);
+    request(ways[0], 0, 1, MISS);
+    request(ways[2], 1, 2, MISS);
+    request(ways[1], 2, 3, HIT);
+    request(ways[3], 3, 0, HIT);
+    idle(2);
+
+    // Second line in between the first line's slots 1 and 2. The first goes to an empty set, the second
+    // to way 1 of set 8.
+    p2 = random_line(13, 1);
+    q2 = random_line(8, 7);
+    fork
+      begin
+        send_line(p2);
+        send_line(q2, 1);
+      end
+      begin
+        hold(h, 3);
+        slot(p2, 0);
+        hold(ways[1], 1);
+        slot(p2, 1);
+        hold(g, 0);
+        hold(q, 2);
+        hold(h, 1);
+        slot(p2, 2);
+        hold(ways[3], 3);
+        slot(p2, 3);
+        hold(g, 2);
+        slot(q2, 0);
+        slot(q2, 1);
+        slot(q2, 2);
+        hold(p, 1);
+        slot(q2, 3);
+      end
+    join
+    quiet();
+    fetch_line(p2, HIT);
+    fetch_line(q2, HIT);
+    request(ways[1], 0, 2, MISS);
+    request(q, 1, 0, HIT);
+    request(p, 2, 3, HIT);
+    request(ways[3], 3, 1, HIT);
+    idle(2);
+
+    // Three lines in a row, the third's beat 0 in the cycle after the first line's slot 3. All beats of the
+    // third are in before the second line's slot 0. The second and third lines take ways 2 and 1 of set 8.
+    a = random_line(13, 2);
+    b = random_line(8, 4);
+    c = random_line(8, 0);
+    fork
+      begin
+        send_line(a);
+        send_line(b);
+        send_line(c, 2);
+      end
+      begin
+        hold(h, 0);
+        hold(g, 1);
+        hold(p2, 2);
+        hold(ways[3], 3);
+        slot(a, 0);
+        hold(h, 2);
+        slot(a, 1);
+        slot(a, 2);
+        hold(q, 0);
+        slot(a, 3);
+        hold(g, 3);
+        hold(h, 1);
+        hold(p2, 0);
+        hold(g, 2);
+        slot(b, 0);
+        slot(b, 1);
+        hold(h, 3);
+        slot(b, 2);
+        slot(b, 3);
+        slot(c, 0);
+        slot(c, 1);
+        hold(ways[3], 2);
+        slot(c, 2);
+        slot(c, 3);
+      end
+    join
+    quiet();
+    fetch_line(a, HIT);
+    fetch_line(b, HIT);
+    fetch_line(c, HIT);
+    request(p, 0, 0, MISS);
+    request(q2, 1, 1, MISS);
+    request(q, 2, 2, HIT);
+    request(ways[3], 3, 3, HIT);
+    request(p2, 0, 1, HIT);
+    request(h, 1, 2, HIT);
+    request(g, 2, 3, HIT);
+    idle(2);
+
+    // An armed parity error waits for the next fill, so hits in the meantime must leave their tags alone
+    pulse_inject();
+    request(g, 0, 0, HIT);
+    request(g, 1, 1, HIT);
+    request(h, 2, 2, HIT);
+    idle(4);
+    if (hits - hits_before != 79 || misses - misses_before != 12 || fills_done - fills_before != 13)
+      fail($sformatf("overlap: %0d hits, %0d misses, %0d fills done; expected 79, 12 and 13", hits - hits_before,
+                     misses - misses_before, fills_done - fills_before));
+  endtask
+
   // ------------------------------------------------------------------
   // Run
 
@@ -676,6 +894,7 @@ module l15i_bank_tb;
     case (test_name)
       "basic": test_basic();
       "resets": test_resets();
+      "overlap": test_overlap();
       "victims": test_victims();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -38,6 +38,11 @@ module l15i_tb;
   localparam int F_NOTE = 8;
   localparam int F_WATCH = 16;
 
+  // Workload bounds. The lane bound is the previous release's figure on the default table, which a change
+  // may not exceed, compared as printed; +lane_max gives another table's own figure.
+  localparam int HIT_CYCLES_MAX = 8;
+  real lane_cycles_max = 8.799;
+
   // Random traffic kinds
   localparam int MODE_BALANCED = 0;
   localparam int MODE_CONFLICT = 1;
@@ -579,6 +584,9 @@ module l15i_tb;
       watched++;
       if (latency > watched_max)
         watched_max = latency;
+      if (latency > HIT_CYCLES_MAX)
+        fail($sformatf("port %0d %08x: hit beside a fill took %0d cycles, bound %0d", port, addr, latency,
+                       HIT_CYCLES_MAX));
     end
     if ((flags & F_LANE) != 0 && lane_count < 1024) begin
       lane_answer[lane_count] = longint'(cyc);
@@ -1951,8 +1959,11 @@ module l15i_tb;
     if (lane_count != 384 || stop <= start) begin
       fail($sformatf("lane window answered %0d of 384", lane_count));
       lanes = 0;
-    end else
+    end else begin
       lanes = 2.0 * real'(lane_answer[stop] - lane_answer[start]) / real'(stop - start);
+      if ($rtoi(lanes * 1000.0 + 0.5) > $rtoi(lane_cycles_max * 1000.0 + 0.5))
+        fail($sformatf("lane window took %0.3f cycles a line a lane, bound %0.3f", lanes, lane_cycles_max));
+    end
 
     // Fill window, in bank 0 and then in a random bank; its hits count in the latency figure
     watched = 0;
@@ -2633,6 +2644,40 @@ module l15i_tb;
         fail($sformatf("30 misses beside own-bank streams made %0d line reads", line_reads - lines_before));
       if (worst > 100)
         fail($sformatf("a miss beside own-bank streams took %0d cycles", worst));
+    end
+    set_l2(10, 30, 5, 15, 100, 100, 1);
+
+    // Two banks at a time stream hits from their own ports while the next port misses lines of each of
+    // them, up to four at once. The slots of a line wait for the stream, so the next line of its bank
+    // arrives in the second fill buffer, lines of the other bank pass the fill route while it waits, and
+    // queued lines of both banks start one after another.
+    for (int fill_bank = 0; fill_bank < 2; fill_bank++) begin
+      int misses = 0;
+      int lines_before;
+      set_l2(1, 1, 1, 1, 100, 100, 0);
+      for (int block = 0; block < 4; block++)
+        for (int port = 0; port < PORTS; port++)
+          fetch(port, make_addr('h2E2E, block, port, 0), 0, "queued fill warm-up", error);
+      fill_tag = 'h5C00 + 'h100 * fill_bank;
+      lines_before = line_reads;
+      for (int i = 0; i < 1200; i++) begin
+        for (int port = fill_bank; port < PORTS; port += 2) begin
+          int miss_port = (port + 1) % 4;
+          if (queue_tail[port] - queue_head[port] < 4)
+            issue(port, make_addr('h2E2E, $urandom_range(3, 0), port, $urandom_range(3, 0)), 0, 0);
+          if (queue_tail[miss_port] == queue_head[miss_port] && board_count[miss_port] < 4) begin
+            issue(miss_port, fill_miss(port), 0, 0);
+            misses++;
+          end
+        end
+        @(posedge clk);
+      end
+      drain("misses beside streams");
+      $display("l15i_tb: misses beside streams in banks %0d and %0d: %0d misses, %0d line reads", fill_bank,
+               fill_bank + 2, misses, line_reads - lines_before);
+      if (line_reads - lines_before != misses)
+        fail($sformatf("%0d misses beside streams in banks %0d and %0d made %0d line reads", misses, fill_bank,
+                       fill_bank + 2, line_reads - lines_before));
     end
     set_l2(10, 30, 5, 15, 100, 100, 1);
 
@@ -3790,6 +3835,7 @@ module l15i_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("offsets=%d", offsets));
+    void'($value$plusargs("lane_max=%f", lane_cycles_max));
     void'($urandom(seed));
     load_images();
     $display("l15i_tb: test %s seed %0d, clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns", test_name, seed,

@@ -10,11 +10,11 @@ include $(L15I_HOME)/flow/lib/partition.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Outline: 334 rows of 1,673 sites, about 92 um tall like the bank row. The synthesized cells (1,376 um2,
-# with 2,765 flops that grow from 0.2916 to 0.3645 um2 as SDFHx1) and the two SRAMs (2,809 um2) fill
-# 53.8% of its 8,147 um2.
-export DIE_AREA  = 0 0 92.502 92.34
-export CORE_AREA = 1.08 1.08 91.422 91.26
+# Outline: 334 rows of 1,817 sites, about 92 um tall like the bank row, and as wide as the top's outline
+# allows. The synthesized cells (1,810 um2, with 3,811 flops that grow from 0.2916 to 0.3645 um2 as SDFHx1)
+# and the two SRAMs (2,809 um2) fill 55.3% of its 8,848 um2.
+export DIE_AREA  = 0 0 100.278 92.34
+export CORE_AREA = 1.08 1.08 99.198 91.26
 
 # Clock gates: the response, fill and beat gates drive 256 to 281 registers each, and their deep trees
 # put 45 ps of skew between the gated branches. Split by location into copies of at most 24

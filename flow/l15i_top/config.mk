@@ -43,19 +43,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
     $(foreach name,$(PARTITIONS),$(TOP_ABSTRACTS)/$(name)/$(name)_fast.lib)
 
-# Outline, from the partitions' outlines (bank 92.502 x 92.34 um, decompressor 323.298 x 60.75 um).
-# Width: four banks and three 10 um channels, 400.1 um, with the core 1.296 um in from the die (24 sites,
-# 27 M5 tracks). Height, south to north: 11.34 um of R channel registers under the decompressor, the
-# decompressor, the 11.88 um fill channel, the bank row and the 45.09 um north region, with the core 1.08
-# um in, so 223.56 um and an aspect of 1.80. The channel heights are whole rows. The derivation is in the
-# plan's floorplan section.
-export DIE_AREA  = 0 0 402.732 223.56
-export CORE_AREA = 1.296 1.08 401.436 222.48
+# Outline, from the partitions' outlines (bank 100.278 x 92.34 um, decompressor 323.298 x 60.75 um).
+# Width: four banks and three 10 um channels, 431.112 um, in a core of 7,986 sites that starts 1.296 um in
+# from the die (24 sites, 27 M5 tracks). Height, south to north: 11.34 um of R channel registers under the
+# decompressor, the decompressor, the 11.88 um fill channel, the bank row and the 45.09 um north region, with
+# the core 1.08 um in, so 223.56 um and an aspect of 1.94. The die is 96,988 um2. The channel heights are
+# whole rows. The derivation is in the plan's floorplan section.
+export DIE_AREA  = 0 0 433.836 223.56
+export CORE_AREA = 1.296 1.08 432.54 222.48
 export TOP_SOUTH_CHANNEL = 11.34
 export TOP_FILL_CHANNEL  = 11.88
 export TOP_BANK_CHANNEL  = 10.0
 # The decompressor sits this close to the core's east edge (a channel of at most 12 um), which leaves the
-# south-west column about 63 um wide for the block index SRAM, the miss unit and the read address logic
+# south-west column about 97 um wide for the block index SRAM, the miss unit and the read address logic
 export TOP_EAST_COLUMN   ?= 11.0
 
 # Floorplan
