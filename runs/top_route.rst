@@ -488,3 +488,7 @@ so that flop is not crowded by a new cell. A fourth try also routes that flop's 
 pattern in ``L15I_BUFFER_ECO_REROUTE_CELLS``), as the tool notes advise for DRT-1231. It passed pin access and
 was in the router's first pass (3,038 violations at 80%, 19 min in) when the session had to end, so its result
 is not known. The stage stays outside ``make top-final`` until it routes.
+
+A fifth try of the same stage on the same database (run top_d402adc_buffers, try 5) passed pin access again and
+ended the router's first pass at 3,994 violations after 8 minutes. It was stopped there, because the RTL
+changed under it (two fill buffers a bank, commit 1adfaeb) and the top is laid out again from synthesis.

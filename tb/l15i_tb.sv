@@ -3091,6 +3091,8 @@ module l15i_tb;
 
   // STATUS and the counters read back to back through rst_n, a read in every hclk cycle. From the first
   // STATUS that shows CLK_RESET, no read may show a value from before the reset, and no counter may go back.
+  // For 16 reads from the release of rst_n every read is PARITY_COUNT, since a stale copy there lasts only a
+  // cycle or two after CLK_RESET falls and the rotation of four reads would step over it.
   task automatic counters_over_rst_n();
     bit [7:0] order [4];
     bit [31:0] earlier [4];
@@ -3107,7 +3109,11 @@ module l15i_tb;
     int seen_reads;
     int after_reads;
     int stage;
+    int rotation;
+    int release_reads;
+    longint released;
     longint start_prev;
+    bit judged;
     bit stop;
 
     order = '{REG_STATUS, REG_MISSES, REG_ERRORS, REG_PARITY};
@@ -3149,27 +3155,45 @@ module l15i_tb;
         after_reads = 0;
         stage = 0;
         stop = 0;
+        rotation = 0;
+        release_reads = 0;
+        released = 0;
         last = '{0, 0, 0, 0};
         while (!stop || checked < posted) begin
-          while (!stop && posted - checked < 32) begin
-            void'(ahb_post(order[posted % 4], 0, 3'd2, 0));
+          // Only a few reads ahead, so that the choice of register follows the release
+          while (!stop && posted - checked < 4) begin
+            if (released != 0 && release_reads < 16) begin
+              void'(ahb_post(REG_PARITY, 0, 3'd2, 0));
+              release_reads++;
+            end else begin
+              void'(ahb_post(order[rotation % 4], 0, 3'd2, 0));
+              rotation++;
+            end
             posted++;
           end
           @(posedge hclk);
+          if (released == 0 && rst_n && hclk_rst_high < 4)
+            released = longint'(hcyc);
           while (checked < posted && tr_done[(first + checked) % TRANSFERS]) begin
             slot = (first + checked) % TRANSFERS;
-            field = checked % 4;
+            field = 0;
+            for (int i = 1; i < 4; i++)
+              if (tr_addr[slot] == order[i])
+                field = i;
             value = tr_rdata[slot];
             checked++;
             if (stage > 0 && tr_start[slot] != start_prev + 1)
               fail($sformatf("reads through rst_n not back to back: hclk %0d after %0d", tr_start[slot], start_prev));
             start_prev = tr_start[slot];
-            if (stage > 0 && field == 0) begin
+
+            // rst_n is long enough for the hclk side to see it, so reads after its release are judged too
+            judged = stage > 0 || (released != 0 && tr_start[slot] > released);
+            if (judged && field == 0) begin
               if ((value & (DICT_LOADED | DICT_FAILED)) != 0)
                 fail($sformatf("STATUS %08x after rst_n, before any dictionary load", value));
               if (stage == 2 && (value & CLK_RESET) != 0)
                 fail("STATUS.CLK_RESET read 1 again after it had read 0");
-            end else if (stage > 0) begin
+            end else if (judged) begin
               case (field)
                 1: events = line_reads - reads_since_reset;
                 2: events = answers_error - errors_low;
@@ -3205,8 +3229,8 @@ module l15i_tb;
         end
       end
     join
-    $display("l15i_tb: %0d reads through rst_n, %0d with CLK_RESET seen, %0d after it", posted, seen_reads,
-             after_reads);
+    $display("l15i_tb: %0d reads through rst_n, %0d with CLK_RESET seen, %0d after it, %0d of PARITY_COUNT at release",
+             posted, seen_reads, after_reads, release_reads);
     recover_rst_n(1);
   endtask
 

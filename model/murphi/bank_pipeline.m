@@ -16,6 +16,7 @@ type
   Place:  0..QUEUE-1;
   Hold:   0..4;
   Age:    0..4;
+  Buffer: scalarset(2);
 
   LaneResult: enum { L_NONE, L_CLEAN, L_ERROR };
 
@@ -96,6 +97,13 @@ type
     line:  FillLine;
   end;
 
+  -- a chunk is undefined once its slot has read it, the line once the last
+  -- slot has
+  FillBufferRec: record
+    chunk: array [Chunk] of Beat;
+    line:  FillLine;
+  end;
+
   Offer: record
     valid: boolean;
     line:  Line;
@@ -119,21 +127,23 @@ var
   fillpending: boolean;
   fillchunk:   Chunk;
   slotline:    FillLine;
+  queued:      boolean;
+  queuedline:  FillLine;
   fillfree:    boolean;
   started:     boolean;
   fillstart:   boolean;
 
-  -- bank tables and fill buffer
-  valid:     array [Way] of boolean;
-  tag:       array [Way] of Line;
-  lru:       Way;
-  data:      array [Way] of array [Chunk] of Line;
-  victim:    Way;
-  fillvalid: boolean;
-  fillbeat:  Chunk;
-  fillline:  FillLine;
-  lastbeat:  Beat;
-  buffer:    array [Chunk] of Beat;
+  -- bank tables and fill buffers
+  valid:       array [Way] of boolean;
+  tag:         array [Way] of Line;
+  lru:         Way;
+  data:        array [Way] of array [Chunk] of Line;
+  victim:      Way;
+  fillvalid:   boolean;
+  lastbeat:    Beat;
+  fillbuffer:  array [Buffer] of FillBufferRec;
+  writebuffer: Buffer;
+  readbuffer:  Buffer;
 
   -- bank pipeline
   s1:        Slot;
@@ -180,6 +190,17 @@ function InFlight(p: Port): boolean;
 begin
   return port[p].granted1 | port[p].granted2 | port[p].selected;
 end;
+
+function OtherBuffer(b: Buffer): Buffer;
+  var other: Buffer;
+  begin
+    for c: Buffer do
+      if c != b then
+        other := c;
+      end;
+    end;
+    return other;
+  end;
 
 function SameFill(a: FillLine; b: FillLine): boolean;
 begin
@@ -242,9 +263,18 @@ begin
       return true;
     end;
   end;
-  if !isundefined(fillline.other) then
-    if !fillline.other then
-      return fillline.line = l;
+  if fillvalid & !lastbeat.line.other then
+    if lastbeat.line.line = l then
+      return true;
+    end;
+  end;
+  for b: Buffer do
+    if !isundefined(fillbuffer[b].line.other) then
+      if !fillbuffer[b].line.other then
+        if fillbuffer[b].line.line = l then
+          return true;
+        end;
+      end;
     end;
   end;
   return false;
@@ -255,7 +285,7 @@ function FillDistance(): Age;
 begin
   if fillpending then
     return 0;
-  elsif route.valid & route.beat = 0 then
+  elsif queued | (route.valid & route.beat = 0) then
     return 1;
   elsif arbout.valid & arbout.beat = 0 then
     return 2;
@@ -271,10 +301,17 @@ begin
   return fillpending & fillchunk = CHUNKS - 1 & !YoungHead();
 end;
 
+-- the queued line starts unless a line is ready at some bank or a lower bank
+-- starts its own queued line
+function PromoteReady(): boolean;
+begin
+  return queued & !fillpending & !(route.valid & route.beat = 0);
+end;
+
 function Idle(): boolean;
 begin
   return (forall p: Port do port[p].held = 0 end) & entry.state = E_FREE
-         & !fillpending & !arbout.valid & !route.valid;
+         & !fillpending & !queued & !arbout.valid & !route.valid;
 end;
 
 procedure ClearSlot(var s: Slot);
@@ -330,6 +367,8 @@ begin
   fillpending := false;
   undefine fillchunk;
   undefine slotline;
+  queued := false;
+  undefine queuedline;
   fillfree := false;
   started := false;
   fillstart := false;
@@ -342,10 +381,12 @@ begin
   undefine data;
   undefine victim;
   fillvalid := false;
-  undefine fillbeat;
-  undefine fillline;
   undefine lastbeat;
-  undefine buffer;
+  undefine fillbuffer;
+  for b: Buffer do
+    writebuffer := b;
+    readbuffer := b;
+  end;
 
   ClearSlot(s1);
   ClearStage(s2);
@@ -366,9 +407,11 @@ begin
 end;
 
 -- one clk edge with the core offers in offer[], the lane result for the entry,
--- a line of another set taking the fill bus, and another bank's last slot
--- going ahead of this bank's
-procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
+-- a line of another set taking the fill bus, another bank's last slot going
+-- ahead of this bank's, and another bank's line start keeping the queued line
+-- waiting
+procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean;
+                lowerstart: boolean);
   var accept:    array [Port] of boolean;
       marking:   array [Port] of array [Place] of boolean;
       oldfailed: array [Port] of boolean;
@@ -413,6 +456,10 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
       fillgrant: boolean;
       lineready: boolean;
       readyline: FillLine;
+      lastslot:  boolean;
+      fresh:     boolean;
+      enqueue:   boolean;
+      promote:   boolean;
       nextstate: EntryState;
       fills:     boolean;
       before:    Age;
@@ -519,15 +566,14 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     fillfirst := false;
     if s1.valid then
       if s1.fill then
-        if s1.chunk = CHUNKS - 1 then
-          chunkdata := lastbeat;
-        else
-          chunkdata := buffer[s1.chunk];
-          undefine buffer[s1.chunk];
+        alias B: fillbuffer[readbuffer] do
+          chunkdata := B.chunk[s1.chunk];
+          undefine B.chunk[s1.chunk];
+          assert !isundefined(chunkdata.beat) & chunkdata.beat = s1.chunk
+                 & SameFill(chunkdata.line, s1.source) "fill slot ahead of its beat";
+          assert !isundefined(B.line.other) & SameFill(B.line, s1.source)
+            "fill line overwritten before the last slot";
         end;
-        assert !isundefined(chunkdata.beat) & chunkdata.beat = s1.chunk
-               & SameFill(chunkdata.line, s1.source) "fill slot ahead of its beat";
-        assert SameFill(fillline, s1.source) "fill line overwritten before the last slot";
 
         -- a line of another set writes nothing in this set
         if !s1.source.other then
@@ -536,7 +582,7 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
             chosen := false;
             for w: Way do
               if !chosen & valid[w] then
-                if tag[w] = s1.source.line then
+                if tag[w] = fillbuffer[readbuffer].line.line then
                   v := w;
                   chosen := true;
                 end;
@@ -564,15 +610,15 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
             for k: Chunk do
               assert data[v][k] = s1.source.line "tag set before every chunk is written";
             end;
-            tag[v] := s1.source.line;
+            tag[v] := fillbuffer[readbuffer].line.line;
             valid[v] := true;
             lru := OtherWay(v);
             undefine victim;
           end;
         end;
         if s1.chunk = CHUNKS - 1 then
-          undefine fillline;
-          undefine lastbeat;
+          undefine fillbuffer[readbuffer].line;
+          readbuffer := OtherBuffer(readbuffer);
         end;
       else
         hit := false;
@@ -599,7 +645,8 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
           nextmiss.port := s1.port;
           nextmiss.line := s1.line;
           if !isundefined(victim) then
-            assert fillline.other | fillline.line != s1.line
+            assert fillbuffer[readbuffer].line.other
+                   | fillbuffer[readbuffer].line.line != s1.line
               "tags read between the fill slots of their own line";
           end;
         end;
@@ -926,22 +973,28 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
       ClearBus(arbout);
     end;
 
-    -- fill buffer: beat register, then chunks 0 to CHUNKS-2
-    if fillvalid & fillbeat < CHUNKS - 1 then
-      assert isundefined(buffer[fillbeat].beat) "fill buffer chunk overwritten before its slot";
-      buffer[fillbeat] := lastbeat;
-    end;
-    if route.valid & !isundefined(lastbeat.beat) then
-      assert lastbeat.beat != CHUNKS - 1 "fill beat register overwritten before the last slot";
+    -- fill buffers: beat register, then the write buffer's chunk and, with
+    -- beat 0, its line
+    if fillvalid then
+      alias B: fillbuffer[writebuffer] do
+        assert isundefined(B.chunk[lastbeat.beat].beat)
+          "fill buffer chunk overwritten before its slot";
+        B.chunk[lastbeat.beat] := lastbeat;
+        if lastbeat.beat = 0 then
+          assert isundefined(B.line.other) "fill line overwritten before the last slot";
+          B.line := lastbeat.line;
+        end;
+      end;
+      if lastbeat.beat = CHUNKS - 1 then
+        writebuffer := OtherBuffer(writebuffer);
+      end;
     end;
     fillvalid := route.valid;
     if route.valid then
-      fillbeat := route.beat;
-      fillline := route.line;
       lastbeat.line := route.line;
       lastbeat.beat := route.beat;
     else
-      undefine fillbeat;
+      undefine lastbeat;
     end;
 
     -- bank output registers
@@ -949,8 +1002,8 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     s2 := nexts2;
     bankmiss := nextmiss;
 
-    -- request crossbar: bank input register, fill pending, the credit pulse
-    -- and the line start, registered twice
+    -- request crossbar: bank input register, fill pending, the queued line,
+    -- the credit pulse and the line start, registered twice
     ClearSlot(nexts1);
     if slot then
       nexts1.valid := true;
@@ -966,14 +1019,30 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
     end;
     s1 := nexts1;
 
-    fillfree := slot & fillchunk = CHUNKS - 1;
-    fillstart := started;
-    started := lineready & !readyline.other;
+    lastslot := slot & fillchunk = CHUNKS - 1;
+    fresh := lineready & !fillpending & !queued;
+    enqueue := lineready & fillpending;
+    promote := queued & !fillpending & !lineready & !lowerstart;
     if lineready then
-      assert !fillpending | fillfree "fill line ready before the last slot of the line before";
+      assert !queued "fill line ready while a line is queued";
+      cover fillpending & !readyline.other
+        "a line arrives while the other buffer's line is in its slots";
+      cover lastslot "a line arrives as the last slot of the line ahead is granted";
+    end;
+    cover promote & !queuedline.other "a queued line is promoted";
+    cover queued & !fillpending & lowerstart "a queued line waits for another bank's start";
+
+    fillfree := fresh | promote;
+    fillstart := started;
+    started := (fresh & !readyline.other) | (promote & !queuedline.other);
+    if fresh then
       fillpending := true;
       fillchunk := 0;
       slotline := readyline;
+    elsif promote then
+      fillpending := true;
+      fillchunk := 0;
+      slotline := queuedline;
     elsif slot then
       if fillchunk = CHUNKS - 1 then
         fillpending := false;
@@ -982,6 +1051,13 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
       else
         fillchunk := fillchunk + 1;
       end;
+    end;
+    if enqueue then
+      queued := true;
+      queuedline := readyline;
+    elsif promote then
+      queued := false;
+      undefine queuedline;
     end;
 
     -- A request that will be old before any fill line can be pending is made
@@ -1008,43 +1084,47 @@ procedure Clock(lane: LaneResult; another: boolean; lowerlast: boolean);
 -- A line of another set of the bank may take the fill bus ahead of the
 -- entry's line, which then waits for the credit. It is offered only then, as
 -- that is where the credit matters and it keeps the state space small.
-function Inputs(lane: LaneResult; another: boolean; lowerlast: boolean): boolean;
+function Inputs(lane: LaneResult; another: boolean; lowerlast: boolean;
+                lowerstart: boolean): boolean;
 begin
   return (lane = L_NONE | entry.state = E_BUSY)
          & (!another | (entry.state = E_LINE & credit & !sending))
-         & (!lowerlast | LastReady());
+         & (!lowerlast | LastReady())
+         & (!lowerstart | PromoteReady());
 end;
 
-ruleset lane: LaneResult; another: boolean; lowerlast: boolean do
+ruleset lane: LaneResult; another: boolean; lowerlast: boolean; lowerstart: boolean do
   rule "clk"
-    Inputs(lane, another, lowerlast)
+    Inputs(lane, another, lowerlast, lowerstart)
   ==>
   begin
-    Clock(lane, another, lowerlast);
+    Clock(lane, another, lowerlast, lowerstart);
   end;
 end;
 
-ruleset p: Port; l: Line; lane: LaneResult; another: boolean; lowerlast: boolean do
+ruleset p: Port; l: Line; lane: LaneResult; another: boolean; lowerlast: boolean;
+        lowerstart: boolean do
   rule "clk, one port takes a request"
-    port[p].ready & Inputs(lane, another, lowerlast)
+    port[p].ready & Inputs(lane, another, lowerlast, lowerstart)
   ==>
   begin
     offer[p].valid := true;
     offer[p].line := l;
-    Clock(lane, another, lowerlast);
+    Clock(lane, another, lowerlast, lowerstart);
   end;
 end;
 
-ruleset l0: Line; l1: Line; lane: LaneResult; another: boolean; lowerlast: boolean do
+ruleset l0: Line; l1: Line; lane: LaneResult; another: boolean; lowerlast: boolean;
+        lowerstart: boolean do
   rule "clk, both ports take a request"
-    port[0].ready & port[1].ready & Inputs(lane, another, lowerlast)
+    port[0].ready & port[1].ready & Inputs(lane, another, lowerlast, lowerstart)
   ==>
   begin
     offer[0].valid := true;
     offer[0].line := l0;
     offer[1].valid := true;
     offer[1].line := l1;
-    Clock(lane, another, lowerlast);
+    Clock(lane, another, lowerlast, lowerstart);
   end;
 end;
 

@@ -450,9 +450,13 @@ ruleset e: Entry; failed: boolean do
 end;
 
 -- fill beats and first fill slot
--- The beats take the bank's credit and latch the entry, and the first slot
--- clears the victim's valid bit. A request granted between the two reads the
--- tags as they were before the beats, so they are one step here.
+-- The first slot clears the victim's valid bit. A bank has two fill buffers,
+-- but its slots take one line at a time, and a line whose beats arrive while
+-- the slots of the line ahead run waits queued until the last of them. Beats
+-- change no tag, so a queued line is the same here as a line that waits for
+-- the bus, and a request granted between the beats and the first slot reads
+-- the tags as they were before the beats. The beats and the first slot are
+-- therefore one step, and the credit here stands for the bank's slots.
 ruleset e: Entry do
   rule "fill beats and first fill slot"
     entry[e].state = E_LINE
@@ -465,7 +469,7 @@ ruleset e: Entry do
   begin
     b := BankOf(entry[e].line);
     l := entry[e].line;
-    assert bank[b].fill = F_EMPTY "fill beats into a full fill buffer";
+    assert bank[b].fill = F_EMPTY "first fill slot while the bank's slots run";
     credit[b] := false;
     latched[b] := e;
     entry[e].state := E_FILL;
@@ -498,8 +502,9 @@ ruleset e: Entry do
 end;
 
 -- last fill slot: tag set and the entry installed
--- The credit goes back the cycle after this slot, and nothing else waits for
--- it, so at this level it comes back here.
+-- The bank's next line starts its slots no earlier than the cycle after this
+-- slot, and nothing else waits for them, so at this level they are free again
+-- here.
 ruleset b: Bank do
   rule "last fill slot"
     bank[b].fill = F_SLOTS

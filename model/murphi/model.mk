@@ -5,9 +5,10 @@ MODEL_BUILD  := build/model
 MODEL_NAMES  := messages bank_pipeline
 MODEL_LOGS   := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-# a verifier gets 4 threads and 10 minutes; each model takes under 8 minutes
+# A verifier gets 4 threads and 30 minutes. The bank pipeline model needs about
+# 20 minutes, nearly all of it in the liveness proof, which runs on one thread.
 MODEL_THREADS := 4
-MODEL_LIMIT   := 600
+MODEL_LIMIT   := 1800
 
 # the message model ends in a quiescent state with its own rest rule, so only
 # a state with no rule enabled is a deadlock
