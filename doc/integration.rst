@@ -388,21 +388,21 @@ on it (run flat_release_2_eco) passes every item.
      - Figure
      - Run
    * - lane rate at the pins
-     - 9.657 cycles a line against 8.0 (8.000 at the decompressor's own ports, run decomp_final_3). A bank
-       takes a line only every nine cycles, because its credit comes back after its last fill slot, and a
-       waiting port holds back its younger requests; the design plan (Miss and fill) gives the figures
-     - top_bench_3d3f808
+     - 8.799 cycles a line against 8.0 at the head of main, release 1.0's figure (8.000 at the decompressor's
+       own ports, run decomp_final_3). A bank takes a line every five cycles with its two fill buffers, but the
+       lines come in the order in which the ports miss, and a waiting port holds back its younger requests;
+       the design plan (Miss and fill) gives the figures
+     - top_bench_1adfaeb
 
 Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
-hand-off views come from its databases and its flat run (handoff_4). The top's RTL has changed since then: the
+hand-off views come from its databases and its flat run (handoff_4). The RTL has changed since then: the
 fill slots give way to young requests, a waiting fill closes only the ports that last used its bank, a miss
-entry holds from its line's start, the crossing keeps its holding registers still across resets, and each
-port registers the compare of its head with its bank's line. The top has been laid out from that RTL (run
-top_d402adc) but not signed off or handed off again: four request inputs of ``u_bank3`` arrive up to 34 ps
-after their 770 ps budget (``req_chunk[1]``, ``req_tag[2]``, ``req_set[1]`` and ``req_set[3]``), one pin
-is 0.4 ps over the slew limit and one scan input misses hold by 1.8 ps at SS. So the top's figures and views
-here are release 1.0's. The partitions' logic is unchanged, and their views were written again from their
-final databases (run handoff_5_partitions).
+entry holds from its line's start, the crossing keeps its holding registers still across resets, each port
+registers the compare of its head with its bank's line, and each bank has two fill buffers, so its credit
+comes back as a line starts. The second buffer makes the bank 100.278 um wide and the die 433.836 x 223.56
+um (96,988 um2). The bank has been laid out again at that RTL (run bank_1adfaeb), and the top is being laid
+out from it, but neither the top nor the hand-off views have been signed off or made again. So the outline,
+macro and pin figures and the views in this guide are release 1.0's.
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does

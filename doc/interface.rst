@@ -27,7 +27,7 @@ Clocks and resets
      - active-low reset of the ``hclk`` domain (HRESETn)
    * - ``scan_en``, ``test_mode``
      - held at 0 in functional operation
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - scan chains (chain 9 on ``hclk``, the others on ``clk``). In functional operation ``scan_in`` is
        ignored and ``scan_out`` has no defined value
 

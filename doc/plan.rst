@@ -462,15 +462,15 @@ the top's mean or it has no buffer left to swap. Estimates moved too much betwee
 hold alone. The routed top of run top_final_4 was 75.4 ps apart before that last step and 40.7 ps after it, with
 every partition's register mean within 1.0 ps of the top's (targets 50 and 20 ps).
 
-Full scan covers both domains. The top has ``scan_in[10:0]`` and ``scan_out[10:0]`` and each partition
+Full scan covers both domains. The top has ``scan_in[11:0]`` and ``scan_out[11:0]`` and each partition
 ``[3:0]``. A chain holds at most 3,000 flops of one clock and does not end on the first stage of a
 synchronizer. Each partition stitches its four chains, and the top takes each of them whole into one of its
-chains. Chain 9 holds the ``hclk`` flops alone, and the other ten share the ``clk`` flops of all levels. The
-``clk`` flops of all levels come to 27,418 (the decompressor's 11,797 among them, since its second line buffer
-added about 2,100), more than nine chains of 3,000 can hold, so the top needs ten ``clk`` chains and one for the
-``hclk`` flops. Stitched, the ``clk`` chains hold 2,603 to 2,950 flops (run top_m1_2). Whole partition chains set
-the spread: the longest chain of a clock may stand at most 2 flops over the larger of the even share (2,742)
-and the longest partition chain (2,950). Clock gates take ``test_mode | scan_en`` on their test enable.
+chains. Chain 9 holds the ``hclk`` flops alone, and the other eleven share the ``clk`` flops of all levels.
+With two fill buffers a bank the ``clk`` flops of all levels come to about 31,600 (3,811 in each bank and
+11,797 in the decompressor). Each decompressor chain of 2,950 flops fills a top chain nearly alone, so ten
+``clk`` chains would leave six for about 19,800 flops, over 3,000 each, and the top has eleven. Whole partition
+chains set the spread: the longest chain of a clock may stand at most 2 flops over the larger of the even
+share and the longest partition chain (2,950). Clock gates take ``test_mode | scan_en`` on their test enable.
 
 Floorplan
 ---------

@@ -6,8 +6,8 @@ module l15i_top (
     input  wire         hresetn,
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [10:0]  scan_in,
-    output wire [10:0]  scan_out,
+    input  wire [11:0]  scan_in,
+    output wire [11:0]  scan_out,
 
     input  wire         core0_req_valid,
     output wire         core0_req_ready,
@@ -102,7 +102,7 @@ module l15i_top (
     // Scan chains are stitched by the flow, the partitions' chains included. Their scan inputs are tied
     // until then, since global placement would buffer nets from scan_in to them and the stitch would
     // leave those buffers idle.
-    assign scan_out = 11'd0;
+    assign scan_out = 12'd0;
 
     // Control signals
     wire         ports_open;

@@ -79,8 +79,8 @@ module l15i_tb;
   logic hresetn;
   logic scan_en;
   logic test_mode;
-  logic [10:0] scan_in;
-  wire [10:0] scan_out;
+  logic [11:0] scan_in;
+  wire [11:0] scan_out;
 
   logic [3:0] req_valid;
   logic [31:0] req_addr [PORTS];
@@ -1172,7 +1172,7 @@ module l15i_tb;
       r_drive();
       r_present();
     end
-    scan_in = 11'($urandom);
+    scan_in = 12'($urandom);
   end
 
   function automatic void clear_clk_state();

@@ -79,7 +79,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
 
 # Scan chains are stitched by location once global placement has placed every cell, each partition
 # chain as one segment, with its length from the partition's chain report. The hclk flops keep chain
-# 9 to themselves, so that the constraints time scan_in[9] and scan_out[9] on hclk.
+# 9 to themselves, so that the constraints time scan_in[9] and scan_out[9] on hclk; the other eleven hold
+# the clk flops.
 export POST_GLOBAL_PLACE_TCL = $(L15I_FLOW_LIB)/scan_stitch.tcl
 export SCAN_BLOCK_REPORTS   ?= $(foreach name,$(PARTITIONS),$(L15I_HOME)/build/orfs/results/asap7/$(name)/base/scan_chains.txt)
 export SCAN_CLOCK_CHAINS     = hclk 9

@@ -52,11 +52,13 @@ set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 1000 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
-# Test and scan ports, south. Scan chain 9 holds the hclk flops alone and the other ten the clk flops.
+# Test and scan ports, south. Scan chain 9 holds the hclk flops alone and the other eleven the clk flops.
 set test_inputs [get_ports {scan_en test_mode
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10]}]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10]
+    scan_in[11]}]
 set scan_outputs [get_ports {
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10]}]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10]
+    scan_out[11]}]
 set_input_delay {*}$clk_outside -max 500 $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
 set_output_delay {*}$clk_outside -max 500 $scan_outputs

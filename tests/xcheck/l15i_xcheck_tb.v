@@ -32,7 +32,7 @@ module l15i_xcheck_tb;
     reg          hresetn;
     reg          scan_en;
     reg          test_mode;
-    reg  [10:0]  scan_in;
+    reg  [11:0]  scan_in;
     reg  [3:0]   req_valid;
     reg  [31:0]  req_addr [0:3];
     reg          axi_arready;
@@ -50,7 +50,7 @@ module l15i_xcheck_tb;
     wire         ahb_hready;
 
     // Outputs
-    wire [10:0]  scan_out;
+    wire [11:0]  scan_out;
     wire [3:0]   req_ready;
     wire [3:0]   rsp_valid;
     wire [3:0]   rsp_error;
