@@ -107,7 +107,7 @@ eight tables of 3.9 to 4.0 units of 8 bytes a line on average, and lines of 11 u
 to 10.0 a lane. Eight lines can be in flight, so for an L2 latency of L cycles the block installs between
 8 / (L + 28) and 8 / (L + 22) lines a cycle for lines whose blocks are in the block index; a line whose entry
 must be read from the index table also waits for that read. These figures come from ``make lane-rates`` and
-``make lane-tables`` (run lane_tables_dbuf).
+``make lane-tables`` (run lane_tables_1adfaeb).
 
 ``req_ready`` is 0 while the port is closed. A port is closed from the moment ``rst_n`` is asserted until the
 configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a

@@ -151,3 +151,52 @@ configuration, which reads the base run, fails every check that needs the final 
      - 0
      - 0
      - 4,767
+
+Two fill buffers (runs bank_1adfaeb_t1, bank_1adfaeb_t2, bank_1adfaeb)
+-----------------------------------------------------------------------
+
+The second fill buffer adds 1,046 flops and a wider read mux to the bank, so the outline grew to 100.278 um,
+as wide as the top's 97,000 um2 allows. The bank was built three times, each from synthesis in the variant
+``dbuf`` on four threads and then copied into ``base``. The first two tries were stopped at global route on
+the same cone, the set and tag lookup of the S1 stage into the tag entries' gate enables:
+
+.. code-block:: text
+
+   bank_1adfaeb_t1  grt slow setup: worst -41.1 ps   s1_fill -> u_tags.gen_entry[41].u_gate.u_icg/ENA
+   bank_1adfaeb_t2  grt slow setup: worst -146.4 ps  s1_fill -> BUFx24 (100 loads) -> ... -> gen_entry[20] ENA
+
+Synthesis had put the ``s1_fill`` select of the lookup line ahead of the set mux, so a fill slot's line choice
+ran through the whole compare (the same cone met with 369 ps to spare at 43e3727). The fix is in the RTL: a
+fill slot now loads its line's set and tag into the S1 input register from the buffer that it will read, so
+the lookup starts from flops for requests and slots alike (commit 1adfaeb). The third build met at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run bank_1adfaeb)
+     - Slow setup (ps)
+     - Fast hold (ps)
+     - Note
+   * - clock tree
+     - -20.4
+     - +9.9
+     - 762 hold buffers, most on the fill data inputs, which now reach eight flops each
+   * - global route
+     - -26.0
+     - +10.0
+     - ``fill_valid`` to the buffer gates' enables, a clock gate's clock 100 ps ahead of the registers'
+   * - detailed route
+     - -13.6
+     - +1.9
+     - no violation, 112,598 um of wire
+   * - threshold ECO
+     - +6.1
+     - +8.0
+     - 167 cells to SLVT, 4 to RVT
+   * - sign-off (extracted)
+     - +6.4
+     - +8.1
+     - SIGNOFF PASS, 27 checks
+
+The finished bank stands at 59.4% (``make targets-utilization``), inside the 51 to 60% band but with little to
+spare, since the hold buffers on the fill data inputs grew with the fill buffer.

@@ -1,20 +1,20 @@
 name,figure,value
-l15i_bank,bench_cycles,16744
+l15i_bank,bench_cycles,16679
 l15i_bank,bench_hit_latency_max,8
 l15i_bank,bench_hits_per_cycle,4
-l15i_bank,bench_lane_cycles_per_line,9.657
-l15i_bank,cell_area_um2,1799
-l15i_bank,core_area_um2,8147.04
-l15i_bank,die_area_um2,8541.63
+l15i_bank,bench_lane_cycles_per_line,8.799
+l15i_bank,cell_area_um2,2413.15
+l15i_bank,core_area_um2,8848.28
+l15i_bank,die_area_um2,9259.67
 l15i_bank,excepted_endpoints,0
 l15i_bank,exceptions,4
-l15i_bank,hold_slack_ns,0.006159
+l15i_bank,hold_slack_ns,0.008149
 l15i_bank,period_ns,1.111
-l15i_bank,power_mw,15.2703
-l15i_bank,setup_slack_ns,0.013127
-l15i_bank,synth_cells,8918
-l15i_bank,timed_endpoints,12436
-l15i_bank,wire_length_um,88774.1
+l15i_bank,power_mw,15.8812
+l15i_bank,setup_slack_ns,0.006448
+l15i_bank,synth_cells,11469
+l15i_bank,timed_endpoints,16710
+l15i_bank,wire_length_um,112598
 l15i_decomp,bench_cycles,5067
 l15i_decomp,bench_lane_cycles_per_line,8
 l15i_decomp,cell_area_um2,7843.12

@@ -11,49 +11,37 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. The top's RTL changed after release 1.0. Its new layout misses four bank
-input budgets and is not signed off, and the final flat run and the top's hand-off views have not been made
-from it. The lane rate at the top's pins
-(9.657 cycles a line against 8.0, and above release 1.0's 8.799) stays open in signoff/pending with its cause.
+The design is **not signed off**. The RTL changed after release 1.0, and at the head of main only the bank is
+laid out and signed off again. The top is being laid out from the new bank, so the top's sign-off, the final
+flat run and the top's hand-off views have not been made from the present RTL. The lane rate at the top's pins
+(8.799 cycles a line against 8.0, release 1.0's figure) stays open in signoff/pending with its cause.
 
 What changed since release 1.0. A fill of a bank used to take its four write slots in a row ahead of every
 waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots now take
 only bank cycles that no request accepted in the last three cycles wants, and a hit that reaches its bank at
 once is answered within 8 cycles whatever it meets (commits e7ba53a and 20ff23e). A line that still waits 16
 cycles for its slots closes only the ports whose last accepted request went to its bank, so the other ports
-are never refused (commit 43e3727; the directed test's own-bank streams beside fills of each bank). The miss
-entry holds, and wakes its ports, two cycles after its line's first beat leaves the fill route, as in release
-1.0, and the crossbar keeps every request for a line that its bank is being filled with out of the bank until
-the last write (commit 43e3727). The bank's credit still comes back after its last slot, so the lane window of
-the top bench reads 9.657 where release 1.0 read 8.799 (9.55 to 9.81 over seven tables, run lane_rates_2).
-The clock-domain crossing no longer changes a holding register that the other side may be copying when a
-reset starts (`make cdc-check`).
+are never refused (commit 43e3727). The miss entry holds, and wakes its ports, two cycles after its line's start,
+and the crossbar keeps every request for a line that its bank is being filled with out of the bank until the
+last write (commit 43e3727). Each port registers the compare of its head with its bank's line (commit d402adc,
+proved by `make head-match`). Each bank now has two fill buffers, and its credit comes back as a line starts,
+so a bank takes a line every five cycles instead of nine (commit 1adfaeb). The lane window of the top bench
+reads 8.799 again (9.657 before), the same as release 1.0's RTL on each of the eight tables of `make
+lane-tables`, with every hit still within 8 cycles, and the workload test now fails above 8.799. The second
+buffer makes the bank 100.278 um wide and the die 433.836 x 223.56 um (96,988 um2, within the 97,000 um2
+goal), and the top has a twelfth scan port for an eleventh `clk` chain (commit c545f74). The clock-domain
+crossing no longer changes a holding register that the other side may be copying when a reset starts (`make
+cdc-check`).
 
-Where the new layout stands. The partitions' logic is unchanged, and both were built again from synthesis on the
-current build machine at 43e3727. The bank and the decompressor give **SIGNOFF PASS**, also under the release
-bars, with release 1.0's layout figures (runs bank_43e3727, bank_43e3727_rel, decomp_43e3727 and
-decomp_43e3727_rel); their bench figures follow the new top bench and were recorded again. The decompressor's
-detailed route took 2 h 43 min on eight threads here, ending with a stubborn-tile pass that cleared its last 10
-violations.
-
-The top is laid out at d402adc but not signed off. At 43e3727 its bank request inputs missed their version 2
-budget (28 inputs of u_bank2 and u_bank3, up to 818.3 ps against 770 ps, run top_43e3727), because the
-crossbar compared each head with the pending line on the way to the grant that drives the request mux. At
-d402adc the ports register that compare with their heads (`make head-match` proves the two equal), and the
-bench figures are unchanged (run top_bench_d402adc; `make lane-tables` gives the same lines as at 43e3727,
-run lane_tables_d402adc). `make top-final` on the final partition views routed with no violation, and after
-its swaps 4 inputs of u_bank3 stay late, the worst `req_chunk[1]` at 806.6 ps, since the mux's last gate drives
-some 150 um of wire to the bank (run top_d402adc; the flat run gives -34.2 ps there and passes every other
-item, run flat_d402adc_pre). Sign-off on that database, stopped after its first checks, also failed one pin
-0.4 ps over the slew limit and hold -1.8 ps at SS on one scan input, both of which the swaps do not judge (run
-top_signoff_d402adc_pre). A buffer stage for these (`make top-eco-buffers`, `flow/l15i_top/buffer_eco.tcl`) is
-written but has not completed: its incremental route stopped three times on DRT-1231, the SE pin of
-`u_port1.head_select[6]` without an access point, and a fourth try that also routes that flop's nets again was
-cut off in the router's first pass (runs/top_route.rst). It stays outside `make top-final` until it routes, so the
-committed flow rebuilds run top_d402adc. Not made from d402adc: the top's sign-off in full, its own checks
-with the final flat run, and the top's hand-off views (the partitions' views were written again, run
-handoff_5_partitions). Every ECO of the top is a scripted stage of `make top-final` or of the buffer target, so
-no ECO script or metal patch of release 1.0's layout is left outside the build.
+Where the new layout stands. The bank was built again from synthesis at 1adfaeb and gives **SIGNOFF PASS**
+(setup +6.4 ps at SS, hold +8.1 ps at FF, 59.4% utilization; runs bank_1adfaeb and bank_signoff_1adfaeb,
+runs/bank_route.rst). The decompressor's logic is unchanged, and its database of run decomp_43e3727
+(**SIGNOFF PASS**, also under the release bars) stands. The top's first try on the new bank stopped at global
+placement, because ten `clk` chains could no longer hold the flops within 3,000 each (run top_1adfaeb_t1), and
+the top was started again from synthesis at c545f74. The top layout of d402adc, its buffer ECO stage and their
+records (runs/top_route.rst) are superseded; `flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay
+outside `make top-final`, as they ran at commit 2a19be8. Every ECO of the levels is a scripted stage of the
+make targets, so no ECO script or metal patch of release 1.0's layout is left outside the build.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -71,15 +59,15 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_3 |
 | hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_3d3f808 |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
-| lane rate at the pins | at most 8.0 cycles a line | **9.657 (open)**; 9.55 to 9.81 over seven tables (run lane_rates_2); 8.799 in release 1.0 | top bench `+test=workload`, run top_bench_3d3f808 |
+| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)**, release 1.0's figure; 8.865 to 9.017 over seven other tables, each equal to release 1.0's RTL (run lane_tables_1adfaeb) | top bench `+test=workload`, run ci_c545f74 |
 | mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_3d3f808), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
 | coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
-| bank sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +13.1 ps SS, hold +6.2 ps FF (version 1: +14.9 and +7.3 ps, run bank_final_2); the same at 43e3727 | runs release_3_bank and release_3_bank_rel; bank_43e3727 and bank_43e3727_rel |
+| bank sign-off | SIGNOFF PASS | **PASS** at 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_1adfaeb; runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
-| outline | at least 1.8 to 1, at most 97,000 um2 | 402.732 x 223.56 um (1.80, 90,035 um2) | `make targets-outline`, run own_release_3 |
+| outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 (release 1.0) |
-| partition utilization | 54% (51 to 60% after repair) | bank 56.9%, decompressor 56.9% | `make targets-utilization`, run own_release_3 |
+| partition utilization | 54% (51 to 60% after repair) | bank 59.4% at 1adfaeb (55.0% placed), decompressor 56.9% | `make targets-utilization` on runs bank_1adfaeb and decomp_43e3727 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
 | SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_3 |
@@ -97,14 +85,17 @@ Weaknesses that are known and left as they are: a line still pending 16 cycles a
 each port whose last accepted request went to that bank, even if its next request would go elsewhere; a hit
 behind an older request of its own port that still waits for the bank waits for that request too, so the bound of
 8 cycles is for a hit that reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a
-fill ends while young requests keep arriving rests on the hold and on the tests; one mutant of the top's draw
-survives the top bench (run top_bench_3d3f808): 97 (the block index FIFO written at its tail in every cycle,
-numbered 96 before 43e3727), equivalent while index reads return one beat each in order, as two proofs on
-copies of the miss unit outside the repository showed with the step between them taken by reading. The bench's
+fill ends while young requests keep arriving rests on the hold and on the tests; two mutants of the top's draw
+survive the top bench: 98 (the block index FIFO written at its tail in every cycle, numbered 97 at d402adc and
+96 before 43e3727), equivalent while index reads return one beat each in order, as two proofs on copies of the
+miss unit outside the repository showed with the step between them taken by reading, and 28 (a bit of the fill
+arbiter's line register stuck at 1 between grants), which no bench at the pins can see, since the banks and the
+crossbar read a line's address only with its first beat. The bench's
 L2 model names each read by its start beat, length and the lines still wanted, so the first burst of a line
 split at a 4 KB page can be named after another line that starts in the same beat; it then counts the second
 burst as a read that no request needs. The default table has no such line, while `make lane-tables` fails on
-it for the tables of seeds 7 and 8 (run lane_rates_2; a trace showed each line read once). The top's ECO guards
+it for the tables of seeds 2, 7 and 8 (run lane_tables_1adfaeb; a trace of seed 2 showed each line read once,
+and no AXI ID reused while in flight). The top's ECO guards
 setup in its hold step with a slack scaled by 1e12, and its estimate of a partition output differs from the
 flat run's by up to 3.2 ps, inside its 15 ps margin.
 
@@ -122,7 +113,8 @@ crossing's holding registers kept still across resets, from the faults found aft
 of e7ba53a), 43e3727 (the 16-cycle hold per bank and port, and the entry's hold from its line's start with the
 crossbar holding back requests for the line, from the directed test's refused ports and the lane window),
 d402adc (the ports register the compare of their head with its bank's line, from the late bank request inputs
-of run top_43e3727). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
+of run top_43e3727), 1adfaeb (two fill buffers a bank, from the lane window of the workload test), c545f74 (a
+twelfth scan port, from the stitch's FLW-0914 in run top_1adfaeb_t1). 06e0abc (probes of a waiting port, from the trace of the lane window) was taken out again at
 d9cb058 after its review.
 
 ## Documents
