@@ -73,8 +73,9 @@ First review
      - ``directed`` (lines placed across a 4 KB page)
    * - The fill bus has no spare beat at two lanes, and a fill can be starved by hits
      - medium
-     - A fill that has waited 16 cycles for its bank closes, until its last slot, the ready of each port
-       whose last accepted request went to that bank
+     - A fill that has not been written 16 cycles after it started (its line reached an idle bank, or left
+       the queue after the last write of the line ahead) closes, until its last slot, the ready of each
+       port whose last accepted request went to that bank
      - ``directed``, ``workload``
 
 Second review
@@ -424,8 +425,9 @@ through the same way, cycle by cycle and in simulations of the units concerned.
    * - With every head ahead of the fill, ports that retried or replayed the line being filled kept its bank
        busy, and the fill never came (the workload test locked up)
      - high
-     - Replays are at least six cycles old and wait for the slots; a line pending 16 cycles closes the ready
-       of each port whose last accepted request went to its bank until its last slot
+     - Replays are at least six cycles old and wait for the slots; a line pending 16 cycles after its start
+       (at an idle bank, or as it leaves the queue behind the line ahead) closes the ready of each port whose
+       last accepted request went to its bank until its last slot
      - ``workload``, every run of the top bench; the bank pipeline model's liveness (every fill line is
        written)
    * - With only fresh heads (loaded from the pins at acceptance) ahead of the fill, a port streaming into a

@@ -113,7 +113,8 @@ must be read from the index table also waits for that read. These figures come f
 configuration has been delivered with ENABLE = 1 (see Control), while ENABLE is 0, and while an invalidate or a
 change of configuration is in progress. A closed port still answers the requests it has already accepted.
 ``req_ready`` is also 0 while the port holds eight requests that are not yet answered. And when a fill has not
-been written 16 cycles after its line reached the bank, ``req_ready`` is 0 at each port whose last accepted
+been written 16 cycles after it started (its line reached an idle bank, or left the queue after the last write
+of the line ahead), ``req_ready`` is 0 at each port whose last accepted
 request addressed that bank, from two cycles later until three cycles after the fill's last write, so that the
 requests ahead of the fill drain. The other ports go on taking requests.
 

@@ -260,8 +260,9 @@ the bank, one slot a cycle, and the bank's other requests (older heads and repla
 cycles old) wait for them. A young head thus waits only for the other heads in the round robin, at most three
 grants, and a hit that reaches its head at acceptance is answered by edge a + 8. Without the split, retrying
 ports would keep the bank busy with replays of the very line that the fill brings. A line still pending 16
-cycles after it reached the bank closes every port's ready until its last slot, so that no new young heads
-arrive, and the longest a fill waits is then bounded by the heads already in the ports.
+cycles after it started (it reached an idle bank, or left the queue after the last write of the line ahead)
+closes, until its last slot, the ready of each port whose last accepted request went to its bank, so that no
+new young heads arrive, and the longest a fill waits is then bounded by the heads already in the ports.
 
 Because a granted request answers after a fixed number of cycles, each port knows which bank to listen to in
 each cycle. On a miss the port drops the answers of its younger requests already under way, goes back to the missed

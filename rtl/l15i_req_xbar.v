@@ -154,8 +154,9 @@ module l15i_req_xbar (
                 end
             end
 
-            // A line still pending FILL_PATIENCE cycles after it arrived closes, until its last slot, the
-            // ports whose last accepted request went to its bank, so that the young heads in it die out
+            // A line still pending FILL_PATIENCE cycles after it started (it reached an idle bank, or left
+            // the queue after the last write of the line ahead) closes, until its last slot, the ports
+            // whose last accepted request went to its bank, so that the young heads in it die out
             always @(posedge clk) begin
                 if (!rst_n) begin
                     wait_count <= 4'd0;

@@ -81,7 +81,8 @@ partition's budgets, since a partition's view carries only its own checks; the t
 run does, each input at the partition's first cells and each output from the top's required time, and the flat
 run is the judge.
 
-Weaknesses that are known and left as they are: a line still pending 16 cycles after it reached its bank closes
+Weaknesses that are known and left as they are: a line still pending 16 cycles after it started (it reached an idle bank, or left the queue after
+the last write of the line ahead) closes
 each port whose last accepted request went to that bank, even if its next request would go elsewhere; a hit
 behind an older request of its own port that still waits for the bank waits for that request too, so the bound of
 8 cycles is for a hit that reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a
