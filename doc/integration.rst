@@ -392,7 +392,7 @@ on it (run flat_release_2_eco) passes every item.
        own ports, run decomp_final_3). A bank takes a line every five cycles with its two fill buffers, but the
        lines come in the order in which the ports miss, and a waiting port holds back its younger requests;
        the design plan (Miss and fill) gives the figures
-     - ci_c545f74
+     - ci_1e94b86
 
 Release run release_3 built and checked all of it in one ``make signoff`` from a clean checkout, and the
 hand-off views come from its databases and its flat run (handoff_4). The RTL has changed since then: the

@@ -334,7 +334,7 @@ With L = 1 the entries allow a line every 2.9 cycles, more than the lanes' one e
 latencies the lanes and the bus set the rate. At the decompressor's ports two line buffers a lane and the
 oldest-first arbiter reach the lanes' peak of 8.000 cycles a line with the banks in turn (run decomp_lane_2).
 At the pins the lane window of the top bench reads 8.799 cycles a line a lane, the figure of release 1.0, and
-8.87 to 9.02 over seven other tables (runs ci_c545f74 and lane_tables_1adfaeb). There the lines come in the
+8.87 to 9.02 over seven other tables (runs ci_1e94b86 and lane_tables_1adfaeb). There the lines come in the
 order in which the ports miss, and the lanes also wait for the ports, since a waiting port issues nothing and
 only the requests already in its grant stages report their misses. With one fill buffer a bank, whose credit
 could come back only after its last slot, the window read 9.657, because two lines in a row for one bank then

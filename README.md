@@ -59,7 +59,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | hits per cycle, four ports, no bank conflict | at least 4.0 | 4.000 | top bench `+test=workload`, run top_release_3 |
 | hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_3d3f808 |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
-| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)**, release 1.0's figure; 8.865 to 9.017 over seven other tables, each equal to release 1.0's RTL (run lane_tables_1adfaeb) | top bench `+test=workload`, run ci_c545f74 |
+| lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)**, release 1.0's figure; 8.865 to 9.017 over seven other tables, each equal to release 1.0's RTL (run lane_tables_1adfaeb) | top bench `+test=workload`, run ci_1e94b86 |
 | mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_3d3f808), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
 | coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
 | bank sign-off | SIGNOFF PASS | **PASS** at 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_1adfaeb; runs release_3_bank and release_3_bank_rel |
