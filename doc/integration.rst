@@ -9,7 +9,8 @@ its AHB-Lite slave at the south-east corner. What happens at the pins is specifi
 specification, and the reasons behind the sizes and margins are in the design plan.
 
 Unless a paragraph says otherwise, coordinates are in um from the die's lower left corner and come from
-the routed database of run top_final_4, which the committed floorplan made.
+the database of run top_1e94b86, which the committed floorplan made (macros and pins are placed at its
+floorplan and do not move after it).
 
 Outline
 -------
@@ -17,25 +18,25 @@ Outline
 =====  ==============  ==================  ==============================================
 Area   Lower left      Upper right         Size
 =====  ==============  ==================  ==============================================
-die    (0, 0)          (402.732, 223.56)   402.732 x 223.56 um, 90,035 um2, aspect 1.80
-core   (1.296, 1.08)   (401.436, 222.48)   400.14 x 221.4 um, 88,591 um2
+die    (0, 0)          (433.836, 223.56)   433.836 x 223.56 um, 96,988 um2, aspect 1.94
+core   (1.296, 1.08)   (432.54, 222.48)    431.244 x 221.4 um, 95,477 um2
 =====  ==============  ==================  ==============================================
 
-The width is set by the bank row (four banks of 92.502 um and three 10 um channels) and the height by the
+The width is set by the bank row (four banks of 100.278 um and three 10 um channels) and the height by the
 regions stacked on it, as derived in the design plan (Floorplan). North to south, the core holds the north
 region with the ports and crossbars (45.09 um), the bank row (92.34 um), the fill channel (11.88 um), the
 decompressor (60.75 um) and the band of R channel registers under it (11.34 um). The decompressor sits
-11 um from the core's east edge, so the south-west column beside it is 63.9 um wide for the miss unit, the
+11 um from the core's east edge, so the south-west column beside it is 96.96 um wide for the miss unit, the
 block index and the read address logic.
 
-.. table:: Macros of the top (run top_final_4)
+.. table:: Macros of the top (run top_1e94b86)
 
    ==========================  ===================  ==================================  ===========  ===============
    Instance                    Master               Origin                              Orientation  Size (um)
    ==========================  ===================  ==================================  ===========  ===============
-   ``u_bank0``, ``u_bank1``    ``l15i_bank``        (1.296, 85.05), (103.824, 85.05)    R0           92.502 x 92.34
-   ``u_bank2``, ``u_bank3``    ``l15i_bank``        (206.370, 85.05), (308.898, 85.05)  MY           92.502 x 92.34
-   ``u_decomp``                ``l15i_decomp``      (67.152, 12.42)                     R0           323.298 x 60.75
+   ``u_bank0``, ``u_bank1``    ``l15i_bank``        (1.296, 85.05), (111.6, 85.05)      R0           100.278 x 92.34
+   ``u_bank2``, ``u_bank3``    ``l15i_bank``        (221.922, 85.05), (332.226, 85.05)  MY           100.278 x 92.34
+   ``u_decomp``                ``l15i_decomp``      (98.256, 12.42)                     R0           323.298 x 60.75
    ``u_bindex.u_sram.u_ram``   ``fakeram_256x64``   (1.296, 10.8)                       MY           16.72 x 42.0
    ==========================  ===================  ==================================  ===========  ===============
 
@@ -51,18 +52,18 @@ centred over its bank. On the south edge the read address group is centred on th
 read data group on the core's centre line, and the AHB-Lite group ends about 2 um inside the core's east
 edge.
 
-.. table:: Pin groups (run top_final_4)
+.. table:: Pin groups (run top_1e94b86)
 
    =====  =============================================  ========  ===========================================
    Edge   Group                                          Pins      Extent (um)
    =====  =============================================  ========  ===========================================
-   N      core 0                                         292       x = 19.644 to 75.516
-   N      core 1                                         292       x = 122.172 to 178.044
-   N      core 2                                         292       x = 224.700 to 280.572
-   N      core 3                                         292       x = 327.228 to 383.100
-   S      AXI read address                               46        x = 29.916 to 38.556
-   S      AXI read data with ``rst_n`` and test pins     290       x = 173.628 to 229.116
-   S      AHB-Lite with ``hclk`` and ``hresetn``         84        x = 383.532 to 399.468
+   N      core 0                                         292       x = 23.532 to 79.404
+   N      core 1                                         292       x = 133.836 to 189.708
+   N      core 2                                         292       x = 244.140 to 300.012
+   N      core 3                                         292       x = 354.444 to 410.316
+   S      AXI read address                               46        x = 45.468 to 54.108
+   S      AXI read data with ``rst_n`` and test pins     292       x = 188.988 to 244.860
+   S      AHB-Lite with ``hclk`` and ``hresetn``         84        x = 414.636 to 430.572
    W      ``clk``                                        1         y = 79.12, in the fill channel's row
    =====  =============================================  ========  ===========================================
 
@@ -85,7 +86,7 @@ run the other way.
      - ``axi_arvalid``, ``axi_arready``, ``axi_arid[0:3]``, ``axi_araddr[0:31]``, ``axi_arlen[0:7]``
    * - AXI read data
      - ``axi_rdata[0:127]``, ``axi_rvalid``, ``axi_rready``, ``axi_rid[0:3]``, ``axi_rresp[0:1]``,
-       ``axi_rlast``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:10]``, ``scan_out[0:10]``,
+       ``axi_rlast``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:11]``, ``scan_out[0:11]``,
        ``axi_rdata[128:255]``
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[0:1]``, ``ahb_hwrite``,
@@ -320,25 +321,27 @@ The timed modes are functional (both pins 0) and shift (both pins 1, both resets
 clocks). The tester must hold ``rst_n`` and ``hresetn`` released for the whole shift, as the scan shift
 simulation does. No capture mode is constrained.
 
-The top has eleven chains on ``scan_in[10:0]`` and ``scan_out[10:0]``. Chain 9 holds the 164 ``hclk`` flops
-alone, and the other ten share the 27,418 ``clk`` flops of all levels. Each partition stitches four
-chains (691 or 692 flops in a bank, 2,949 or 2,950 in the decompressor), and the top takes each of them
+The top has twelve chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain 9 holds the 165 ``hclk`` flops
+alone, and the other eleven share the 31,963 ``clk`` flops of all levels. Each partition stitches four
+chains (952 or 953 flops in a bank, 2,949 or 2,950 in the decompressor), and the top takes each of them
 whole into one of its chains. A chain holds at most 3,000 flops, never mixes clocks and never ends on the
-first stage of a synchronizer. The 13 reset-synchronizer flops (DFFASRHQNx1) are not scanned.
+first stage of a synchronizer. The 14 reset-synchronizer flops (DFFASRHQNx1) are not scanned.
 
-.. table:: Top chains (chain report of the routed top, run top_final_4, stitched at placement)
+.. table:: Top chains (chain report of run top_1e94b86, stitched at placement)
 
    =======  ========  ==========================  ===================================================
    Chain    Clock     Flops                       Partition chains in it
    =======  ========  ==========================  ===================================================
-   0        ``clk``   2,604                       bank 0 chain 3, bank 1 chain 2
-   1        ``clk``   2,603                       bank 0 chains 0 and 2, bank 3 chain 0
-   2        ``clk``   2,604                       bank 0 chain 1, bank 1 chain 0, bank 2 chain 2
-   3        ``clk``   2,603                       bank 1 chains 1 and 3
-   4 to 7   ``clk``   2,950, 2,949, 2,949, 2,949  decompressor chains 3, 0, 1 and 2, one each alone
-   8        ``clk``   2,604                       bank 2 chains 0 and 3, bank 3 chain 2
-   9        ``hclk``  164                         none
-   10       ``clk``   2,603                       bank 2 chain 1, bank 3 chains 1 and 3
+   0        ``clk``   2,881                       bank 0 chains 1 and 2, bank 3 chain 2
+   1        ``clk``   2,881                       bank 0 chain 3, bank 1 chain 2, bank 2 chain 2
+   2        ``clk``   2,881                       bank 0 chain 0, bank 3 chain 3
+   3        ``clk``   2,880                       bank 1 chain 3, bank 2 chain 3
+   4        ``clk``   2,881                       bank 1 chain 0, bank 3 chain 0
+   5        ``clk``   2,881                       bank 1 chain 1, bank 3 chain 1
+   6        ``clk``   2,881                       bank 2 chains 1 and 0
+   7, 8     ``clk``   2,950, 2,949                decompressor chains 3 and 0, one each alone
+   9        ``hclk``  165                         none
+   10, 11   ``clk``   2,949, 2,949                decompressor chains 1 and 2, one each alone
    =======  ========  ==========================  ===================================================
 
 The chains are stitched by the flow, so ``scan_out`` is tied to 0 in the RTL and only the netlist shifts.
@@ -400,9 +403,10 @@ fill slots give way to young requests, a waiting fill closes only the ports that
 entry holds from its line's start, the crossing keeps its holding registers still across resets, each port
 registers the compare of its head with its bank's line, and each bank has two fill buffers, so its credit
 comes back as a line starts. The second buffer makes the bank 100.278 um wide and the die 433.836 x 223.56
-um (96,988 um2). The bank has been laid out again at that RTL (run bank_1adfaeb), and the top is being laid
-out from it, but neither the top nor the hand-off views have been signed off or made again. So the outline,
-macro and pin figures and the views in this guide are release 1.0's.
+um (96,988 um2). Both partitions have been laid out at that RTL (runs bank_30afefc and decomp_30afefc), but the
+top has not yet been routed from it: its first run there stopped at global route (run top_1e94b86). So the
+outline, macro, pin and chain figures in this guide are of the committed floorplan as run top_1e94b86 placed it,
+while the clock, timing, flat, drop and DRC figures and the views are release 1.0's.
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does

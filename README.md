@@ -11,10 +11,17 @@ three levels: the bank partition (placed four times), the decompressor partition
 
 ## Status
 
-The design is **not signed off**. The RTL changed after release 1.0, and at the head of main only the bank is
-laid out and signed off again. The top is being laid out from the new bank, so the top's sign-off, the final
-flat run and the top's hand-off views have not been made from the present RTL. The lane rate at the top's pins
-(8.799 cycles a line against 8.0, release 1.0's figure) stays open in signoff/pending with its cause.
+The design is **not signed off**, and the top that is handed over is release 1.0's, of commit bc53003
+(runs top_release_3, flat_release_3 and handoff_4). That top carries three faults that the RTL at the head of
+main mends: a hit that meets a fill of its bank is answered after up to 11 cycles, against 8; the status
+holding register of the clock-domain crossing is reloaded while the `hclk` side may copy it when `rst_n`
+starts; and its hand-off views hold, under budgets/v1, constraints that select version 2. The top has not yet
+been laid out from the present RTL to a finished database. The last finished layout of each level: the bank at
+commit 30afefc (RTL of 1adfaeb, **SIGNOFF PASS**, runs bank_30afefc and bank_signoff_30afefc), the
+decompressor at commit 30afefc (RTL of 43e3727, runs decomp_30afefc and decomp_signoff_30afefc), and the top at
+release 1.0 (bc53003, **SIGNOFF OPEN**); the top of d402adc (run top_d402adc) was routed but not signed off, and
+its RTL has changed since. The lane rate at the top's pins (8.799 cycles a line against 8.0, release 1.0's
+figure) stays open in signoff/pending with its cause.
 
 What changed since release 1.0. A fill of a bank used to take its four write slots in a row ahead of every
 waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots now take
@@ -33,15 +40,20 @@ goal), and the top has a twelfth scan port for an eleventh `clk` chain (commit c
 crossing no longer changes a holding register that the other side may be copying when a reset starts (`make
 cdc-check`).
 
-Where the new layout stands. The bank was built again from synthesis at 1adfaeb and gives **SIGNOFF PASS**
-(setup +6.4 ps at SS, hold +8.1 ps at FF, 59.4% utilization; runs bank_1adfaeb and bank_signoff_1adfaeb,
-runs/bank_route.rst). The decompressor's logic is unchanged, and its database of run decomp_43e3727
-(**SIGNOFF PASS**, also under the release bars) stands. The top's first try on the new bank stopped at global
-placement, because ten `clk` chains could no longer hold the flops within 3,000 each (run top_1adfaeb_t1), and
-the top was started again from synthesis at c545f74. The top layout of d402adc, its buffer ECO stage and their
-records (runs/top_route.rst) are superseded; `flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay
-outside `make top-final`, as they ran at commit 2a19be8. Every ECO of the levels is a scripted stage of the
-make targets, so no ECO script or metal patch of release 1.0's layout is left outside the build.
+Where the new layout stands. On a new build machine both partitions were built again from synthesis and
+gave the figures of their earlier runs to the digit: the bank **SIGNOFF PASS** with setup +6.4 ps at SS and
+hold +8.1 ps at FF (59.4% utilization), the decompressor setup +24.5 ps and hold +6.1 ps. Their hand-off
+levels were written again from these databases (run handoff_6_partitions). The decompressor's detailed route
+takes two and a half hours, so the top is now laid out beside it (`make top-route-early`, then `make
+top-final-late`): up to its detailed route on views of the partitions' global-route databases, and its final
+stage, ECO and sign-off on their final views. Its first run there (top_1e94b86) stopped at global route with 214
+gcells of overflow, all of them on five nets that the placer had spread over two bank channels, so that their
+routes had to cross a bank where it has no free layer (runs/top_route.rst). Soft placement blockages now keep
+cells out of the bank channels as out of the fill channel; see runs/top_route.rst for the trial on them. The
+top's sign-off, the final flat run and the top's hand-off level and index are still to be made from the present
+RTL. The top layout of d402adc, its buffer ECO stage and their records (runs/top_route.rst) are superseded;
+`flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay outside the build, as they ran at commit
+2a19be8. Every other ECO of the levels is a scripted stage of the make targets.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -60,9 +72,9 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | hit latency | at most 8 cycles | 8 (5 in the hit window, 8 in the fill window, where hits meet fills and other ports in their bank); release 1.0's figure of 5 came from the hit window alone | top bench `+test=workload`, run top_bench_3d3f808 |
 | lane rate at the decompressor's ports | at most 8.0 cycles a line | 8.000 with the lines' banks in turn (4.05 to 4.07 cycles a line for both lanes, 8.10 to 8.14 a lane, with the banks at random) | decompressor bench, run release_3_decomp |
 | lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)**, release 1.0's figure; 8.865 to 9.017 over seven other tables, each equal to release 1.0's RTL (run lane_tables_1adfaeb) | top bench `+test=workload`, run ci_1e94b86 |
-| mutants caught | 26 of 30, 14 of 20 | top 30 and 19 (run top_bench_3d3f808), decompressor 28 and 18 (own bench), bank 30 and 20 | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
-| coverage | 90% lines and branches | every level passes (top 100% lines and branches) | runs top_bench_3d3f808, release_3_decomp, bank_43e3727 |
-| bank sign-off | SIGNOFF PASS | **PASS** at 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_1adfaeb; runs release_3_bank and release_3_bank_rel |
+| mutants caught | 26 of 30, 14 of 20 | top 29 and 19 (survivors 28 and 98, listed below), decompressor 28 and 18, bank 30 and 20 | run ci_1e94b86 |
+| coverage | 90% lines and branches | every level 100% lines and branches (top 1,461 lines and 703 branches) | run ci_1e94b86 |
+| bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_30afefc (equal to bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
@@ -71,19 +83,19 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
 | SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_3 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 691 or 692, decompressor 4 of 2,949 or 2,950, top 11 (2,603 to 2,950 on clk, 164 on hclk); every chain of every level shifts its pattern on the routed databases | `make scan-sim scan-sim-top`, run own_release_3 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_1e94b86; release 1.0's top: 11 chains, and every chain of every level shifted its pattern on its routed databases (run own_release_3); the shift of the present chains on routed databases is not yet run | runs bank_30afefc and top_1e94b86; `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again (run handoff_5_partitions), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again, last from bank_30afefc and decomp_30afefc (run handoff_6_partitions, build/handoff of this machine, not committed), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
 partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
 run does, each input at the partition's first cells and each output from the top's required time, and the flat
 run is the judge.
 
-Weaknesses that are known and left as they are: a line still pending 16 cycles after it started (it reached an idle bank, or left the queue after
-the last write of the line ahead) closes
-each port whose last accepted request went to that bank, even if its next request would go elsewhere; a hit
+Weaknesses that are known and left as they are: a line still pending 16 cycles after it started (it reached an
+idle bank, or left the queue after the last write of the line ahead) closes each port whose last accepted
+request went to that bank, even if its next request would go elsewhere; a hit
 behind an older request of its own port that still waits for the bank waits for that request too, so the bound of
 8 cycles is for a hit that reaches its bank at once; the protocol models leave the 16-cycle hold out, so that a
 fill ends while young requests keep arriving rests on the hold and on the tests; two mutants of the top's draw
@@ -149,8 +161,9 @@ planted fault, and closes with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
+| `make signoff` | the sign-off command in full at every level: the two partitions to global route, then their final stages beside the top's layout up to its detailed route, then their sign-off beside the top's final stage, the top's sign-off and the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
+| `make top-route-early`, `make top-final-late` | the top to its detailed route on views of the partitions' global-route databases, then, once the partitions are final, its final stage, their final views (whose LEF must equal the early ones) and its ECO; `make signoff` builds the top this way |
 | `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first repairs the route's last violations (`flow/lib/route_fix.tcl`), lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' budgets as the flat run counts them (each input past the partition's own wire, timed by `flow/lib/port_stubs.tcl`) and hold by clock buffers |
 | `make top-eco-buffers` | buffers for what the swaps leave, placed beside the fixed cells and routed incrementally (`flow/l15i_top/buffer_eco.tcl`), then the swaps again and the GDS; outside `make top-final` until its route completes (below) |
 | `make top-eco-again` | the top's swaps again from its repaired route (6_final_route), after a change to the ECO |
