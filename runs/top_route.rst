@@ -492,3 +492,39 @@ is not known. The stage stays outside ``make top-final`` until it routes.
 A fifth try of the same stage on the same database (run top_d402adc_buffers, try 5) passed pin access again and
 ended the router's first pass at 3,994 violations after 8 minutes. It was stopped there, because the RTL
 changed under it (two fill buffers a bank, commit 1adfaeb) and the top is laid out again from synthesis.
+
+Two fill buffers a bank: the top beside the partitions' routes
+--------------------------------------------------------------
+
+Run top_c545f74 (``make top-final`` on bank_1adfaeb and decomp_43e3727) reached detailed route with twelve
+scan chains (2,881 to 2,950 ``clk`` flops, 165 ``hclk``): setup -9.0 ps at SS on global route after extra
+overflow iterations. It ended with its session in the router's first pass, and the build machine was then
+replaced, so both partitions were built again from synthesis (bank_30afefc and decomp_30afefc, each equal to
+its earlier run to the digit). The decompressor's detailed route alone took 2 h 29 min on eight threads.
+
+To lay the top out beside it, ``make top-route-early`` writes the partitions' views from their global-route
+databases (the built tree on placement estimates) and runs the top to its detailed route; ``make
+top-final-late`` then waits for the partitions' final databases, finishes the top, writes the final views,
+which must have the same LEF (each bank and decompressor layer is taken by its grid from the floorplan on, so
+the blockages cover the same layers), and runs the ECO on them. The early views put the bank's registers at
+120.9 ps (FF), 144.7 ps (typical) and 188.0 ps (SS) from its clock pin, as the final views later must be
+compared with; the tool notes warn that a top balanced to an early view missed hold by 27 ps on the final ones,
+which the ECO's hold step on the final views is there to catch.
+
+Run top_1e94b86 did synthesis to the clock tree in 21 minutes (cts: setup +2.6 ps at SS, hold +9.9 ps at FF).
+The clock rebalance's trial global route then left 214 gcells of overflow, 213 of them on M6, after 30 extra
+iterations (41 min 34 s), and the incremental route after the rebalance stopped on GRT-0116. A route of the
+tree's database with three iterations and a congestion report (a diagnostic outside the flow) gave 882
+overflow gcells, every one of them horizontal at zero capacity over ``u_bank1`` and ``u_bank2`` on five nets.
+Each joins cells in two bank channels, for example ``u_decomp/fill_data[137]`` to an AND2 in the middle
+channel at (215, 115), on to a buffer in the west channel at (104, 105) and down to its fill route register in
+the south-west column at (21, 61). Over a bank every layer to M6 is the bank's, so such a net must go round
+through the fill channel or the north region; the placer counts the straight line. On that database 727
+cells stood in the bank channels within the bank row (193, 344 and 190 west to east, most of them buffers),
+and 21 nets had cells in two of them. The fill route's registers lay in the south-west column, the middle
+channel, the north region and the south-east corner.
+
+The fill channel has had a soft placement blockage for the same reason since the first top floorplans;
+``flow/l15i_top/fill_channel.tcl`` now puts one over each bank channel within the bank row too. The clock
+trunk's buffers there are placed by script, and repair buffers on nets that run up a channel may still be
+legalised into it.
