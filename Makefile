@@ -112,9 +112,10 @@ ci:
 # Full sign-off: the sign-off command at every level, partitions first, then the project's own
 # checks on the final databases. Only a last line of SIGNOFF PASS from each run is signed off.
 # The two partitions are built side by side (4 and 8 routing threads, as pinned in flow/Makefile.flow),
-# and the top up to its detailed route beside their detailed routes, on views of their global-route
-# databases (top-route-early); its final stage and ECO then read their final views (top-final-late)
-# while the partitions' sign-off runs, which take fewer jobs than the top's, only read their databases.
+# so their sign-off runs take fewer jobs than the top's; the top is built while they run (its views
+# come from the partitions' final databases, which their sign-off runs only read). The top's early
+# build beside the partitions' routes (top-route-early, top-final-late) is not part of it: its views
+# put the partitions' registers 19 to 30 ps later than the final views do (runs/top_route.rst).
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PARTITION_JOBS ?= 3
 
@@ -129,7 +130,7 @@ signoff-bank signoff-decomp: signoff-%: %-final
 	signoff run signoff/l15i_$*.toml -j $(SIGNOFF_PARTITION_JOBS)
 	$(call signoff_verdict,l15i_$*)
 
-signoff-top: top-final-late
+signoff-top: top-final
 	$(MAKE) --no-print-directory top-bumps-check
 	signoff run signoff/l15i_top.toml -j $(SIGNOFF_JOBS)
 	$(call signoff_verdict,l15i_top)
@@ -148,9 +149,8 @@ own-checks:
 # The own checks run after the top's sign-off whatever its verdict, so that one run records them all;
 # the target fails if either fails
 signoff:
-	$(MAKE) --no-print-directory -j2 bank-grt decomp-grt
-	$(MAKE) --no-print-directory -j3 bank-final decomp-final top-route-early
-	$(MAKE) --no-print-directory -j3 signoff-bank signoff-decomp top-final-late
+	$(MAKE) --no-print-directory -j2 bank-final decomp-final
+	$(MAKE) --no-print-directory -j3 signoff-bank signoff-decomp top-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-top || { echo "signoff: the top is not signed off"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || { echo "signoff: the own checks failed"; status=1; }; \
