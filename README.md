@@ -44,14 +44,15 @@ Where the new layout stands. On a new build machine both partitions were built a
 gave the figures of their earlier runs to the digit: the bank **SIGNOFF PASS** with setup +6.4 ps at SS and
 hold +8.1 ps at FF (59.4% utilization), the decompressor setup +24.5 ps and hold +6.1 ps. Their hand-off
 levels were written again from these databases (run handoff_6_partitions). The decompressor's detailed route
-takes two and a half hours, so the top is now laid out beside it (`make top-route-early`, then `make
-top-final-late`): up to its detailed route on views of the partitions' global-route databases, and its final
-stage, ECO and sign-off on their final views. Its first run there (top_1e94b86) stopped at global route with 214
-gcells of overflow, all of them on five nets that the placer had spread over two bank channels, so that their
-routes had to cross a bank where it has no free layer (runs/top_route.rst). Soft placement blockages now keep
-cells out of the bank channels as out of the fill channel; see runs/top_route.rst for the trial on them. The
-top's sign-off, the final flat run and the top's hand-off level and index are still to be made from the present
-RTL. The top layout of d402adc, its buffer ECO stage and their records (runs/top_route.rst) are superseded;
+takes two and a half hours, so the top was laid out beside it on views of the partitions' global-route
+databases (`make top-route-early`, run top_1e94b86). That run stopped at global route with 214 gcells of
+overflow, all of them on five nets that the placer had spread over two bank channels, so that their routes had
+to cross a bank where it has no free layer; soft placement blockages now keep cells out of the bank channels as
+out of the fill channel. The early views also put the partitions' registers 19 ps (bank) and 30 ps
+(decompressor) later at SS than the final views, and the top's tree is hung by those figures, so `make
+signoff` builds the top on the final views again and the early build stays outside it (runs/top_route.rst). The
+top's layout on the final views, its sign-off, the final flat run and the top's hand-off level and index are
+still to be made from the present RTL. The top layout of d402adc, its buffer ECO stage and their records (runs/top_route.rst) are superseded;
 `flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay outside the build, as they ran at commit
 2a19be8. Every other ECO of the levels is a scripted stage of the make targets.
 
@@ -161,9 +162,9 @@ planted fault, and closes with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | the sign-off command in full at every level: the two partitions to global route, then their final stages beside the top's layout up to its detailed route, then their sign-off beside the top's final stage, the top's sign-off and the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
+| `make signoff` | the sign-off command in full at every level, the two partitions side by side first, then the top, then the own checks (`own-checks`), which run whatever the top's verdict; it fails unless every level gives SIGNOFF PASS and every own check passes |
 | `make bank-final`, `make decomp-final`, `make top-final` | each level to its routed database and GDS, through its ECO |
-| `make top-route-early`, `make top-final-late` | the top to its detailed route on views of the partitions' global-route databases, then, once the partitions are final, its final stage, their final views (whose LEF must equal the early ones) and its ECO; `make signoff` builds the top this way |
+| `make top-route-early`, `make top-final-late` | the top to its detailed route on views of the partitions' global-route databases, then, once the partitions are final, its final stage, their final views (whose LEF must equal the early ones but for implant layers, `flow/lib/lef_routing_equal.py`) and its ECO; outside `make signoff`, since the early views' clock latency is 19 to 30 ps over the final views' |
 | `make bank-eco`, `make decomp-eco`, `make top-eco` | the threshold-swap ECO on the routed database (setup and slew to SLVT, hold to RVT), once after each route; the top's first repairs the route's last violations (`flow/lib/route_fix.tcl`), lines up its taps (`flow/l15i_top/clock_eco.tcl`) and adds the steps for slew behind SLVT drivers, the partitions' budgets as the flat run counts them (each input past the partition's own wire, timed by `flow/lib/port_stubs.tcl`) and hold by clock buffers |
 | `make top-eco-buffers` | buffers for what the swaps leave, placed beside the fixed cells and routed incrementally (`flow/l15i_top/buffer_eco.tcl`), then the swaps again and the GDS; outside `make top-final` until its route completes (below) |
 | `make top-eco-again` | the top's swaps again from its repaired route (6_final_route), after a change to the ECO |
