@@ -505,11 +505,33 @@ its earlier run to the digit). The decompressor's detailed route alone took 2 h 
 To lay the top out beside it, ``make top-route-early`` writes the partitions' views from their global-route
 databases (the built tree on placement estimates) and runs the top to its detailed route; ``make
 top-final-late`` then waits for the partitions' final databases, finishes the top, writes the final views,
-which must have the same LEF (each bank and decompressor layer is taken by its grid from the floorplan on, so
-the blockages cover the same layers), and runs the ECO on them. The early views put the bank's registers at
-120.9 ps (FF), 144.7 ps (typical) and 188.0 ps (SS) from its clock pin, as the final views later must be
-compared with; the tool notes warn that a top balanced to an early view missed hold by 27 ps on the final ones,
-which the ECO's hold step on the final views is there to catch.
+which must have the same LEF, and runs the ECO on them. Once both partitions were final, their final views
+were written beside the early ones (``make top-abstracts TOP_ABSTRACTS=build/orfs/abstracts_final``). The
+LEFs differed only on the implant layers that the partitions' threshold swaps add (RVT and SLVT on the bank,
+SLVT on the decompressor), which neither placer nor router reads, so the compare now drops those
+(``flow/lib/lef_routing_equal.py``). The clock latency did not match: the mean register arrival from the clock
+pin, which the top's tree is hung by, read as follows.
+
+.. list-table:: Partition register arrival (ps), early view (global-route database, tree on placement
+   estimates) against final view (extracted)
+   :header-rows: 1
+
+   * - Partition
+     - FF
+     - typical
+     - SS
+   * - bank
+     - 120.9 / 103.3
+     - 144.7 / 126.7
+     - 188.0 / 169.0
+   * - decompressor
+     - 186.6 / 155.6
+     - 219.1 / 188.8
+     - 278.0 / 248.5
+
+A top whose tree is balanced to the early figures clocks the partitions 19 to 30 ps late against the final
+views, which the tool notes also saw (a top balanced to an early view missed hold by 27 ps on the final ones).
+So ``make signoff`` builds the top on the final views again, and the early build stays outside it.
 
 Run top_1e94b86 did synthesis to the clock tree in 21 minutes (cts: setup +2.6 ps at SS, hold +9.9 ps at FF).
 The clock rebalance's trial global route then left 214 gcells of overflow, 213 of them on M6, after 30 extra
