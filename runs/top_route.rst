@@ -550,3 +550,20 @@ The fill channel has had a soft placement blockage for the same reason since the
 ``flow/l15i_top/fill_channel.tcl`` now puts one over each bank channel within the bank row too. The clock
 trunk's buffers there are placed by script, and repair buffers on nets that run up a channel may still be
 legalised into it.
+
+The blockages were tried first on the early views (run top_1e94b86_chan): 58 cells stayed in the bank channels,
+all of them the trunk's and repair buffers, and no net had cells in two channels. The trial global route
+reached no overflow in 15 minutes, and the stage finished, with one endpoint at -232.0 ps at SS:
+``u_bank3/scan_in[2]``, driven straight from ``u_bank0/scan_out[2]`` some 330 um away over one wire with a
+slew of 2,475 ps. The scan stitch, which orders chains by location at global placement, had put bank 0's
+chain 2 ahead of bank 3's in one top chain, and that wire got no buffer.
+
+Run top_77f265a then built the top on the final views with the blockages, from synthesis to the tree in 21
+minutes (setup +2.3 ps at SS, hold +10.0 ps at FF; again no net in two channels). Its trial global route left
+15 gcells of overflow (14 on M6, 1 on M2) after 30 extra iterations, and the incremental route after the
+clock rebalance stopped on GRT-0116 as before.
+The same route of its tree's database with a congestion report (30 iterations, the same 15 gcells) puts the
+overflow in two gcells in the north region at x = 201.8 um, y = 212.6 and 217.2 um, each one track over
+(demand 19 and 20 against 18 and 19), among the port logic between the pin groups of cores 1 and 2; M6 was
+23.4% used over the die. A trial with M6's global-route adjustment at 0.05 in place of 0.10 (variant m6)
+was started on it.
