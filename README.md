@@ -48,7 +48,9 @@ takes two and a half hours, so the top was laid out beside it on views of the pa
 databases (`make top-route-early`, run top_1e94b86). That run stopped at global route with 214 gcells of
 overflow, all of them on five nets that the placer had spread over two bank channels, so that their routes had
 to cross a bank where it has no free layer; soft placement blockages now keep cells out of the bank channels as
-out of the fill channel. The early views also put the partitions' registers 19 ps (bank) and 30 ps
+out of the fill channel, and with them a trial on the same views routed globally without overflow (run
+top_1e94b86_chan). The top on the final views with the blockages (run top_77f265a) still left 15 gcells of
+overflow, in two gcells of the north region, and stopped at global route too. The early views also put the partitions' registers 19 ps (bank) and 30 ps
 (decompressor) later at SS than the final views, and the top's tree is hung by those figures, so `make
 signoff` builds the top on the final views again and the early build stays outside it (runs/top_route.rst). The
 top's layout on the final views, its sign-off, the final flat run and the top's hand-off level and index are
