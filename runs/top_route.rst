@@ -565,5 +565,6 @@ clock rebalance stopped on GRT-0116 as before.
 The same route of its tree's database with a congestion report (30 iterations, the same 15 gcells) puts the
 overflow in two gcells in the north region at x = 201.8 um, y = 212.6 and 217.2 um, each one track over
 (demand 19 and 20 against 18 and 19), among the port logic between the pin groups of cores 1 and 2; M6 was
-23.4% used over the die. A trial with M6's global-route adjustment at 0.05 in place of 0.10 (variant m6)
-was started on it.
+23.4% used over the die. A trial with M6's global-route adjustment at 0.05 in place of 0.10 (variant m6, the setting given on make's
+command line) gave the same 15 gcells and the same total resource (6,598,487) as top_77f265a, so the setting
+did not reach the route or changed nothing there; the trial decides nothing, and the overflow stays open.
