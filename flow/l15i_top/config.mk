@@ -147,10 +147,13 @@ export L15I_SLEW_FIX_MARGIN = 20
 # tree clocked the R channel registers 880 ps late and their inputs took 1,700 hold buffers; with the
 # designed tree the band keeps about 600 and the repair routes clean (runs t2a to t2g).
 
-# More global-route capacity on the horizontal M4 and M6 than the platform's 0.25: run top_r4 kept 17
-# gcells of overflow on them (9 and 8) after its extra iterations, at the south edge among the read-data
-# pins, and the incremental route that follows for power recovery stops on any overflow left (GRT-0116)
-export L15I_LAYER_ADJUSTMENTS = M4 0.15 M6 0.10
+# Global-route capacity of the horizontal M4 and M6, in place of the platform's 0.25. The router takes a
+# whole number of tracks in each gcell, so an adjustment acts in steps of a track: on the bank's placement M6's
+# derated capacity is the same at 0.05 as at 0.10 (12.3% below the raw), and M4's is 8.3% below at 0.05 and
+# 16.9% at 0.15, one track a gcell apart. With M4 at 0.15, the trial global route of the top on its
+# partitions' final views kept 15 gcells of overflow after 30 extra iterations (runs/top_route.rst), and the
+# incremental route that follows stops on any overflow left (GRT-0116).
+export L15I_LAYER_ADJUSTMENTS = M4 0.05 M6 0.10
 
 # Global route keeps its routes when some overflow is left, so that the result can be judged on the
 # database before detailed routing starts
