@@ -566,5 +566,51 @@ The same route of its tree's database with a congestion report (30 iterations, t
 overflow in two gcells in the north region at x = 201.8 um, y = 212.6 and 217.2 um, each one track over
 (demand 19 and 20 against 18 and 19), among the port logic between the pin groups of cores 1 and 2; M6 was
 23.4% used over the die. A trial with M6's global-route adjustment at 0.05 in place of 0.10 (variant m6, the setting given on make's
-command line) gave the same 15 gcells and the same total resource (6,598,487) as top_77f265a, so the setting
-did not reach the route or changed nothing there; the trial decides nothing, and the overflow stays open.
+command line) gave the same 15 gcells and the same total resource (6,598,487) as top_77f265a.
+
+Why the M6 trial changed nothing: the router gives each gcell a whole number of tracks, so an adjustment acts
+only in steps of a track. Global routes of the bank's placement (two extra iterations, a diagnostic outside the
+flow) gave M6 the same derated capacity at 0.05 as at 0.10 (193,138, 12.3% under the raw 220,115), all of it at
+0.0, and 144,028 at 0.3; M4 lost 8.3% at 0.05, 16.9% at 0.15 and 25.5% at 0.25, a track a gcell at each step.
+So M4 now has 0.05 (flow/l15i_top/config.mk), one more M4 track a gcell than before, and M6 keeps 0.10.
+
+The hot spot. The top was built again on the early views (variant early, views of the partitions' global-route
+databases of this build, to the tree in 21 minutes), and its tree database routed globally as the trial route
+does, with 30 extra iterations and three settings (the same diagnostic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M4, M6 adjustments
+     - extra iterations to no overflow
+     - wire length
+     - total resource
+     - slews over 320 ps at SS on the routed estimate
+   * - 0.15, 0.10 (before)
+     - 19
+     - 922,047 um
+     - 6,598,543
+     - 82 (worst 815 ps)
+   * - 0.05, 0.10 (now)
+     - 15
+     - 902,808 um
+     - 6,719,764
+     - 60 (worst 744 ps)
+   * - 0.15, 0.0
+     - 17
+     - 904,296 um
+     - 6,717,831
+     - not run
+
+Every setting reached no overflow on these views, the old one with 2% more wire in detours. The densest
+horizontal guides lie at x = 190 to 201 um, y = 212 to 218 um, where the final views' overflow was: port 2's
+request queue (its entries, their clock gates and gated trees) was placed west of its own pin group, between
+the pin groups of cores 1 and 2, where the return crossbar's wires between the west and east halves also run.
+
+The top on the early views with the new setting then finished its global-route stage (run top_3d05bdf_early):
+the trial route reached no overflow in 15 extra iterations (462 s) and the stage's own route in 17 (501 s), and the
+incremental routes after the clock rebalance, repair and power recovery all passed. Slow setup read -6.5 ps at
+one endpoint and hold +25.7 ps (SS) and +10.0 ps (FF). The slew fix after it left 288 drivers over its 256 ps
+target, some of them over 1 ns on long return-crossbar and fill-bus nets with 100 to 230 um of their guides on
+M2; the same route of the tree database with the old setting showed more slews over the limit (82 against 60)
+than with the new, so they are not the setting's.
