@@ -614,3 +614,17 @@ one endpoint and hold +25.7 ps (SS) and +10.0 ps (FF). The slew fix after it lef
 target, some of them over 1 ns on long return-crossbar and fill-bus nets with 100 to 230 um of their guides on
 M2; the same route of the tree database with the old setting showed more slews over the limit (82 against 60)
 than with the new, so they are not the setting's.
+
+On the final views (run top_3d05bdf, ``make top-grt`` with M4 at 0.05) the top repeated top_77f265a's placement
+and tree (cts slow setup +2.3 ps, fast hold +10.0 ps). The trial route reached no overflow after 20 extra
+iterations (top_77f265a: 15 gcells after 30), the incremental route after the clock rebalance passed, the
+stage's own route reached no overflow after 12, and every incremental route after repair passed: the stage
+that ``make signoff`` stopped in now finishes. Its timing did not: slow setup read -135.7 ps on five
+endpoints, all ``fill_data`` inputs of ``u_bank2`` and ``u_bank3`` driven from fill route registers in the
+south-west column, for example ``u_bank3/fill_data[98]`` at the end of 826 ps of wire with a slew of 2,486 ps.
+
+The cause: a partition's timing view gives its input pins no max_transition, and the top's constraints set
+none, so no repair sees the slew at a partition's pin. On the placed top (placement estimates) the banks'
+``fill_data`` pins read up to 1.4 ns, and a design-wide limit of 320 ps (the standard cells' max_transition at
+SS) turns the 60 slew violations that repair saw into 935, most of them partition pins. The top's constraints
+in both modes now set ``set_max_transition 320 [current_design]``, so that repair buffers those wires.

@@ -15,48 +15,34 @@ The design is **not signed off**, and the top that is handed over is release 1.0
 (runs top_release_3, flat_release_3 and handoff_4). That top carries three faults that the RTL at the head of
 main mends: a hit that meets a fill of its bank is answered after up to 11 cycles, against 8; the status
 holding register of the clock-domain crossing is reloaded while the `hclk` side may copy it when `rst_n`
-starts; and its hand-off views hold, under budgets/v1, constraints that select version 2. The top has not yet
-been laid out from the present RTL to a finished database. The last finished layout of each level: the bank at
-commit 30afefc (RTL of 1adfaeb, **SIGNOFF PASS**, runs bank_30afefc and bank_signoff_30afefc), the
-decompressor at commit 30afefc (RTL of 43e3727, **SIGNOFF PASS**, runs decomp_30afefc and decomp_signoff_30afefc), and the top at
-release 1.0 (bc53003, **SIGNOFF OPEN**); the top of d402adc (run top_d402adc) was routed but not signed off, and
-its RTL has changed since. The lane rate at the top's pins (8.799 cycles a line against 8.0, release 1.0's
-figure) stays open in signoff/pending with its cause.
+starts; and its hand-off views hold, under budgets/v1, constraints that select version 2.
 
-What changed since release 1.0. A fill of a bank used to take its four write slots in a row ahead of every
-waiting request, so a hit that met a fill was answered up to 11 cycles after acceptance. The fill slots now take
-only bank cycles that no request accepted in the last three cycles wants, and a hit that reaches its bank at
-once is answered within 8 cycles whatever it meets (commits e7ba53a and 20ff23e). A line that still waits 16
-cycles for its slots closes only the ports whose last accepted request went to its bank, so the other ports
-are never refused (commit 43e3727). The miss entry holds, and wakes its ports, two cycles after its line's start,
-and the crossbar keeps every request for a line that its bank is being filled with out of the bank until the
-last write (commit 43e3727). Each port registers the compare of its head with its bank's line (commit d402adc,
-proved by `make head-match`). Each bank now has two fill buffers, and its credit comes back as a line starts,
-so a bank takes a line every five cycles instead of nine (commit 1adfaeb). The lane window of the top bench
-reads 8.799 again (9.657 before), the same as release 1.0's RTL on each of the eight tables of `make
-lane-tables`, with every hit still within 8 cycles, and the workload test now fails above 8.799. The second
-buffer makes the bank 100.278 um wide and the die 433.836 x 223.56 um (96,988 um2, within the 97,000 um2
-goal), and the top has a twelfth scan port for an eleventh `clk` chain (commit c545f74). The clock-domain
-crossing no longer changes a holding register that the other side may be copying when a reset starts (`make
-cdc-check`).
+The last finished layout of each level:
 
-Where the new layout stands. On a new build machine both partitions were built again from synthesis and
-gave the figures of their earlier runs to the digit: the bank **SIGNOFF PASS** with setup +6.4 ps at SS and
-hold +8.1 ps at FF (59.4% utilization), the decompressor setup +24.5 ps and hold +6.1 ps. Their hand-off
-levels were written again from these databases (run handoff_6_partitions). The decompressor's detailed route
-takes two and a half hours, so the top was laid out beside it on views of the partitions' global-route
-databases (`make top-route-early`, run top_1e94b86). That run stopped at global route with 214 gcells of
-overflow, all of them on five nets that the placer had spread over two bank channels, so that their routes had
-to cross a bank where it has no free layer; soft placement blockages now keep cells out of the bank channels as
-out of the fill channel, and with them a trial on the same views routed globally without overflow (run
-top_1e94b86_chan). The top on the final views with the blockages (run top_77f265a) still left 15 gcells of
-overflow, in two gcells of the north region, and stopped at global route too. The early views also put the partitions' registers 19 ps (bank) and 30 ps
-(decompressor) later at SS than the final views, and the top's tree is hung by those figures, so `make
-signoff` builds the top on the final views again and the early build stays outside it (runs/top_route.rst). The
-top's layout on the final views, its sign-off, the final flat run and the top's hand-off level and index are
-still to be made from the present RTL. The top layout of d402adc, its buffer ECO stage and their records (runs/top_route.rst) are superseded;
-`flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay outside the build, as they ran at commit
-2a19be8. Every other ECO of the levels is a scripted stage of the make targets.
+| level | RTL | layout | verdict |
+|---|---|---|---|
+| bank | 1adfaeb (two fill buffers) | run bank_2200065 (`make bank-final`, equal to bank_30afefc) | **SIGNOFF PASS**, run bank_signoff_2200065 |
+| decompressor | 43e3727 | run decomp_2200065 (`make decomp-final`, equal to decomp_30afefc) | **SIGNOFF PASS** at run decomp_signoff_30afefc on the same database |
+| top | bc53003 (release 1.0) | run top_release_3 | **SIGNOFF OPEN** (the lane rate at the pins) |
+
+The top at the head of main has no finished layout yet. `make signoff` builds both partitions and signs them
+off, and then lays the top out on the partitions' final views. TOP_GRT_STATUS
+
+Open, each with its figure: the top's layout from the present RTL, its sign-off, the final flat run, and the
+top's hand-off level and index; the lane rate at the top's pins, 8.799 cycles a line against 8.0 (release 1.0's
+figure, in signoff/pending with its cause). The early build (`make top-route-early`, `make top-final-late`)
+stays outside `make signoff`: views of the partitions' global-route databases put their registers 19 ps (bank)
+and 30 ps (decompressor) later at SS than the final views, and the top's tree is hung by those figures
+(runs/top_route.rst). `flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay outside the build; they
+last ran at commit 2a19be8. Every other ECO of the levels is a scripted stage of the make targets.
+
+Against release 1.0 the RTL at the head of main answers a hit that reaches its bank at once within 8 cycles
+whatever it meets, closes after 16 cycles of a pending line only the ports whose last accepted request went to
+its bank, gives each bank two fill buffers (a line every five cycles), keeps the crossing's holding registers
+still across resets (`make cdc-check`), registers each port's compare of its head with its bank's line (`make
+head-match`) and has a twelfth scan port. The bank is 100.278 um wide and the die 433.836 x 223.56 um (96,988
+um2, within the 97,000 um2 goal). The lane window of the top bench reads 8.799, the same as release 1.0's RTL
+on each of the eight tables of `make lane-tables`, with every hit still within 8 cycles.
 
 Release 1.0 is release run release_3 (runs/release/release_3.txt): one `make signoff` on a clean clone of
 commit bc53003, from 18:10 UTC on 2026-12-27 to 00:45 UTC on 2026-12-28 (6 h 34 min), with no step run by
@@ -65,7 +51,9 @@ and release_3_decomp), and the top **SIGNOFF OPEN** (run top_release_3: 29 check
 with setup +35.6 ps at SS and hold +4.9 ps at FF, routing, DRC, LVS, equivalence, gate-level simulation,
 clocks and the drop check; only the goals check was open, on the lane rate). Every own check passed (run
 own_release_3), with the final flat run (flat_release_3), and the hand-off views came from its databases
-(handoff_4). Those top figures and views belong to the RTL of bc53003, not to the RTL at the head of main.
+(handoff_4). Those top figures and views belong to the RTL of bc53003, not to the RTL at the head of main; the
+top's rows of runs/signoff.csv, which sign-off's record check compares, are still those of run
+release_2_final, which release 1.0's top met within the check's bounds.
 
 Figures of the table come from release_3 at commit bc53003, except where a row names a later run.
 
@@ -77,7 +65,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | lane rate at the pins | at most 8.0 cycles a line | **8.799 (open)**, release 1.0's figure; 8.865 to 9.017 over seven other tables, each equal to release 1.0's RTL (run lane_tables_1adfaeb) | top bench `+test=workload`, run ci_1e94b86 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 and 19 (survivors 28 and 98, listed below), decompressor 28 and 18, bank 30 and 20 | run ci_1e94b86 |
 | coverage | 90% lines and branches | every level 100% lines and branches (top 1,461 lines and 703 branches) | run ci_1e94b86 |
-| bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_30afefc (equal to bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
+| bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_2200065 (equal to bank_signoff_30afefc and bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 and again from synthesis on the new build machine | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel; decomp_signoff_30afefc |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
@@ -89,7 +77,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_1e94b86; release 1.0's top: 11 chains, and every chain of every level shifted its pattern on its routed databases (run own_release_3); the shift of the present chains on routed databases is not yet run | runs bank_30afefc and top_1e94b86; `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again, last from bank_30afefc and decomp_30afefc (run handoff_6_partitions, build/handoff of this machine, not committed), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again, last from bank_30afefc and decomp_30afefc (run handoff_6_partitions, on a build machine since replaced, not committed), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
 partition's budgets, since a partition's view carries only its own checks; the top's ECO counts them as the flat
