@@ -22,7 +22,7 @@ The last finished layout of each level:
 | level | RTL | layout | verdict |
 |---|---|---|---|
 | bank | 1adfaeb (two fill buffers) | run bank_2200065 (`make bank-final`, equal to bank_30afefc) | **SIGNOFF PASS**, run bank_signoff_2200065 |
-| decompressor | 43e3727 | run decomp_2200065 (`make decomp-final`, equal to decomp_30afefc) | **SIGNOFF PASS** at run decomp_signoff_30afefc on the same database |
+| decompressor | 43e3727 | run decomp_2200065 (`make decomp-final`, equal to decomp_30afefc) | **SIGNOFF PASS**, run decomp_signoff_2200065 |
 | top | bc53003 (release 1.0) | run top_release_3 | **SIGNOFF OPEN** (the lane rate at the pins) |
 
 The top at the head of main has no finished layout yet. `make signoff` builds both partitions and signs them
@@ -71,7 +71,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | mutants caught | 26 of 30, 14 of 20 | top 29 and 19 (survivors 28 and 98, listed below), decompressor 28 and 18, bank 30 and 20 | run ci_1e94b86 |
 | coverage | 90% lines and branches | every level 100% lines and branches (top 1,461 lines and 703 branches) | run ci_1e94b86 |
 | bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_2200065 (equal to bank_signoff_30afefc and bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
-| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 and again from synthesis on the new build machine | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel; decomp_signoff_30afefc |
+| decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 and again from synthesis on the new build machine | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel; decomp_signoff_30afefc and decomp_signoff_2200065 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 (release 1.0) |
