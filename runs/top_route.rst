@@ -628,3 +628,8 @@ none, so no repair sees the slew at a partition's pin. On the placed top (placem
 ``fill_data`` pins read up to 1.4 ns, and a design-wide limit of 320 ps (the standard cells' max_transition at
 SS) turns the 60 slew violations that repair saw into 935, most of them partition pins. The top's constraints
 in both modes now set ``set_max_transition 320 [current_design]``, so that repair buffers those wires.
+
+The early-view top with M4 at 0.05 (before that limit) was also routed in detail (run
+top_3d05bdf_early_route): the router went from 20,016 violations to none in nine passes, in 1 h 58 min on eight
+threads with a peak of 28.3 GB. A first try beside the decompressor's route (19 GB) was stopped by the kernel's
+out-of-memory killer, so two eight-thread routes of this size do not fit the build machine's 48 GB together.
