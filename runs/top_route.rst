@@ -627,7 +627,12 @@ The cause: a partition's timing view gives its input pins no max_transition, and
 none, so no repair sees the slew at a partition's pin. On the placed top (placement estimates) the banks'
 ``fill_data`` pins read up to 1.4 ns, and a design-wide limit of 320 ps (the standard cells' max_transition at
 SS) turns the 60 slew violations that repair saw into 935, most of them partition pins. The top's constraints
-in both modes now set ``set_max_transition 320 [current_design]``, so that repair buffers those wires.
+in both modes were given ``set_max_transition 320 [current_design]`` for a trial (run top_3a7c0ac_mt, from
+synthesis): placement repair then added 1,678 buffers on 743 nets (and 1,887 on 1,135 nets before it), the tree
+read +0.8 ps at SS and +10.0 ps at FF, and the trial global route still had overflow after 29 extra iterations,
+when the router took the double spacing off ``clknet_trunk_fill`` (GRT-0273) and began 30 more; the run was
+stopped there, 75 minutes into the route. The limit was taken out of the constraints again, since no top with
+it has been routed; the fill bus's slew at the partitions' pins stays open with the -135.7 ps of top_3d05bdf.
 
 The early-view top with M4 at 0.05 (before that limit) was also routed in detail (run
 top_3d05bdf_early_route): the router went from 20,016 violations to none in nine passes, in 1 h 58 min on eight

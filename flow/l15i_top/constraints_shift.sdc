@@ -23,11 +23,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Every pin is held to the standard cells' max_transition at SS, the partitions' inputs among them: a
-# partition's timing view gives its input pins no limit, so repair did not see the fill bus reach the
-# banks' pins at up to 1.4 ns on placement estimates
-set_max_transition 320 [current_design]
-
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -28,10 +28,14 @@ The last finished layout of each level:
 The top at the head of main has no finished layout yet. `make signoff` builds both partitions and signs them
 off, and then lays the top out on the partitions' final views. At commit 2200065 the top's global route
 stopped there on overflow (GRT-0116). With one more M4 track a gcell (commit 3d05bdf) the stage finishes with
-no overflow (run top_3d05bdf), but at SS it reads -135.7 ps on five `fill_data` inputs of banks 2 and 3, whose
-wires reach the pins with up to 2.5 ns of slew: the partitions' views carry no slew limit on their inputs, so
-no repair saw them. The top's constraints now hold every pin to 320 ps (commit 3a7c0ac); the top has not yet
-been routed with that limit, so `make signoff` is not yet shown to finish.
+no overflow (run top_3d05bdf). Its timing there misses: at SS it reads -135.7 ps on five
+`fill_data` inputs of banks 2 and 3, whose wires from the fill route's registers in the south-west column reach
+the pins with up to 2.5 ns of slew. A partition's timing view carries no slew limit on its inputs, so no repair
+sees them. A trial with every pin held to 320 ps in the top's constraints (run top_3a7c0ac_mt) made placement
+repair add 1,678 buffers on 743 nets, and its trial global route still had overflow after 29 extra iterations
+(the router then took the double spacing off one trunk net and began 30 more, and the run was stopped there);
+the limit is not in the constraints, since no top with it has been routed. The routed top
+stays open, and `make signoff` is not yet shown to finish.
 
 Open, each with its figure: the top's layout from the present RTL, its sign-off, the final flat run, and the
 top's hand-off level and index; the lane rate at the top's pins, 8.799 cycles a line against 8.0 (release 1.0's
