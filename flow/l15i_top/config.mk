@@ -77,11 +77,13 @@ export POST_RESIZE_TCL    = $(L15I_FLOW_LIB)/place_repair.tcl
 # reach (27 um) cannot take them out of a channel 240 um long
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
 
-# Scan chains are stitched by location once global placement has placed every cell, each partition
+# The fill route's data registers, between the decompressor's and the banks' pins, are moved into the
+# fill channel at the median of their pins once global placement is done (fill_place.tcl). Then the
+# scan chains are stitched by location, each partition
 # chain as one segment, with its length from the partition's chain report. The hclk flops keep chain
 # 9 to themselves, so that the constraints time scan_in[9] and scan_out[9] on hclk; the other eleven hold
 # the clk flops.
-export POST_GLOBAL_PLACE_TCL = $(L15I_FLOW_LIB)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 export SCAN_BLOCK_REPORTS   ?= $(foreach name,$(PARTITIONS),$(L15I_HOME)/build/orfs/results/asap7/$(name)/base/scan_chains.txt)
 export SCAN_CLOCK_CHAINS     = hclk 9
 

@@ -34,6 +34,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Every pin is held to the standard cells' max_transition at SS (320 ps), the partitions' input pins among
+# them: a partition's timing view gives its inputs no limit of their own, and without this one no repair
+# sees the slew of a long wire from the top to a partition's pin
+set_max_transition 320 [current_design]
+
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
