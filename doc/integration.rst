@@ -207,7 +207,7 @@ version 1 below.
    * - bank
      - ``fill_*``, ``ctl_*``, ``rst_n`` in
      - arrives by 700 ps
-     - from the fill route register in the south band, up to 250 um away
+     - from the fill route register in the fill channel or the south band, up to 250 um away
    * - bank
      - ``rsp_*``, ``miss_*``, ``fill_done`` out
      - leaves by 300 ps

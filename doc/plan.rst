@@ -487,8 +487,8 @@ The die is a rectangle about twice as wide as tall. North to south:
 3. The fill channel, at most 12 um.
 4. The south band: miss unit, block index SRAM and AR logic in the south-west column, the decompressor 11 um
    from the core's east edge with the R channel registers below it, and the AHB slave, registers and crossing
-   at the band's east end. The fill bus leaves the decompressor's north edge beside its middle SRAM pair and
-   crosses the fill channel to the banks.
+   at the band's east end. The fill bus leaves the decompressor's north edge beside its middle SRAM pair for
+   the fill route's data registers in the fill channel, which drive it along the channel to the four banks.
 
 Outline. The die is 223.56 um (828 rows) tall, from the heights below, and the bank row fixes its width at
 433.836 um: four banks of 100.278 um, three 10 um channels and the core 1.296 um in from each side. That is an
@@ -544,8 +544,15 @@ band keeps the R channel registers, 290 flops, under the read data pins.
 
 No signal crosses a partition. The partitions fill M1 to M6, and the global router then takes M7 over them
 as blocked too, since M8 lies above the top's routing range. The fill channel above the decompressor thus
-holds no cells (a soft placement blockage), and a net between the south channel and the bank row runs round
-the decompressor through the south-west or south-east region. In the first routed top the miss unit lay
+holds no cells but the fill route's data registers (a soft placement blockage), and a net between the south
+channel and the bank row runs round the decompressor through the south-west or south-east region. Each data
+register takes one of the decompressor's north pins and drives the same bit of all four banks' south pins, so
+after global placement it is moved into the channel at the median x of its five pins, with its reset gate and
+output inverter (flow/l15i_top/fill_place.tcl), at most 214 um (Manhattan) from the farthest bank pin that it
+drives (run top_fp); left to the placer, the registers lay in the south-west column and the band, up to 447 um
+from a pin (run top_3d05bdf). A partition's timing view carries no slew
+limit on its inputs, so the top's constraints hold every pin to the standard cells' 320 ps, and repair buffers
+each bit to the banks' pins. In the first routed top the miss unit lay
 half in each channel and global route overflowed in 54,000 gcells. The clock nets that must cross a
 partition (the root from ``clk`` under the decompressor to the root buffer north of it) drop the tree's
 double-spacing rule before global route.
@@ -724,7 +731,7 @@ Version 1 was derived as follows:
      - registered queue head, arbiter and mux about 0.3 ns, 340 um of buffered wire about 0.45 ns
    * - bank input ``fill_*``, ``ctl_*``
      - arrives 0.70 ns
-     - from the fill route register in the south band, up to 250 um
+     - from the fill route register in the fill channel or the south band, up to 250 um
    * - bank output ``rsp_*``, ``miss_*``, ``fill_done``
      - leaves by 0.30 ns
      - straight from registers at the bank edge

@@ -638,3 +638,24 @@ The early-view top with M4 at 0.05 (before that limit) was also routed in detail
 top_3d05bdf_early_route): the router went from 20,016 violations to none in nine passes, in 1 h 58 min on eight
 threads with a peak of 28.3 GB. A first try beside the decompressor's route (19 GB) was stopped by the kernel's
 out-of-memory killer, so two eight-thread routes of this size do not fit the build machine's 48 GB together.
+
+The fill route's registers in the fill channel. The 256 data registers of the fill route each take one
+of the decompressor's north pins and drive the same bit of all four banks' south pins. With the fill
+channel under a soft blockage, global placement had put them in the south-west column and the band (up to
+447 um, Manhattan, from a bank pin that they drive, on top_3d05bdf's placement), so each bit ran west along the
+channel and back east. ``flow/l15i_top/fill_place.tcl`` now moves every register whose source is one
+partition pin and whose sinks are only other partitions' pins, all on the channel's edges, to the median x
+of its pins in the channel's middle row, with its reset gate and output inverter, and takes off the buffers
+that placement's timing mode had put on those nets for the old place; the legalizer keeps them in the
+channel (the blockage binds global placement only). The farthest bank pin is then 214 um from its register.
+The top's constraints again hold every pin to 320 ps, so that repair sees the partitions' input pins.
+
+Run top_fp (the tree of commit 7caca24, from synthesis, 42 minutes to the end of global route): 256
+registers and 512 gates moved and 917 buffers taken off; placement repair 1,228 buffers on 447 nets (top_3a7c0ac_mt, with the
+limit but the registers in the column: 1,678 on 743); tree +2.7 ps at SS, +9.9 ps hold at FF; trial
+global route clean after 12 extra iterations, the stage's route after 5; repair at global route 49 buffers
+on 42 nets; no driver over the slew fix's 256 ps target (top_3d05bdf: 295); slow setup +1.3 ps, hold +27.1 ps
+at SS and +10.1 ps at FF. The same tree without the limit (run top_fpn) also routed clean, but left 196
+drivers over the target, most of them the fill bus's inverters at up to 598 ps: the limit is what makes
+repair buffer the bus to the banks' pins, and the registers' place is what keeps the buffering and the
+route small. Run top_fp's databases became the base variant, from which ``make top-final`` continued.

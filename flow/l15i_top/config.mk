@@ -131,10 +131,9 @@ export POST_FINAL_REPORT_TCL = $(L15I_FLOW_LIB)/final.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(L15I_FLOW_LIB)/top_route_pre.tcl
 export L15I_GRT_REBALANCE  ?= 1
 
-# Repair keeps 20% of the slew and capacitance limits in hand. The fill bus runs from the fill route's
-# registers in the middle bank channel along the cell-free fill channel to all four banks, and routed,
-# its drivers came out up to 6% over their capacitance and 17% over the slew limit that repair at global
-# route had met (run top_signoff_3).
+# Repair keeps 20% of the slew and capacitance limits in hand: routed, the fill bus's drivers came out up
+# to 6% over their capacitance and 17% over the slew limit that repair at global route had met (run
+# top_signoff_3). The top's constraints hold every pin to 320 ps, the partitions' input pins among them.
 export CAP_MARGIN  = 20
 export SLEW_MARGIN = 20
 

@@ -3,11 +3,11 @@
 # A register whose data comes from one partition's pin and whose output goes only to other partitions'
 # pins (the fill route's data bits: the decompressor's fill_data to all four banks) belongs where its
 # pins are, on the channel between the decompressor and the bank row. The channel has a soft blockage
-# (fill_channel.tcl), so global placement had put these registers in the south-west and south-east
-# columns, up to 330 um from the banks they feed, and their wires reached the banks' pins at up to 2.5 ns
-# of slew (run top_3d05bdf). Each such register goes to the median x of its pins, in the channel's middle
-# row, with the single-fanout gates between it and its pins (the reset's AND on its input, the inverter
-# on its output); the legalizer puts them on rows after this.
+# (fill_channel.tcl), so global placement had put these registers in the south-west column and the band,
+# up to 447 um (Manhattan) from a bank pin that they feed, and their wires reached the banks' pins at up
+# to 2.5 ns of slew (run top_3d05bdf). Each such register goes to the median x of its pins, in the
+# channel's middle row, with the single-fanout gates between it and its pins (the reset's AND on its
+# input, the inverter on its output); the legalizer puts them on rows after this.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
