@@ -397,6 +397,17 @@ fix and the run that shows it; rows whose fix is not yet on a routed top say so.
      - flat_release_2 found them; trial top_eco2 (a slower clock root at the fill channel put
        ``fill_data[107]`` 1.0 ps past its hold budget at SS, which the ECO did not then count), top_eco3 and
        top_eco4; the final top of release_2 (top_release_2_eco) passes the flat run
+   * - A partition's timing view gives its input pins no slew limit, and the top's constraints set none, so
+       no repair saw the fill bus's wires: the fill route's data registers, left by the placer in the
+       south-west column and the band, drove banks 2 and 3 at up to 2.5 ns of slew, 135.7 ps late at SS at
+       global route
+     - high
+     - The top's constraints hold every pin to 320 ps, and every register between partitions whose pins lie
+       on the fill channel's edges is moved into the channel at the median of its pins after global
+       placement (``flow/l15i_top/fill_place.tcl``)
+     - run top_3d05bdf found it; trials top_3a7c0ac_mt (the limit alone: global route not converged after
+       29 extra iterations) and top_fpn (the placement alone: 196 drivers over the slew target); top_fp
+       and the top of ``make top-final`` built from it
 
 Review of the fill slots and the crossing
 -----------------------------------------

@@ -112,10 +112,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     foreach name [lsort -unique $violators] {
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            # A port of the design (held to the design's max_transition): get_nets takes no port in
+            # -of_objects, and the port's net has the port's name
+            puts "ECO slew round $round: port $name over its limit"
+            set net [get_nets -quiet $name]
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} {
             continue
         }
@@ -640,7 +644,13 @@ if {[info exists ::env(L15I_ECO_BUDGETS)]} {
     puts "ECO budget outputs: [dict size $output_budgets] held to their budgets; within $output_margin ps before\
         the swaps:"
     eco_output_excess 1
-    for {set round 1} {$round <= 10} {incr round} {
+    # Rounds of the budget steps (L15I_ECO_BUDGET_ROUNDS, 10 unless given): each round tries the launch
+    # registers' clock buffers again for every input still early, about 35 minutes a round on the top
+    set budget_rounds 10
+    if {[info exists ::env(L15I_ECO_BUDGET_ROUNDS)]} {
+        set budget_rounds $::env(L15I_ECO_BUDGET_ROUNDS)
+    }
+    for {set round 1} {$round <= $budget_rounds} {incr round} {
         lassign [eco_budget_misses] late early
         set changed 0
         foreach name $late {
