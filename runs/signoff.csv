@@ -29,20 +29,20 @@ l15i_decomp,setup_slack_ns,0.024529
 l15i_decomp,synth_cells,39201
 l15i_decomp,timed_endpoints,49420
 l15i_decomp,wire_length_um,450677
-l15i_top,bench_cycles,13441
-l15i_top,bench_hit_latency_max,5
+l15i_top,bench_cycles,16679
+l15i_top,bench_hit_latency_max,8
 l15i_top,bench_hits_per_cycle,4
 l15i_top,bench_lane_cycles_per_line,8.799
-l15i_top,cell_area_um2,4752.5
-l15i_top,core_area_um2,88591
-l15i_top,die_area_um2,90034.8
+l15i_top,cell_area_um2,5490.92
+l15i_top,core_area_um2,95477.4
+l15i_top,die_area_um2,96988.4
 l15i_top,excepted_endpoints,442
 l15i_top,exceptions,17
-l15i_top,hold_slack_ns,0.004888
+l15i_top,hold_slack_ns,0.003307
 l15i_top,max_delays_ns,3.611
 l15i_top,period_ns,1.111
-l15i_top,power_mw,120.06
-l15i_top,setup_slack_ns,0.035645
-l15i_top,synth_cells,28155
-l15i_top,timed_endpoints,25210
-l15i_top,wire_length_um,713479
+l15i_top,power_mw,123.007
+l15i_top,setup_slack_ns,0.022668
+l15i_top,synth_cells,32234
+l15i_top,timed_endpoints,26659
+l15i_top,wire_length_um,766987

@@ -659,3 +659,30 @@ at SS and +10.1 ps at FF. The same tree without the limit (run top_fpn) also rou
 drivers over the target, most of them the fill bus's inverters at up to 598 ps: the limit is what makes
 repair buffer the bus to the banks' pins, and the registers' place is what keeps the buffering and the
 route small. Run top_fp's databases became the base variant, from which ``make top-final`` continued.
+
+The top of the present RTL on the final views (run top_3e902a6). ``make top-final`` went on from top_fp's
+global route: the detailed route went from 17,967 violations to none in six passes, in 1 h 28 min on eight
+threads with a peak of 27.9 GB, and the flow's report read setup -9.8 ps at SS (core0's request address into
+port 0's head match) and hold -1.2 ps at FF. The routing repair and the clock ECO ran; the threshold ECO
+stopped on STA-0100: with every pin held to 320 ps, the output port ``scan_out[0]`` was over its limit, and
+the slew step asked for a port's net with ``get_nets -of_objects``, which takes only pins. With that mended
+(commit 3e902a6) the swaps ran again from the repaired route with two rounds of the budget steps: 31 cells
+to SLVT for setup, 3 drivers for slew, 4 neighbours, 4 cells to RVT for hold, 724 cells for the partitions'
+budgets and 4 clock buffers for hold; the flow's report then read setup +28.9 ps at SS and hold +3.1 ps at FF.
+A run of the swaps with ten rounds had reached its fifth round (66 inputs still within 5 ps of their hold
+budget, no swap) in 85 minutes, the first two rounds taking 640 and 84 swaps and about 33 minutes each, when
+it was lost to an edit of its script.
+
+The final flat run on that top (run flat_3e902a6) met setup and hold inside every instance and failed 10
+budget items. Three kinds of cause, as read from the netlist and the chain report: the by-location scan
+stitch runs top chain 0 from bank 0's chain 2 to bank 3's chain 2 (about 330 um between their pins) and
+ends it at the ``scan_out[0]`` port in the middle of the south edge (about 250 um on; that port is also 37 ps
+over the slew limit), and ends chain 1 with bank 2's chain 2 at ``scan_out[1]``; bank 3's miss outputs reach the miss unit in the south-west column 140 ps after their budget; and the
+swaps left ``u_bank3/req_tag[8]`` 3.6 ps late and ``u_decomp/cin_data[24]`` 9.3 ps early.
+
+Its sign-off (run top_signoff_3e902a6, ``--record``, runs/signoff/l15i_top_3e902a6.txt) gave SIGNOFF FAIL:
+26 checks pass, among them slack (39 of 39, setup +22.7 ps at SS, hold +3.3 ps at FF), routing, DRC, LVS,
+equivalence and gate-level simulation; electrical fails on 4 pins over slew at SS (worst the port
+``scan_out[0]``, 357 ps, the end of the long chain wire above, and ``place16624/A``, 335.2 ps) and clocks on 6
+of 5,101 clock pins at TT (worst ``u_ahb.error_second`` at 61.5 ps against 60 ps); goals stay open on the
+pending lane rate. Its 17 figures are now the top's rows of runs/signoff.csv.

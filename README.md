@@ -7,7 +7,7 @@ decompressor and fills the bank. An AHB-Lite slave on the 400 MHz fabric clock l
 invalidates the cache and reports status. The design is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C, as
 three levels: the bank partition (placed four times), the decompressor partition and the top.
 
-![Routed top of release run release_2 (run top_release_2_eco): the port logic in the north region, the bank row, the fill channel, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
+![Routed top of the present RTL (run top_3e902a6): the port logic in the north region, the bank row, the fill channel with the fill route's data registers, the decompressor 11 um from the east edge with the R channel registers under it, and the block index SRAM with the miss unit in the south-west column](doc/images/l15i_top_final.jpg)
 
 ## Status
 
@@ -23,27 +23,43 @@ The last finished layout of each level:
 |---|---|---|---|
 | bank | 1adfaeb (two fill buffers) | run bank_2200065 (`make bank-final`, equal to bank_30afefc) | **SIGNOFF PASS**, run bank_signoff_2200065 |
 | decompressor | 43e3727 | run decomp_2200065 (`make decomp-final`, equal to decomp_30afefc) | **SIGNOFF PASS**, run decomp_signoff_2200065 |
-| top | bc53003 (release 1.0) | run top_release_3 | **SIGNOFF OPEN** (the lane rate at the pins) |
+| top | 30afefc (the present RTL) | run top_3e902a6 (flow of 7caca24 to the route, ECO of 3e902a6), on the final views of both partition runs above | **SIGNOFF FAIL**, run top_signoff_3e902a6 (below) |
+| top, handed over | bc53003 (release 1.0) | run top_release_3 | **SIGNOFF OPEN** (the lane rate at the pins) |
 
-The top at the head of main has no finished layout yet. `make signoff` builds both partitions and signs them
-off, and then lays the top out on the partitions' final views. At commit 2200065 the top's global route
-stopped there on overflow (GRT-0116). With one more M4 track a gcell (commit 3d05bdf) the stage finishes with
-no overflow (run top_3d05bdf). Its timing there misses: at SS it reads -135.7 ps on five
-`fill_data` inputs of banks 2 and 3, whose wires from the fill route's registers in the south-west column reach
-the pins with up to 2.5 ns of slew. A partition's timing view carries no slew limit on its inputs, so no repair
-sees them. A trial with every pin held to 320 ps in the top's constraints (run top_3a7c0ac_mt) made placement
-repair add 1,678 buffers on 743 nets, and its trial global route still had overflow after 29 extra iterations
-(the router then took the double spacing off one trunk net and began 30 more, and the run was stopped there);
-the limit is not in the constraints, since no top with it has been routed. The routed top
-stays open, and `make signoff` is not yet shown to finish.
+The top of the present RTL (run top_3e902a6, picture above): global route with no overflow, setup +1.3 ps at
+SS and hold +10.1 ps at FF there and no driver over the slew target (run top_fp); detailed route to no
+violation in 1 h 28 min on eight threads (peak 27.9 GB); after the ECO, setup +28.9 ps at SS and hold +3.1 ps
+at FF in the flow's report. The fill route's data registers lie in the fill channel at the median of their
+pins (`flow/l15i_top/fill_place.tcl`), and the top's constraints hold every pin to 320 ps, the partitions'
+inputs among them.
 
-Open, each with its figure: the top's layout from the present RTL, its sign-off, the final flat run, and the
-top's hand-off level and index; the lane rate at the top's pins, 8.799 cycles a line against 8.0 (release 1.0's
-figure, in signoff/pending with its cause). The early build (`make top-route-early`, `make top-final-late`)
-stays outside `make signoff`: views of the partitions' global-route databases put their registers 19 ps (bank)
-and 30 ps (decompressor) later at SS than the final views, and the top's tree is hung by those figures
-(runs/top_route.rst). `flow/l15i_top/buffer_eco.tcl` and `make top-eco-buffers` stay outside the build; they
-last ran at commit 2a19be8. Every other ECO of the levels is a scripted stage of the make targets.
+Open on that top, each with its figure:
+- Sign-off (run top_signoff_3e902a6, **SIGNOFF FAIL**): electrical fails on 4 pins over slew at SS, worst the
+  output port `scan_out[0]` at 357 ps and `place16624/A` at 335.2 ps against 320 ps; clocks fails on 6 of
+  5,101 clock pins at TT, worst `u_ahb.error_second` at 61.5 ps against 60 ps; goals open on the lane rate.
+  The other 26 checks pass, among them slack (39 of 39; setup +22.7 ps at SS, hold +3.3 ps at FF), routing,
+  DRC, LVS, equivalence, gate-level simulation and the drop.
+- Final flat run (run flat_3e902a6, version 2 budgets): every instance meets setup and hold inside it, and 10
+  budget items fail: `scan_out[2]` of banks 0, 2 and 3 leaves too late for the top (-129.5, -280.4 and
+  -325.6 ps at SS: the by-location stitch runs top chain 0 from bank 0 to bank 3 and on to the south
+  edge, and ends chain 1 with bank 2);
+  `u_bank3/miss_tag[1]` -140.0 ps at SS (bank 3's miss outputs to the miss unit in the south-west column);
+  `u_bank3/req_tag[8]` -3.6 ps at SS; `u_decomp/cin_data[24]` -9.3 ps against its hold budget at FF.
+- The top's ECO by its own count leaves 4 inputs of `u_bank3` up to 5.8 ps late and 26 of `u_decomp` up to
+  8.1 ps early, with the 5 ps margin it works to.
+- `make signoff` from a clean checkout has not been run through: the top's stages were run here as `make
+  top-grt` (variant fp, copied to the base variant), `make top-final` and, after the ECO stopped on a port
+  over its slew limit (mended in 3e902a6), `make top-eco-again` (variant eco2, copied to the base variant).
+- Not run on that top: the own checks (`make own-checks`: scan shift of the top's chains, four-state reset,
+  targets), the top's hand-off level and the index. Open as before: the lane rate at the top's pins, 8.799
+  cycles a line against 8.0 (in signoff/pending with its cause).
+
+runs/signoff.csv holds the figures of run top_signoff_3e902a6 for the top, written by its `--record`; that
+run is not signed off. The early build (`make top-route-early`, `make top-final-late`) stays outside `make
+signoff`: views of the partitions' global-route databases put their registers 19 ps (bank) and 30 ps
+(decompressor) later at SS than the final views (runs/top_route.rst). `flow/l15i_top/buffer_eco.tcl` and
+`make top-eco-buffers` stay outside the build; they last ran at commit 2a19be8. Every other ECO of the levels
+is a scripted stage of the make targets.
 
 Against release 1.0 the RTL at the head of main answers a hit that reaches its bank at once within 8 cycles
 whatever it meets, closes after 16 cycles of a pending line only the ports whose last accepted request went to
@@ -76,14 +92,14 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | coverage | 90% lines and branches | every level 100% lines and branches (top 1,461 lines and 703 branches) | run ci_1e94b86 |
 | bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_2200065 (equal to bank_signoff_30afefc and bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 and again from synthesis on the new build machine | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel; decomp_signoff_30afefc and decomp_signoff_2200065 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** at release 1.0 (RTL of bc53003; the top at the head of main is not yet laid out): 29 checks pass (slack 39 of 39, setup +35.6 ps SS, hold +4.9 ps FF; electrical, routing with no violation, DRC, LVS, equivalence, gate-level simulation, clocks, drop, mutants, coverage, levels, record); goals open on the lane rate at the pins (pending); `--release`: SIGNOFF FAIL on that goal alone | runs top_release_3 and top_release_3_rel |
+| top sign-off | SIGNOFF PASS | present RTL: **SIGNOFF FAIL**, 26 checks pass (slack 39 of 39: setup +22.7 ps SS, hold +3.3 ps FF; routing with no violation, DRC, LVS, equivalence, gate-level simulation, crossings, drop, mutants, coverage, levels); fails electrical (4 pins over slew at SS, worst the port `scan_out[0]` 357 ps) and clocks (6 `hclk` pins at 61.5 ps against 60 ps at TT); goals open on the lane rate. Release 1.0 (bc53003): **SIGNOFF OPEN**, 29 checks pass (setup +35.6 ps SS, hold +4.9 ps FF), goals open on the lane rate; `--release`: SIGNOFF FAIL on that goal alone | runs top_signoff_3e902a6 (runs/signoff/l15i_top_3e902a6.txt); top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
-| flat timing per instance | every instance meets setup, hold and its budgets | **PASS**: every instance meets setup, hold and its version 2 budgets in both modes and at both corners; closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | run flat_release_3 (release 1.0) |
+| flat timing per instance | every instance meets setup, hold and its budgets | present top: **FAIL**, 10 budget items (listed under Status; setup and hold inside every instance met); release 1.0: **PASS**, closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | runs flat_3e902a6 and flat_release_3 |
 | partition utilization | 54% (51 to 60% after repair) | bank 59.4% at 1adfaeb (55.0% placed), decompressor 56.9% | `make targets-utilization` on runs bank_1adfaeb and decomp_43e3727 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
 | SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_3 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_1e94b86; release 1.0's top: 11 chains, and every chain of every level shifted its pattern on its routed databases (run own_release_3); the shift of the present chains on routed databases is not yet run | runs bank_30afefc and top_1e94b86; `make scan-sim scan-sim-top`, run own_release_3 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_fp (the present top); release 1.0's top: 11 chains, and every chain of every level shifted its pattern on its routed databases (run own_release_3); the shift of the present chains on routed databases is not yet run | runs bank_30afefc and top_fp; `make scan-sim scan-sim-top`, run own_release_3 |
 | static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
 | clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again, last from bank_30afefc and decomp_30afefc (run handoff_6_partitions, on a build machine since replaced, not committed), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
