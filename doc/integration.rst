@@ -403,10 +403,12 @@ fill slots give way to young requests, a waiting fill closes only the ports that
 entry holds from its line's start, the crossing keeps its holding registers still across resets, each port
 registers the compare of its head with its bank's line, and each bank has two fill buffers, so its credit
 comes back as a line starts. The second buffer makes the bank 100.278 um wide and the die 433.836 x 223.56
-um (96,988 um2). Both partitions have been laid out at that RTL (runs bank_30afefc and decomp_30afefc), but the
-top has not yet been routed from it: its first run there stopped at global route (run top_1e94b86). So the
-outline, macro, pin and chain figures in this guide are of the committed floorplan as run top_1e94b86 placed it,
-while the clock, timing, flat, drop and DRC figures and the views are release 1.0's.
+um (96,988 um2). Both partitions have been laid out at that RTL and signed off (runs bank_2200065 and
+decomp_2200065), and the top has been routed from it (run top_3e902a6), but that top is not signed off: its
+sign-off fails on 4 pins over slew and 6 ``hclk`` clock pins over 60 ps at TT, and its final flat run on 10
+port budgets (run flat_3e902a6; the README lists them). So the outline, macro, pin and chain figures in this
+guide are of the committed floorplan as run top_1e94b86 placed it, while the clock, timing, flat, drop and DRC
+figures and the views are release 1.0's.
 
 The DRC deck of run top_release_2_eco_record ran on 189 of the die's 943 windows and found no violation in
 the 258 rules that it ran; 172,267 markers lie in 20 rules that the kit's own cells break too, which it does
