@@ -50,9 +50,10 @@ Open on that top, each with its figure:
 - `make signoff` from a clean checkout has not been run through: the top's stages were run here as `make
   top-grt` (variant fp, copied to the base variant), `make top-final` and, after the ECO stopped on a port
   over its slew limit (mended in 3e902a6), `make top-eco-again` (variant eco2, copied to the base variant).
-- Not run on that top: the own checks (`make own-checks`: scan shift of the top's chains, four-state reset,
-  targets), the top's hand-off level and the index. Open as before: the lane rate at the top's pins, 8.799
-  cycles a line against 8.0 (in signoff/pending with its cause).
+- The own checks on that top (`make own-checks`, run own_70e9774) pass but for the flat run: scan shift
+  through every chain of every level with both planted faults found, four-state reset, the crossing, the
+  floorplan case and the targets. Not made: the top's hand-off level and the index. Open as before: the lane
+  rate at the top's pins, 8.799 cycles a line against 8.0 (in signoff/pending with its cause).
 
 runs/signoff.csv holds the figures of run top_signoff_3e902a6 for the top, written by its `--record`; that
 run is not signed off. The early build (`make top-route-early`, `make top-final-late`) stays outside `make
@@ -98,10 +99,10 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | partition utilization | 54% (51 to 60% after repair) | bank 59.4% at 1adfaeb (55.0% placed), decompressor 56.9% | `make targets-utilization` on runs bank_1adfaeb and decomp_43e3727 |
 | channels | at most 12 um unless a logic region | every channel passes (9.72 um under the block index SRAM) | `make targets-channels`, run own_release_3 |
 | SRAMs | 13 | 13 | `make targets-srams`, run own_release_3 |
-| SLVT share | at most 35% a level | bank 0.7%, decompressor 0.1%, top 0.3% (the ECOs' swaps) | `make targets-slvt`, run own_release_3 |
-| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_fp (the present top); release 1.0's top: 11 chains, and every chain of every level shifted its pattern on its routed databases (run own_release_3); the shift of the present chains on routed databases is not yet run | runs bank_30afefc and top_fp; `make scan-sim scan-sim-top`, run own_release_3 |
-| static IR drop | 1.0% a partition, 2.0% top, 3% in all | bank 0.40% and 0.38%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.69% and VSS 1.71%; in all VDD 2.09% and VSS 2.44% | sign-off `ir`, runs release_3_bank, release_3_decomp, top_release_3; the split by `make targets-ir`, run own_release_3 |
-| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | top registers 485.6 to 524.6 ps (39.0 ps), partitions' means 500.5 to 502.1 ps against the top's 502.3 ps; bank 17.1 ps skew, 189.2 ps mean; decompressor 48.3 ps, 281.2 ps | `make targets-clocks`, run own_release_3 |
+| SLVT share | at most 35% a level | present levels: bank 1.3%, decompressor 0.1%, top 1.1% (the ECOs' swaps); release 1.0: 0.7%, 0.1%, 0.3% | `make targets-slvt`, runs own_70e9774 and own_release_3 |
+| scan chains | at most 3,000 flops, one clock each, as even as whole partition chains allow | bank 4 of 952 or 953, decompressor 4 of 2,949 or 2,950, top 12 (2,880 to 2,950 on clk, 165 on hclk) as stitched at placement in run top_fp (the present top); every chain of every level shifts its pattern on the routed databases of the present levels, and both planted faults are found | `make scan-sim scan-sim-top`, run own_70e9774 |
+| static IR drop | 1.0% a partition, 2.0% top, 3% in all | present levels: bank 0.39% and 0.37%, decompressor 0.40% and 0.73% (VDD and VSS); top VDD 1.49% and VSS 1.68%; in all VDD 1.89% and VSS 2.42%; release 1.0: top 1.69% and 1.71%, in all 2.09% and 2.44% | sign-off `ir` (runs bank_signoff_2200065, decomp_signoff_2200065, top_signoff_3e902a6); the split by `make targets-ir`, run own_70e9774 |
+| clock trees | partitions' means within 20 ps of the top's, top registers within 50 ps | present top: top registers 423.6 to 466.4 ps (42.9 ps), mean 445.4 ps; partitions' register means 468.5 to 473.2 ps, 23.1 to 27.8 ps after the top's (over the 20 ps aim; the check reports and does not judge); bank 20.0 ps skew, 196.5 ps mean; decompressor 48.3 ps, 281.2 ps. Release 1.0: 485.6 to 524.6 ps, partitions within 2 ps of the top's mean | `make targets-clocks`, runs own_70e9774 and own_release_3 |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, both budget versions, flat report | the hand-off targets of `make` built 66 files with a manifest of run and commit from the databases of release_3_bank, release_3_decomp, top_release_3 and the flat run flat_release_3; **the top among them is not signed off** (the lane rate) and is release 1.0's. Their budgets/v1 holds the constraints as they are, which select version 2; `make handoff` now writes budgets/v1 and budgets/v2 each selecting its version; since then only the partitions' levels were written again, last from bank_30afefc and decomp_30afefc (run handoff_6_partitions, on a build machine since replaced, not committed), and the top's level and the index wait for a signed-off top | run handoff_4 (checkout 0efec78, no uncommitted changes) |
 
 Open items, with their figures and causes, stand in signoff/pending. The top's own sign-off cannot see a
