@@ -41,12 +41,12 @@ Open on that top, each with its figure:
   DRC, LVS, equivalence, gate-level simulation and the drop.
 - Final flat run (run flat_3e902a6, version 2 budgets): every instance meets setup and hold inside it, and 10
   budget items fail: `scan_out[2]` of banks 0, 2 and 3 leaves too late for the top (-129.5, -280.4 and
-  -325.6 ps at SS: the by-location stitch runs top chain 0 from bank 0 to bank 3 and on to the south
-  edge, and ends chain 1 with bank 2);
-  `u_bank3/miss_tag[1]` -140.0 ps at SS (bank 3's miss outputs to the miss unit in the south-west column);
-  `u_bank3/req_tag[8]` -3.6 ps at SS; `u_decomp/cin_data[24]` -9.3 ps against its hold budget at FF.
-- The top's ECO by its own count leaves 4 inputs of `u_bank3` up to 5.8 ps late and 26 of `u_decomp` up to
-  8.1 ps early, with the 5 ps margin it works to.
+  -325.6 ps at SS: the by-location stitch runs top chain 0 from bank 0 to bank 3 and on to the south edge,
+  and ends chain 1 with bank 2); `u_bank3/miss_tag[1]` -140.0 ps at SS (bank 3's miss outputs to the miss
+  unit in the south-west column); `u_bank3/req_tag[8]` -3.6 ps at SS; `u_decomp/cin_data[24]` -9.3 ps
+  against its hold budget at FF.
+- By the top's ECO's own estimate, 4 inputs of `u_bank3` stay up to 5.8 ps after their budget and 26 of
+  `u_decomp` up to 8.1 ps before their hold budget; the flat run, which judges, finds one of each above.
 - `make signoff` from a clean checkout has not been run through: the top's stages were run here as `make
   top-grt` (variant fp, copied to the base variant), `make top-final` and, after the ECO stopped on a port
   over its slew limit (mended in 3e902a6), `make top-eco-again` (variant eco2, copied to the base variant).
