@@ -405,7 +405,7 @@ registers the compare of its head with its bank's line, and each bank has two fi
 comes back as a line starts. The second buffer makes the bank 100.278 um wide and the die 433.836 x 223.56
 um (96,988 um2). Both partitions have been laid out at that RTL and signed off (runs bank_2200065 and
 decomp_2200065), and the top has been routed from it (run top_3e902a6), but that top is not signed off: its
-sign-off fails on 4 pins over slew and 6 ``hclk`` clock pins over 60 ps at TT, and its final flat run on 10
+sign-off fails on 4 pins over slew and 6 clock pins over 60 ps at TT (worst 61.5 ps, on ``hclk``), and its final flat run on 10
 port budgets (run flat_3e902a6; the README lists them). So the outline, macro, pin and chain figures in this
 guide are of the committed floorplan as run top_1e94b86 placed it, while the clock, timing, flat, drop and DRC
 figures and the views are release 1.0's.

@@ -93,7 +93,7 @@ Figures of the table come from release_3 at commit bc53003, except where a row n
 | coverage | 90% lines and branches | every level 100% lines and branches (top 1,461 lines and 703 branches) | run ci_1e94b86 |
 | bank sign-off | SIGNOFF PASS | **PASS** at the RTL of 1adfaeb (two fill buffers) on version 2 budgets: setup +6.4 ps SS, hold +8.1 ps FF, 11,469 cells; release 1.0: +13.1 and +6.2 ps, also with `--release` | run bank_signoff_2200065 (equal to bank_signoff_30afefc and bank_signoff_1adfaeb); runs release_3_bank and release_3_bank_rel |
 | decompressor sign-off | SIGNOFF PASS | **PASS** on version 2 budgets, also with `--release`: setup +24.5 ps SS, hold +6.1 ps FF, no pin over slew (version 1: +10.2 and +3.2 ps, run decomp_final_2); the same at 43e3727 and again from synthesis on the new build machine | runs release_3_decomp and release_3_decomp_rel; decomp_43e3727 and decomp_43e3727_rel; decomp_signoff_30afefc and decomp_signoff_2200065 |
-| top sign-off | SIGNOFF PASS | present RTL: **SIGNOFF FAIL**, 26 checks pass (slack 39 of 39: setup +22.7 ps SS, hold +3.3 ps FF; routing with no violation, DRC, LVS, equivalence, gate-level simulation, crossings, drop, mutants, coverage, levels); fails electrical (4 pins over slew at SS, worst the port `scan_out[0]` 357 ps) and clocks (6 `hclk` pins at 61.5 ps against 60 ps at TT); goals open on the lane rate. Release 1.0 (bc53003): **SIGNOFF OPEN**, 29 checks pass (setup +35.6 ps SS, hold +4.9 ps FF), goals open on the lane rate; `--release`: SIGNOFF FAIL on that goal alone | runs top_signoff_3e902a6 (runs/signoff/l15i_top_3e902a6.txt); top_release_3 and top_release_3_rel |
+| top sign-off | SIGNOFF PASS | present RTL: **SIGNOFF FAIL**, 26 checks pass (slack 39 of 39: setup +22.7 ps SS, hold +3.3 ps FF; routing with no violation, DRC, LVS, equivalence, gate-level simulation, crossings, drop, mutants, coverage, levels); fails electrical (4 pins over slew at SS, worst the port `scan_out[0]` 357 ps) and clocks (6 clock pins over 60 ps at TT, worst `u_ahb.error_second` on `hclk` at 61.5 ps); goals open on the lane rate. Release 1.0 (bc53003): **SIGNOFF OPEN**, 29 checks pass (setup +35.6 ps SS, hold +4.9 ps FF), goals open on the lane rate; `--release`: SIGNOFF FAIL on that goal alone | runs top_signoff_3e902a6 (runs/signoff/l15i_top_3e902a6.txt); top_release_3 and top_release_3_rel |
 | outline | at least 1.8 to 1, at most 97,000 um2 | 433.836 x 223.56 um (1.94, 96,988 um2) in the committed floorplan; release 1.0: 402.732 x 223.56 um (1.80, 90,035 um2) | flow/l15i_top/config.mk; `make targets-outline`, run own_release_3 |
 | flat timing per instance | every instance meets setup, hold and its budgets | present top: **FAIL**, 10 budget items (listed under Status; setup and hold inside every instance met); release 1.0: **PASS**, closest budget items 16.9 ps (setup, `u_bank0/scan_in[0]`, SS) and 5.0 ps (hold, `u_decomp/cin_data[119]`, FF) | runs flat_3e902a6 and flat_release_3 |
 | partition utilization | 54% (51 to 60% after repair) | bank 59.4% at 1adfaeb (55.0% placed), decompressor 56.9% | `make targets-utilization` on runs bank_1adfaeb and decomp_43e3727 |
